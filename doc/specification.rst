@@ -1,0 +1,224 @@
+Yenisei-XTC specification
+=========================
+
+Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line card. It takes one tone at a time from the FFT, removes the crosstalk between the 16 lines with two Gauss-Seidel sweeps, applies the inverse diagonal and passes the tone to the demapper. It runs at 117.76 MHz (8.4918 ns), ten thirds of the 35.328 MHz sample clock, and sustains one tone every 64 cycles, which is 460 tones in a 4 kHz symbol against the roughly 440 upstream tones of profile 8b.
+
+The design is a top level, ``xtc_top``, and one hardened partition, ``xtc_part``, placed four times in a ring. Partition p owns lines 4p to 4p+3. The ports, packets and registers are given in *Yenisei-XTC interface*.
+
+Function
+--------
+
+A tone carries the received samples y_0 to y_15. Line k holds a coefficient row for every group of 16 tones: the crosstalk coefficients g_kj (j not equal to k) and the inverse diagonal dinv_k.
+
+The sweeps run on received-domain estimates z = D x, where D is the direct channel. The iteration starts from z = y. Each line k in turn computes
+
+    z_k = y_k - sum over j != k of g_kj z_j
+
+with the newest z_j that exists at that moment: for j < k the value of the current sweep, for j > k the value of the previous sweep, or y_j on the first sweep. The lines are taken in the order 0 to 15 on each of two sweeps. After the second sweep, line k delivers x_k = dinv_k z_k.
+
+Substituting z = D x and g_kj = h_kj / h_jj shows that this is the same iteration as normalizing y by the inverse diagonal first and then sweeping on x. It is used because a partition then needs no other partition's diagonal before the first sweep: a line that has not been updated yet is represented by its own received sample.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - y, z, x (each of I and Q)
+     - 16-bit two's complement integer
+   * - g_kj, dinv_k (each of I and Q)
+     - 16-bit two's complement, 14 fractional bits (range -2 to 2 - 2^-14)
+   * - product g z
+     - exact, 33 bits with 14 fractional bits for each of I and Q
+   * - lane accumulator
+     - exact, 38 bits
+
+The complex product of c = (c_r, c_i) and v = (v_r, v_i) is (c_r v_r - c_i v_i, c_r v_i + c_i v_r), computed exactly. For each line the 15 products are summed exactly, in any order, since the sum is exact. With S the exact sum, each component of the new estimate is
+
+    z = sat16( floor( (y * 2^14 - S + 2^13) / 2^14 ) )
+
+that is, round half up to an integer, then saturate to -32768 to 32767. The output is x = sat16( floor( (dinv z + 2^13) / 2^14 ) ) for each component, with the same rounding and saturation. No intermediate value is rounded or saturated, so the result does not depend on the number of lanes or on the order of the terms.
+
+Tones with an index of 448 and above use g = 0 and dinv = 1 (16384 + 0j), so x = y.
+
+The reference model (``model/xtc_model.py``) computes exactly this, and the testbench compares every output sample with it.
+
+Ring and sweeps
+---------------
+
+The estimate vector of a tone is four 128-bit beats, beat b holding z of lines 4b to 4b+3. It visits partitions 0, 1, 2 and 3 on the first sweep, returns through the exit stage, the return path and the entry to partition 0, and visits the four partitions again on the second sweep. The four partitions therefore work on different tones at once.
+
+A visit is the work of one partition on one tone: it updates the partition's four lines in order. On the first sweep a partition's own beat holds y of its lines; it is kept in the y store until the second visit, where it is needed again as y_k.
+
+On the second sweep the later partitions still need z, and the output needs x. A partition therefore sends its four new z values in its own estimate beat, as on the first sweep, and its four x values in an output beat (header kind 1). Later partitions pass output beats on unused. Partition 3 sends no estimate beat on the second sweep, so that only the four output beats of the tone reach the exit stage, in the order 0 to 3.
+
+Beats on each link
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - first sweep
+     - second sweep
+   * - entry to partition 0
+     - 4 estimate beats (y)
+     - 4 estimate beats
+   * - partition p to p+1
+     - 4 estimate beats
+     - 4 estimate beats and p+1 output beats
+   * - partition 3 to exit
+     - 4 estimate beats
+     - 4 output beats
+
+The largest is 7 beats, from partition 2 to partition 3. The sender marks its last beat of a tone with the header bit last: its own estimate beat on the first sweep, its own output beat on the second.
+
+Forwarding and order
+~~~~~~~~~~~~~~~~~~~~
+
+A partition holds two tones: the one it computes and the next one, which it receives. Each has an estimate set of 16 entries. The beats of one tone never mix with those of another on a link: every beat of tone T crosses a link before any beat of the next tone.
+
+A partition forwards a tone's other beats (the estimate beats of other partitions' lines and the output beats it received) when its visit of that tone starts, and forwards any of them that arrive later as they arrive. It sends its own estimate beat when its last line is final, and its own output beat when its last normalization is final. It starts forwarding the next tone only after the last beat of the current one has gone. Forwarding only from the start of a visit is what keeps a partition at two tones: the downstream partition cannot receive tone T before it has finished receiving T-1, and it starts computing T-1 only after computing T-2.
+
+Early start
+~~~~~~~~~~~
+
+A visit can start before the upstream partition's own beat has arrived. The visit starts once the tone's set holds every estimate beat but the upstream partition's (partition p-1, or partition 3 for partition 0). Each line takes the upstream partition's lines last, and the sequencer stops issuing in any cycle in which a term needs a beat that has not arrived.
+
+Partition schedule
+------------------
+
+LANES complex multiply-accumulate lanes work on the same line in every cycle. One slot is one lane in one cycle. The terms of line k are numbered by position q = 0 to 14, term q using j = (k + 1 + q) mod 16, so that the previous line (j = k - 1) is the last term and the upstream partition's four lines are the last four terms of line 0 of the partition.
+
+A line has a normalization slot (NORM) in slot 4 LANES + LANES - 1, that is, in cycle 4 and the last lane. Line 0 of every visit has one. Lines 1 to 3 have one on the second sweep only, where it normalizes the previous line: x of line l-1 is computed in line l's NORM slot. The terms fill the other slots in position order. A line lasts ceil(n / LANES) cycles, with n = 15 terms plus one for a NORM slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - line cycles, sweep 1
+     - line cycles, sweep 2
+     - visit, sweep 1
+     - visit, sweep 2
+     - cycles per tone
+   * - 2
+     - 8
+     - 8
+     - 32
+     - 32
+     - 64
+   * - 3
+     - 6 (line 0), 5
+     - 6
+     - 21
+     - 24
+     - 45
+
+At LANES 2 each line is: cycles 0 to 3 terms q0 to q7, cycle 4 term q8 and NORM, cycles 5 to 7 terms q9 to q14. The free NORM slot of a first-sweep line is idle.
+
+Pipeline and the one-cycle finalize
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A term issued in cycle c has its SRAM address and estimate index presented in cycle c, its coefficient and operand registered at the end of c+1 (the coefficient at the SRAM's pins), its product in two multiply stages, and is added to the lane's accumulator at the end of c+4. After a line's last issue cycle e, the finalize stage in cycle e+5 adds the lanes' accumulators, subtracts the sum from y_k, rounds and saturates, and writes z_k into the estimate set at the end of e+5. A term issued in cycle e+5 reads it in its operand stage e+6. Since a line's last issue cycle is the cycle before the next line starts, the earliest slot that can use the previous line's result is cycle 4 of the next line. That is where the previous line's term (q14 at cycle 7, or cycle 5 at LANES 3) and its normalization (NORM, cycle 4) lie.
+
+A NORM slot uses the lane's multiplier with dinv_k in place of a coefficient, and its product goes to a separate rounding path in the finalize stage rather than to the accumulator, so it never meets a line's finalize. dinv_k is stored at position 15 of line k's row, in the upper half of word 7; the word is read anyway for term q14, and its upper half is kept in the dinv register for the NORM slot that follows. The NORM slot therefore reads no SRAM.
+
+The last normalization
+~~~~~~~~~~~~~~~~~~~~~~
+
+The last line of a second-sweep visit has no NORM slot in its own visit. Its normalization is pending from the end of the visit (cycle E, the cycle after the last issue) and can be issued from cycle E+4. If a visit starts in cycles E to E+4, the pending normalization takes the NORM slot of that visit's line 0, in cycle 4 of the visit, which is E+4 or later. Otherwise the sequencer issues it alone in cycle E+4. A second-sweep visit starts only after the previous output beat has been sent, since there is one output beat register.
+
+At LANES 2, with visits back to back, the last normalization of tone T is issued in cycle 36 of T's visit and its x is final in cycle 41.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+Each partition has two RM_IHPSG13_1P_512x64_c2_bm_bist, A and B. A row (line l of the partition, group g) is 8 words; word w holds positions 2w (bits 31:0) and 2w+1 (bits 63:32). Word w of line l's row is in SRAM (w + l) mod 2 at address 16g + 4l + (w >> 1). Each SRAM holds 448 of its 512 words.
+
+Every cycle reads at most two consecutive words of one row, which lie in different SRAMs, so no lane count in the accepted range meets a conflict. At LANES 2, cycles 0 to 4 of a line read one word and cycles 5 to 7 two. A coefficient write or read from the control port uses an SRAM in a cycle that the lanes leave free.
+
+Read data are captured by registers at the SRAM's pins with no logic between, because the access takes 6.48 ns of the 8.49 ns period at the slow corner. ``A_DLY`` is tied to 1. For tones without a group, the coefficient and dinv operands are forced after those registers.
+
+Coefficient writes against tones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of a row of group g is held at the partition until no tone of group g is between the start of its first visit and the end of its second visit there (the y store, the current second-sweep visit and a pending last normalization are checked). From then until word 7 is written, no tone of group g starts a first visit. Each tone therefore reads the row entirely old or entirely new on both sweeps.
+
+Top level
+---------
+
+Input and entry
+~~~~~~~~~~~~~~~
+
+The tone input stage registers each beat, counts beats and tones, reads ``sos`` and ``sync`` with beat 0, and holds up to two tones. The capture tap writes every fourth tone of a captured symbol into the capture SRAMs as it arrives.
+
+The entry to partition 0 is slotted. A window counter alternates a new-tone window and a return window, each as long as a visit (32 cycles at LANES 2; 21 and 24 at LANES 3). A new tone is admitted only in the first cycle of a new-tone window, and a returning tone only in the first cycle of a return window; a tone that misses its window waits for the next. While no tone is in the ring the counter is held at the start of a new-tone window, so the first tone of a burst enters at once. At most six tones are in the ring (admitted and not yet delivered to the exit stage), which is the depth of each partition's y store.
+
+The return trip of a tone at LANES 2 ends in time for the return window 160 cycles after its admission, so partition 0 alternates one new and one returning tone, each visit directly after the other.
+
+Exit, return and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The exit stage after partition 3 sends first-sweep beats into the return path and second-sweep output beats to the tone output stage. The return path runs along the notch's two edges in register stages about every 1.5 mm. The tone output stage sends the four output beats of each tone on ``tout_`` with ``sos`` and ``sync`` from the header. Backpressure on ``tout_ready`` stops the ring from the exit backwards without losing or reordering a tone.
+
+Link stages
+~~~~~~~~~~~
+
+Every ring link is registered at both ends. A stage registers valid, data and header, and ready is registered too; each receiver holds two beats beyond its input register so that the late ready loses nothing. Partitions 0 and 1, and 2 and 3, face each other across a channel and are connected directly. The top places three stages between the input stage and partition 0, the corner stage between partitions 1 and 2, and the exit stage after partition 3.
+
+Freedom from deadlock
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition holds at most two tones, and its computing tone needs nothing from downstream to finish computing: all its beats come from upstream, and they arrive in order ahead of the next tone's. A partition can only be blocked in sending. Downstream partition p+1 accepts tone T's beats into a free set once it has sent every beat of T-2, so the blocking chain ends either at ``tout_ready``, which is outside the ring, or at the entry. The entry admits a new tone only when fewer than six tones are in the ring, while the ring between the entry and the exit holds eight sets in its partitions and at least one tone in its stages, so some set is free and the tone in front of it can move. Returning tones wait only for their own window, which comes every 64 cycles. Sweep-two tones leave at the exit, so once ``tout_ready`` rises every tone reaches the output.
+
+Latency
+-------
+
+Latency is counted from a tone's first input beat to its last output beat, without contention: tones one every 64 cycles, ``tout_ready`` high. The derivation at the chosen LANES is in section Size and latency, with the figure measured by the workload run of the testbench.
+
+Configuration and control
+-------------------------
+
+The packet decoder checks a request whole before it acts, so a malformed packet has no effect. It reorders a coefficient row from line order (data word j+1 for g_kj) into issue positions, sends it to the partition that owns line k as eight control requests, and replies when the last has been answered. Capture, BIST and status are handled in the top. Each partition has its own control request and response link from the top.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - notes
+   * - func
+     - ``clk``, 8.4918 ns, uncertainty 0.25 ns setup and 0.05 ns hold
+     -
+   * - bist
+     - ``clk`` as in func
+     - BIST enable of every SRAM set by case analysis
+   * - shift
+     - ``scan_clk0`` to ``scan_clk4``, 20 ns, group g's rising edge at 4g ns, uncertainty 0.6 ns setup and 0.05 ns hold
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - capture
+     - ``scan_clk0`` to ``scan_clk4``, 20 ns, in phase, same uncertainty
+     - ``scan_en`` 0, ``test_mode`` 1
+
+Each shift group has its own clock mux in the top, placed at the partition's clock pin (group 4 at the top's own tree root), selecting ``scan_clk`` g when ``test_mode`` is high. The top's tree balances ``clk`` to the five mux inputs. The scan clocks never run together with ``clk``.
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and in each partition, each on its own clock. In test mode the synchronizers are bypassed so that scan controls the reset. The minimum length is 4 cycles (see *Yenisei-XTC interface*, section Reset).
+
+Clock gating uses sg13g2_slgcp_1 behind a wrapper, with its scan enable input driven by ``scan_en``, on the estimate sets, the y store, the output beat register and the top's packet and input buffers.
+
+Test
+----
+
+Every flip-flop is on a scan chain. Chains stay within one shift group, and all chains have lengths within 10% of each other. The chain count of each level is set from its flop count at synthesis (section Size and latency). The scan and BIST description for the chip's test controller is in *Yenisei-XTC test description*.
+
+Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the core clock: each partition's engine tests its two SRAMs, and the top's engine its four capture SRAMs. An engine holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and one cycle after each change of ``A_BIST_EN``, as the SRAM data sheet requires. An assertion in the SRAM wrapper checks this in every simulation.
+
+Size and latency
+----------------
+
+Counted at the first synthesis; see the table below, which is filled from the synthesis runs in runs/.
