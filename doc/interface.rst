@@ -373,7 +373,7 @@ Partition ports
      - ``SCAN_CHAINS``
      - the partition's scan chains
 
-Every input of the partition goes straight into a flip-flop, and every output comes straight from one. The receiving side of each stream holds at least two beats beyond its input register, so a registered ready that is one cycle late loses nothing.
+Every input of the partition goes straight into a flip-flop, and every output comes straight from one. Ready is driven from a flip-flop as well, and the sender uses it directly to advance its own output register. The receiver's skid register takes the beat that arrives in the cycle in which ready falls, so a link stage adds one cycle of latency and passes one beat every cycle.
 
 Ring beat header
 ~~~~~~~~~~~~~~~~

@@ -166,7 +166,7 @@ The exit stage after partition 3 sends first-sweep beats into the return path an
 Link stages
 ~~~~~~~~~~~
 
-Every ring link is registered at both ends. A stage registers valid, data and header, and ready is registered too; each receiver holds two beats beyond its input register so that the late ready loses nothing. Partitions 0 and 1, and 2 and 3, face each other across a channel and are connected directly. The top places three stages between the input stage and partition 0, the corner stage between partitions 1 and 2, and the exit stage after partition 3.
+Every ring link is registered at both ends. A stage registers valid, data and header, and drives ready from a flip-flop. Its skid register takes the beat sent in the cycle in which ready falls, so a stage adds one cycle of latency and passes a beat every cycle. Partitions 0 and 1, and 2 and 3, face each other across a channel and are connected directly. The top places three stages between the input stage and partition 0, the corner stage between partitions 1 and 2, and the exit stage after partition 3.
 
 Freedom from deadlock
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,59 @@
+Yenisei-XTC design review
+=========================
+
+The architecture was reviewed against the requirements before design work started. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix now in the specification and the test or run that covers it. Findings from later work are added at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - On the second sweep one 128-bit beat per partition cannot carry both the new z, which the later partitions need, and x, which the output needs. Sending x breaks partitions 1 to 3, sending z leaves lines 0 to 11 unnormalized, and the last line's normalization had no slot.
+     - serious
+     - Each partition sends an output beat besides its estimate beat on the second sweep (up to 7 beats a link), later partitions pass it on, and partition 3 sends only output beats. Every line has a NORM slot in cycle 4; the last line's normalization takes the next visit's line-0 NORM slot or issues alone (specification, section The last normalization).
+     - Testbench: every run compares all 16 outputs of every tone with the bit-exact model; workload run at full rate.
+   * - R2
+     - Forwarding beats as soon as they arrive brings a third tone into a partition that holds two sets. At full rate each visit then waits 3 to 5 cycles (about 70 cycles a tone), and with four tones in flight partition 3 deadlocks; output beats of two tones interleave.
+     - serious
+     - A partition forwards a tone's other beats only from the start of its visit, all beats of one tone cross a link before the next tone's, the entry is slotted and the ring holds at most six tones (specification, section Freedom from deadlock).
+     - Workload run (``cycles_per_tone`` at most 64); backpressure run with ``tout_ready`` low and toggling while the ring is full; tone order checked at ``tout_`` in every run.
+   * - R3
+     - With 40% outside on every partition port, each side of a direct link can use 5.1 ns, 10.2 ns together against 8.24 ns, and the ready path likewise. Each level passes alone and only flat timing fails. The same links are timed between offset shift groups, because the scan flop's D check does not depend on scan enable.
+     - serious
+     - Every ring and control port of the partition is registered at its pin, ready through a skid buffer, with 60% of the period outside in the partition's own configuration. Shift-mode links between groups keep the default relation and are not hold-repaired against the offset.
+     - Flat timing across the levels at every top run, in every mode at both corners (not yet run: the top has been placed, not routed).
+   * - R4
+     - At 2 lanes partition 0 is always busy, so one input stall delays every later tone of the symbol, and the largest latency over such a run exceeds 330 cycles.
+     - serious
+     - Latency is defined without contention (one tone every 64 cycles, ``tout_ready`` high); stall runs check order and values. Lines take the upstream partition's terms last so a visit starts early.
+     - Workload run (``latency_cycles`` at most 330); stall run with input stalls inside tones, checking recovery and order.
+   * - R5
+     - A BIST start while tones flow raises ``A_BIST_EN`` next to functional reads, against the SRAM data sheet; tones in flight read garbage and later tones use March patterns. Static timing cannot see this because the bist mode fixes ``A_BIST_EN``.
+     - serious
+     - BIST is an exclusive state: ``tin_ready`` drops at a tone boundary, requests are refused, the ring and output drain, and each SRAM has ``A_MEN`` and ``A_BIST_MEN`` low for a cycle before and after every change of ``A_BIST_EN``. Contents are declared lost.
+     - BIST run started during traffic; guard-cycle assertion in the SRAM wrapper and in the bench's SRAM model at all twelve SRAMs; memory BIST simulation on the final netlist (not yet run).
+   * - R6
+     - Sized from synthesized area, the partition ends near 58 to 62% once the tree, repair and scan are added, and no longer fits the planned outline.
+     - serious
+     - The partition and the L are sized from the expected final area and corrected from the first placed run.
+     - Floorplan check scripts on the placed levels (utilization, channel widths); final utilization after routing (not yet run).
+   * - R7
+     - A coefficient write in a free SRAM cycle can fall between a tone's two visits, so that tone uses old coefficients on one sweep and new ones on the other, and which tones are affected moves with every stall.
+     - minor
+     - The partition holds a row write until no tone of that group is between its two visits, and locks first visits of the group until the row is complete.
+     - coef_live run: rows rewritten while their group's tones flow, each tone checked against the old and the new row version.
+   * - R8
+     - Up to 460 tones fit a symbol at full rate, but only 448 have a group; tones 448 and above read words that no packet writes (X in gate simulation).
+     - minor
+     - Tones 448 and above pass through with g = 0 and dinv = 1 and are counted in ``unmapped_tones``; the decoder refuses groups above 27.
+     - packets run: a 460-tone symbol and out-of-range packets, with the status count checked.
+   * - R9
+     - The plan placed the clock muxes both at the partitions' clock pins and in the corner square; where they sit decides where the five trees split and the skew on the links between partitions.
+     - minor
+     - Each mux sits at its partition's clock pin, and the top's tree balances the five mux inputs.
+     - Flat timing of the links 0 to 1 and 2 to 3 at both corners and the skew script (not yet run: needs the routed levels).

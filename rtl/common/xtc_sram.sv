@@ -1,0 +1,83 @@
+module xtc_sram #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             men,
+  input  logic             wen,
+  input  logic             ren,
+  input  logic [8:0]       addr,
+  input  logic [WIDTH-1:0] din,
+  output logic [WIDTH-1:0] dout,
+  input  logic             bist_en,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [8:0]       bist_addr,
+  input  logic [WIDTH-1:0] bist_din,
+  input  logic             bist_hold
+);
+
+  logic macro_men;
+
+  assign macro_men = men & ~bist_hold;
+
+  generate
+    if (WIDTH == 64) begin : g_512x64
+      RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({WIDTH{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_din),
+        .A_BIST_BM   ({WIDTH{1'b1}})
+      );
+    end else if (WIDTH == 32) begin : g_512x32
+      RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({WIDTH{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_din),
+        .A_BIST_BM   ({WIDTH{1'b1}})
+      );
+    end
+  endgenerate
+
+  // guard cycles around every switch of the bist enable, as the data sheet requires
+  logic bist_en_previous;
+  logic access_previous;
+
+  always_ff @(posedge clk) begin
+    bist_en_previous <= bist_en;
+    access_previous <= macro_men | bist_men;
+  end
+
+  always @(posedge clk) begin
+    if (bist_en != bist_en_previous) begin
+      assert (!access_previous && !(macro_men || bist_men));
+    end
+  end
+
+endmodule

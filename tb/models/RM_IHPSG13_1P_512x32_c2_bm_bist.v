@@ -1,0 +1,115 @@
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+    input         A_CLK,
+    input         A_MEN,
+    input         A_WEN,
+    input         A_REN,
+    input  [8:0]  A_ADDR,
+    input  [31:0] A_DIN,
+    input         A_DLY,
+    output [31:0] A_DOUT,
+    input  [31:0] A_BM,
+    input         A_BIST_CLK,
+    input         A_BIST_EN,
+    input         A_BIST_MEN,
+    input         A_BIST_WEN,
+    input         A_BIST_REN,
+    input  [8:0]  A_BIST_ADDR,
+    input  [31:0] A_BIST_DIN,
+    input  [31:0] A_BIST_BM
+);
+
+  localparam WORDS = 512;
+  localparam WIDTH = 32;
+
+  reg [WIDTH-1:0] memory [0:WORDS-1];
+  reg [WIDTH-1:0] read_data;
+  reg             read_faulty;
+  reg             faulty;
+  integer         fault_from;
+  integer         word;
+
+  // port select
+  wire             port_clk  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  wire             port_men  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  wire             port_wen  = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  wire             port_ren  = A_BIST_EN ? A_BIST_REN  : A_REN;
+  wire [8:0]       port_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [WIDTH-1:0] port_din  = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  wire [WIDTH-1:0] port_bm   = A_BIST_EN ? A_BIST_BM   : A_BM;
+  wire [WIDTH-1:0] merged    = (memory[port_addr] & ~port_bm) | (port_din & port_bm);
+
+  initial begin
+    for (word = 0; word < WORDS; word = word + 1)
+      memory[word] = $urandom;
+    read_data = $urandom;
+    read_faulty = 1'b0;
+  end
+
+  // operation table
+  always @(posedge port_clk)
+    if (port_men && port_ren) begin
+      read_data <= port_wen ? merged : memory[port_addr];
+      read_faulty <= faulty && port_addr >= fault_from[8:0];
+    end
+
+  always @(posedge port_clk)
+    if (port_men && port_wen)
+      memory[port_addr] <= merged;
+
+  assign A_DOUT = {read_data[WIDTH-1:1], read_data[0] & !read_faulty};
+
+  // fault injection
+  string  fault_path;
+  string  own_path;
+  integer start;
+
+  initial begin
+    faulty = 1'b0;
+    fault_from = 0;
+    own_path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path) && fault_path.len() > 0)
+      for (start = 0; start + fault_path.len() <= own_path.len(); start = start + 1)
+        if (own_path.substr(start, start + fault_path.len() - 1) == fault_path)
+          faulty = 1'b1;
+    if (faulty) begin
+      if (!$value$plusargs("sram_fault_from=%d", fault_from))
+        fault_from = 0;
+      $display("sram fault: %m reads data bit 0 as 0 from word %0d", fault_from);
+    end
+    if ($test$plusargs("sram_list"))
+      $display("sram: %m");
+  end
+
+  // bist enable guard
+  reg     enable_last;
+  reg     access_last;
+  reg     armed;
+  integer quiet;
+  integer edges;
+
+  initial begin
+    enable_last = 1'b0;
+    access_last = 1'b0;
+    armed = 1'b0;
+    quiet = 0;
+    edges = 0;
+  end
+
+  // the check arms only after four quiet cycles, so a random state before the first reset
+  // cannot fire it, and a model that never armed says so at the end
+  always @(posedge A_CLK) begin
+    if (armed && A_BIST_EN != enable_last && (access_last || A_MEN || A_BIST_MEN))
+      $error("A_BIST_EN changed to %b without A_MEN and A_BIST_MEN low in the cycle before and after", A_BIST_EN);
+    quiet = (A_MEN || A_BIST_MEN || A_BIST_EN) ? 0 : quiet + 1;
+    if (quiet >= 4)
+      armed = 1'b1;
+    enable_last = A_BIST_EN;
+    access_last = A_MEN || A_BIST_MEN;
+    edges = edges + 1;
+  end
+
+  final
+    if (!armed && edges > 64)
+      $error("bist enable guard never armed: A_MEN, A_BIST_MEN and A_BIST_EN were never low for four cycles");
+
+endmodule

@@ -1,0 +1,1168 @@
+module xtc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SCAN_BUS   = 512;
+  localparam int TONE_DEPTH = 4096;
+  localparam int WORD_DEPTH = 16384;
+  localparam int MAX_TONES  = 1024;
+
+  localparam int PACE_FULL   = 0;
+  localparam int PACE_TONE64 = 1;
+  localparam int PACE_STALL  = 2;
+
+  localparam logic [2:0] CHECK_EXACT       = 3'd0;
+  localparam logic [2:0] CHECK_COUNTS      = 3'd1;
+  localparam logic [2:0] CHECK_POLL_COUNTS = 3'd2;
+  localparam logic [2:0] CHECK_POLL_STATE  = 3'd3;
+  localparam logic [2:0] CHECK_POLL_FAIL   = 3'd4;
+
+  localparam logic [15:0] TAG_NONE = 16'h0000;
+  localparam logic [15:0] TAG_OWN  = 16'hfffc;
+  localparam logic [15:0] TAG_POLL = 16'hfffd;
+  localparam logic [15:0] TAG_BIST = 16'hfffe;
+
+  // status read, and a coefficient read of group 3 line 10 with spare bits set for the echo
+  localparam logic [31:0] POLL_HEADER = 32'h6000_0000;
+  localparam logic [31:0] BUSY_HEADER = 32'h20a3_6adc;
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic        first;
+    logic        last;
+    logic [31:0] data;
+  } request_t;
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [2:0]  check;
+    logic [32:0] mask;
+    logic [32:0] word;
+  } reply_t;
+
+  typedef logic [32:0]  word_queue_t[$];
+  typedef logic [129:0] beat_queue_t[$];
+  typedef int           int_queue_t[$];
+
+  // ports
+  logic                clk;
+  logic                rst_n;
+  logic                tin_valid;
+  wire                 tin_ready;
+  logic [127:0]        tin_data;
+  logic                tin_sos;
+  logic                tin_sync;
+  wire                 tout_valid;
+  logic                tout_ready;
+  wire  [127:0]        tout_data;
+  wire                 tout_sos;
+  wire                 tout_sync;
+  logic                cin_valid;
+  wire                 cin_ready;
+  logic [31:0]         cin_data;
+  logic                cin_last;
+  wire                 cout_valid;
+  logic                cout_ready;
+  wire  [31:0]         cout_data;
+  wire                 cout_last;
+  logic [4:0]          scan_clk;
+  logic                test_mode;
+  logic                scan_en;
+  logic [SCAN_BUS-1:0] scan_in;
+  wire  [SCAN_BUS-1:0] scan_out;
+
+  // the scan buses are wider than any chain count, so every scan_in bit of the design is
+  // driven whatever width synthesis gives the port
+  xtc_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .tin_valid  (tin_valid),
+    .tin_ready  (tin_ready),
+    .tin_data   (tin_data),
+    .tin_sos    (tin_sos),
+    .tin_sync   (tin_sync),
+    .tout_valid (tout_valid),
+    .tout_ready (tout_ready),
+    .tout_data  (tout_data),
+    .tout_sos   (tout_sos),
+    .tout_sync  (tout_sync),
+    .cin_valid  (cin_valid),
+    .cin_ready  (cin_ready),
+    .cin_data   (cin_data),
+    .cin_last   (cin_last),
+    .cout_valid (cout_valid),
+    .cout_ready (cout_ready),
+    .cout_data  (cout_data),
+    .cout_last  (cout_last),
+    .scan_clk0  (scan_clk[0]),
+    .scan_clk1  (scan_clk[1]),
+    .scan_clk2  (scan_clk[2]),
+    .scan_clk3  (scan_clk[3]),
+    .scan_clk4  (scan_clk[4]),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // case files
+  xtc_tb_hexfile #(.NAME("setup_cin.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) setup_cin_file ();
+  xtc_tb_hexfile #(.NAME("setup_cout.hex"), .WIDTH(33),  .DEPTH(WORD_DEPTH)) setup_cout_file ();
+  xtc_tb_hexfile #(.NAME("live_cin.hex"),   .WIDTH(33),  .DEPTH(WORD_DEPTH)) live_cin_file ();
+  xtc_tb_hexfile #(.NAME("live_cout.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) live_cout_file ();
+  xtc_tb_hexfile #(.NAME("after_cin.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) after_cin_file ();
+  xtc_tb_hexfile #(.NAME("after_cout.hex"), .WIDTH(33),  .DEPTH(WORD_DEPTH)) after_cout_file ();
+  xtc_tb_hexfile #(.NAME("post_cin.hex"),   .WIDTH(33),  .DEPTH(WORD_DEPTH)) post_cin_file ();
+  xtc_tb_hexfile #(.NAME("post_cout.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) post_cout_file ();
+  xtc_tb_hexfile #(.NAME("tin.hex"),        .WIDTH(130), .DEPTH(TONE_DEPTH)) tin_file ();
+  xtc_tb_hexfile #(.NAME("tout.hex"),       .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_file ();
+  xtc_tb_hexfile #(.NAME("tout_new.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_new_file ();
+  xtc_tb_hexfile #(.NAME("post_tin.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) post_tin_file ();
+  xtc_tb_hexfile #(.NAME("post_tout.hex"),  .WIDTH(130), .DEPTH(TONE_DEPTH)) post_tout_file ();
+
+  word_queue_t setup_req, setup_rep, live_req, live_rep, after_req, after_rep, post_req, post_rep;
+  beat_queue_t main_in, main_out, main_new, post_in, post_out, no_beats;
+
+  // run control
+  string test;
+  real   period;
+  int    fail_bit;
+  int    expected_fail;
+  bit    clock_on;
+  bit    judging;
+  bit    in_reset;
+  int    cycle;
+  int    release_edges;
+  int    last_activity;
+  bit    watch_post_reset;
+
+  // tone input
+  beat_queue_t tin_beats;
+  int          tin_next;
+  int          tin_stop;
+  bit          tin_taken;
+  int          tin_gap;
+  bit          tin_hold;
+  int          tin_hold_at;
+  int          tin_blocked;
+  int          pace;
+  int          tone_due_cycle;
+  int          tone_index;
+  int          unmapped;
+  int          in_cycle [MAX_TONES];
+
+  // tone output
+  string       tout_name;
+  beat_queue_t tout_beats;
+  beat_queue_t tout_alt;
+  bit          tout_dual;
+  int          tout_next;
+  int          tout_stop;
+  int          tones_out;
+  bit          tout_pending;
+  logic [129:0] tout_held;
+  bit          old_match;
+  bit          new_match;
+  int          out_cycle [MAX_TONES];
+
+  // configuration port
+  request_t    cin_words[$];
+  bit          cin_taken;
+  int          cin_gap;
+  bit          cin_stalls;
+  bit          cout_random;
+  reply_t      reply_expect[$];
+  int          requests_done;
+  int          replies_started;
+  int          replies_done;
+  int          error_replies;
+  int          own_errors;
+  bit          reply_first;
+  int          reply_word;
+  bit          cout_pending;
+  logic [32:0] cout_held;
+  int          tag_first_cycle[int];
+  int          tag_reply_cycle[int];
+
+  // bist
+  bit          bist_reply_seen;
+  bit          poll_done;
+  int          poll_state;
+  int          poll_accept_cycle;
+  bit          ready_guard;
+  int          guard_from_beat;
+  int          ready_high_cycle;
+
+  // coefficient writes during traffic
+  int          tone_group [MAX_TONES];
+  int          live_group[$];
+  int          live_opcode[$];
+  bit          group_new [32];
+  int          group_old_tones [32];
+  int          group_new_tones [32];
+
+  // shift
+  bit          shift_run;
+
+  task automatic fail(input string message);
+    $display("%s", message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic int_queue_t packet_starts(input word_queue_t words);
+    int_queue_t starts;
+    int         open;
+
+    open = 0;
+    for (int i = 0; i < words.size(); i++) begin
+      if (open == 0)
+        starts.push_back(i);
+      open = words[i][32] ? 0 : 1;
+    end
+    starts.push_back(words.size());
+    return starts;
+  endfunction
+
+  function automatic word_queue_t words_of(input int count, input int which);
+    word_queue_t words;
+
+    for (int i = 1; i <= count; i++)
+      case (which)
+        0: words.push_back(setup_cin_file.entry[i]);
+        1: words.push_back(setup_cout_file.entry[i]);
+        2: words.push_back(live_cin_file.entry[i]);
+        3: words.push_back(live_cout_file.entry[i]);
+        4: words.push_back(after_cin_file.entry[i]);
+        5: words.push_back(after_cout_file.entry[i]);
+        6: words.push_back(post_cin_file.entry[i]);
+        default: words.push_back(post_cout_file.entry[i]);
+      endcase
+    return words;
+  endfunction
+
+  function automatic beat_queue_t beats_of(input int count, input int which);
+    beat_queue_t beats;
+
+    for (int i = 1; i <= count; i++)
+      case (which)
+        0: beats.push_back(tin_file.entry[i]);
+        1: beats.push_back(tout_file.entry[i]);
+        2: beats.push_back(tout_new_file.entry[i]);
+        3: beats.push_back(post_tin_file.entry[i]);
+        default: beats.push_back(post_tout_file.entry[i]);
+      endcase
+    return beats;
+  endfunction
+
+  // request and reply queues
+  task automatic queue_packets(input word_queue_t req, input word_queue_t rep, input int first,
+                               input int last, input int tag_base);
+    int_queue_t  req_starts;
+    int_queue_t  rep_starts;
+    logic [31:0] header;
+    logic [15:0] tag;
+    logic [2:0]  check;
+
+    req_starts = packet_starts(req);
+    rep_starts = packet_starts(rep);
+    if (req_starts.size() != rep_starts.size())
+      fail($sformatf("case file error: %0d request packets but %0d replies",
+                     req_starts.size() - 1, rep_starts.size() - 1));
+
+    for (int p = first; p <= last; p++) begin
+      header = req[req_starts[p]][31:0];
+      tag = header[31:28] == 4'd5 ? TAG_BIST : tag_base == 0 ? TAG_NONE : 16'(tag_base + p);
+
+      for (int w = req_starts[p]; w < req_starts[p+1]; w++)
+        cin_words.push_back('{tag, w == req_starts[p], req[w][32], req[w][31:0]});
+
+      for (int w = rep_starts[p]; w < rep_starts[p+1]; w++) begin
+        check = CHECK_EXACT;
+        if (header[31:28] == 4'd6 && w == rep_starts[p] + 1 && rep[rep_starts[p]][27:24] == 4'd0)
+          check = CHECK_COUNTS;
+        reply_expect.push_back('{tag, check, {33{1'b1}}, rep[w]});
+      end
+    end
+  endtask
+
+  task automatic queue_all(input word_queue_t req, input word_queue_t rep, input int tag_base);
+    if (req.size() != 0 || rep.size() != 0)
+      queue_packets(req, rep, 0, packet_starts(req).size() - 2, tag_base);
+  endtask
+
+  task automatic queue_poll();
+    poll_done = 1'b0;
+    cin_words.push_back('{TAG_POLL, 1'b1, 1'b1, POLL_HEADER});
+    reply_expect.push_back('{TAG_POLL, CHECK_EXACT, {33{1'b1}}, {1'b0, POLL_HEADER[31:28], 4'd0, POLL_HEADER[23:0]}});
+    reply_expect.push_back('{TAG_POLL, CHECK_POLL_COUNTS, {33{1'b1}}, 33'd0});
+    reply_expect.push_back('{TAG_POLL, CHECK_POLL_STATE, {1'b1, {25{1'b1}}, 7'd0}, 33'd0});
+    reply_expect.push_back('{TAG_POLL, CHECK_POLL_FAIL, {1'b1, {20{1'b1}}, 12'd0}, {1'b1, 32'd0}});
+  endtask
+
+  task automatic start_tones(input beat_queue_t beats_in, input beat_queue_t beats_out,
+                             input beat_queue_t beats_alt, input int mode, input string name);
+    tin_beats = beats_in;
+    tin_next = 0;
+    tin_stop = beats_in.size();
+    tin_hold = 1'b0;
+    pace = mode;
+    tone_due_cycle = 0;
+    tout_name = name;
+    tout_beats = beats_out;
+    tout_alt = beats_alt;
+    tout_dual = beats_alt.size() != 0;
+    tout_next = 0;
+    tout_stop = beats_out.size();
+    tones_out = 0;
+    for (int t = 0; t < MAX_TONES; t++) begin
+      in_cycle[t] = -1;
+      out_cycle[t] = -1;
+    end
+  endtask
+
+  // waiting
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_replies();
+    while (cin_words.size() != 0 || reply_expect.size() != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_tones();
+    while (tin_next < tin_stop || tout_next < tout_stop)
+      @(posedge clk);
+  endtask
+
+  // reset
+  task automatic check_quiet(input string when);
+    if (tin_ready || cin_ready || tout_valid || cout_valid)
+      fail($sformatf("RESET %s at cycle %0d: tin_ready %b cin_ready %b tout_valid %b cout_valid %b",
+                     when, cycle, tin_ready, cin_ready, tout_valid, cout_valid));
+  endtask
+
+  task automatic assert_reset(input bit judge_now);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    release_edges = 0;
+
+    tin_valid = 1'b0;
+    tin_taken = 1'b0;
+    tin_gap = 0;
+    tin_stop = tin_next;
+    tout_stop = tout_next;
+    tout_pending = 1'b0;
+    tone_index = 0;
+    unmapped = 0;
+
+    cin_valid = 1'b0;
+    cin_last = 1'b0;
+    cin_taken = 1'b0;
+    cin_gap = 0;
+    cin_words.delete();
+    reply_expect.delete();
+    requests_done = 0;
+    replies_started = 0;
+    replies_done = 0;
+    error_replies = 0;
+    own_errors = 0;
+    reply_first = 1'b1;
+    cout_pending = 1'b0;
+
+    // after a random start the flops can keep their state until the first clock edge in reset,
+    // since no reset edge may reach them, so the first reset is judged from that edge on
+    if (judge_now) begin
+      judging = 1'b1;
+      #(0.1 * period);
+      check_quiet("just after rst_n fell");
+    end else begin
+      @(posedge clk);
+      #(0.1 * period);
+      judging = 1'b1;
+    end
+  endtask
+
+  task automatic release_reset(input bit offer_post);
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+    if (offer_post) begin
+      queue_all(post_req, post_rep, 0);
+      watch_post_reset = 1'b1;
+      if (cin_words.size() != 0) begin
+        cin_valid = 1'b1;
+        {cin_last, cin_data} = {cin_words[0].last, cin_words[0].data};
+      end
+    end
+  endtask
+
+  task automatic reset_pulse(input int cycles, input bit judge_now, input bit offer_post);
+    realtime fall;
+
+    @(posedge clk);
+    #(0.3 * period);
+    fall = $realtime;
+    assert_reset(judge_now);
+    #(fall + cycles * period - $realtime);
+    release_reset(offer_post);
+  endtask
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    wait (clock_on);
+    forever begin
+      #(period / 2.0) clk = 1'b1;
+      #(period / 2.0) clk = 1'b0;
+    end
+  end
+
+  // port monitor
+  always @(posedge clk) begin
+    cycle++;
+    if (judging) begin
+      if (!rst_n || release_edges < 2)
+        check_quiet(rst_n ? "before the synchronizer released" : "while rst_n was low");
+      else begin
+        sample_tin();
+        sample_tout();
+        sample_cin();
+        sample_cout();
+        if (cycle - last_activity > 5000 &&
+            (tin_next < tin_stop || tout_next < tout_stop || cin_words.size() != 0 || reply_expect.size() != 0))
+          fail($sformatf("HANG no transfer for 5000 cycles at cycle %0d: tin beat %0d of %0d, %s beat %0d of %0d, %0d request and %0d reply words left",
+                         cycle, tin_next, tin_stop, tout_name, tout_next, tout_stop, cin_words.size(), reply_expect.size()));
+      end
+      if (rst_n && release_edges < 1000000)
+        release_edges++;
+    end
+  end
+
+  task automatic sample_tin();
+    int tone;
+
+    if (ready_guard && tin_ready && ready_high_cycle < 0)
+      ready_high_cycle = cycle;
+
+    if (tin_valid && tin_ready) begin
+      tone = tin_next / 4;
+      if (tin_next % 4 == 0) begin
+        in_cycle[tone] = cycle;
+        tone_due_cycle = cycle + 64;
+        tone_index = tin_sos ? 0 : tone_index < 511 ? tone_index + 1 : 511;
+        if (tone_index >= 448 && unmapped < 65535)
+          unmapped++;
+      end
+      tin_next++;
+      tin_taken = 1'b1;
+      last_activity = cycle;
+      if (guard_from_beat == tin_next)
+        ready_guard = 1'b1;
+    end
+
+    tin_blocked = tin_valid && !tin_ready ? tin_blocked + 1 : 0;
+  endtask
+
+  task automatic sample_tout();
+    logic [129:0] got;
+    int           tone;
+    int           beat;
+
+    got = {tout_sync, tout_sos, tout_data};
+    if (tout_pending && (!tout_valid || got != tout_held))
+      fail($sformatf("PROTOCOL tout dropped or changed a beat before it was accepted, cycle %0d", cycle));
+    tout_pending = tout_valid && !tout_ready;
+    tout_held = got;
+
+    if (tout_valid && tout_ready) begin
+      tone = tout_next / 4;
+      beat = tout_next % 4;
+      if (tout_next >= tout_stop)
+        fail($sformatf("UNEXPECTED %s beat at cycle %0d after %0d tones: %h", tout_name, cycle, tones_out, got));
+
+      if (!tout_dual) begin
+        if (got != tout_beats[tout_next])
+          fail($sformatf("MISMATCH %s tone %0d beat %0d: got %h expected %h",
+                         tout_name, tone, beat, got, tout_beats[tout_next]));
+      end else begin
+        if (beat == 0) begin
+          old_match = 1'b1;
+          new_match = 1'b1;
+        end
+        old_match &= got == tout_beats[tout_next];
+        new_match &= got == tout_alt[tout_next];
+        if (!old_match && !new_match)
+          fail($sformatf("MISMATCH %s tone %0d beat %0d: got %h expected %h or %h",
+                         tout_name, tone, beat, got, tout_beats[tout_next], tout_alt[tout_next]));
+      end
+
+      if (beat == 3) begin
+        out_cycle[tone] = cycle;
+        tones_out++;
+        if (tout_dual)
+          judge_version(tone);
+      end
+      tout_next++;
+      last_activity = cycle;
+    end
+  endtask
+
+  task automatic sample_cin();
+    request_t word;
+
+    if (cin_valid && cin_ready) begin
+      if (cin_words.size() == 0)
+        fail($sformatf("BENCH request queue empty at cycle %0d", cycle));
+      word = cin_words.pop_front();
+      if (requests_done > replies_done)
+        fail($sformatf("PROTOCOL request word %h accepted at cycle %0d before the previous reply was sent",
+                       word.data, cycle));
+      if (watch_post_reset) begin
+        $display("reset: first request accepted at clock edge %0d after rst_n rose", release_edges + 1);
+        watch_post_reset = 1'b0;
+      end
+      if (word.first && word.tag == TAG_POLL)
+        poll_accept_cycle = cycle;
+      else if (word.first && word.tag != TAG_NONE && !tag_first_cycle.exists(int'(word.tag)))
+        tag_first_cycle[int'(word.tag)] = cycle;
+      if (word.last)
+        requests_done++;
+      cin_taken = 1'b1;
+      last_activity = cycle;
+    end
+  endtask
+
+  task automatic sample_cout();
+    logic [32:0] got;
+    logic [32:0] expected;
+    reply_t      entry;
+
+    got = {cout_last, cout_data};
+    if (cout_pending && (!cout_valid || got != cout_held))
+      fail($sformatf("PROTOCOL cout dropped or changed a word before it was accepted, cycle %0d", cycle));
+    cout_pending = cout_valid && !cout_ready;
+    cout_held = got;
+
+    if (cout_valid && cout_ready) begin
+      if (reply_expect.size() == 0)
+        fail($sformatf("UNEXPECTED cout word %h at cycle %0d", got, cycle));
+      entry = reply_expect.pop_front();
+      reply_word = reply_first ? 0 : reply_word + 1;
+      if (reply_first) begin
+        replies_started++;
+        if (replies_started > requests_done)
+          fail($sformatf("PROTOCOL reply %h at cycle %0d before its request was complete", got, cycle));
+      end
+
+      expected = entry.word;
+      case (entry.check)
+        CHECK_COUNTS:
+          expected[31:16] = 16'(int'(entry.word[31:16]) + own_errors > 65535 ? 65535 : int'(entry.word[31:16]) + own_errors);
+        CHECK_POLL_COUNTS:
+          expected = {1'b0, 16'(error_replies), 16'(unmapped)};
+        default: ;
+      endcase
+      if ((got & entry.mask) != (expected & entry.mask))
+        fail($sformatf("MISMATCH cout reply %0d word %0d: got %h expected %h", replies_started - 1,
+                       reply_word, got, expected));
+
+      case (entry.check)
+        CHECK_POLL_STATE:
+          poll_state = int'(got[3:2]);
+        CHECK_POLL_FAIL: begin
+          if (poll_state == 3 && got[11:0] != 12'(expected_fail))
+            fail($sformatf("MISMATCH bist_fail %03h expected %03h", got[11:0], 12'(expected_fail)));
+          poll_done = 1'b1;
+        end
+        default: ;
+      endcase
+
+      if (reply_first && got[27:24] != 4'd0) begin
+        if (error_replies < 65535)
+          error_replies++;
+        if (entry.tag == TAG_OWN)
+          own_errors++;
+      end
+      reply_first = got[32];
+      if (got[32]) begin
+        replies_done++;
+        if (entry.tag != TAG_NONE)
+          tag_reply_cycle[int'(entry.tag)] = cycle;
+        if (entry.tag == TAG_BIST)
+          bist_reply_seen = 1'b1;
+      end
+      last_activity = cycle;
+    end
+  endtask
+
+  // drivers
+  always @(negedge clk) begin
+    if (judging && !in_reset) begin
+      if (tin_taken) begin
+        tin_taken = 1'b0;
+        tin_valid = 1'b0;
+        if (pace == PACE_STALL && $urandom_range(1, 0) == 1)
+          tin_gap = tin_next % 4 == 0 ? $urandom_range(40, 1) : $urandom_range(6, 1);
+      end
+      if (!tin_valid) begin
+        if (tin_gap > 0)
+          tin_gap--;
+        else if (tin_next < tin_stop && !(tin_hold && tin_next == tin_hold_at) &&
+                 (pace != PACE_TONE64 || tin_next % 4 != 0 || cycle + 1 >= tone_due_cycle)) begin
+          {tin_sync, tin_sos, tin_data} = tin_beats[tin_next];
+          tin_valid = 1'b1;
+        end
+      end
+
+      if (cin_taken) begin
+        cin_taken = 1'b0;
+        cin_valid = 1'b0;
+        if (cin_stalls && $urandom_range(3, 0) == 0)
+          cin_gap = $urandom_range(4, 1);
+      end
+      if (!cin_valid) begin
+        if (cin_gap > 0)
+          cin_gap--;
+        else if (cin_words.size() != 0) begin
+          {cin_last, cin_data} = {cin_words[0].last, cin_words[0].data};
+          cin_valid = 1'b1;
+        end
+      end
+
+      if (cout_random)
+        cout_ready = $urandom_range(1, 0) == 1;
+    end
+  end
+
+  // coefficient writes during traffic
+  task automatic judge_version(input int tone);
+    int group;
+    int first_word;
+    int last_reply;
+    bit replied;
+    bit is_new;
+
+    group = tone_group[tone];
+    if (group < 0 || old_match == new_match)
+      return;
+    is_new = new_match;
+
+    first_word = -1;
+    last_reply = -1;
+    replied = 1'b1;
+    for (int p = 0; p < live_group.size(); p++)
+      if (live_opcode[p] == 1 && live_group[p] == group) begin
+        if (tag_first_cycle.exists(p + 1) && (first_word < 0 || tag_first_cycle[p + 1] < first_word))
+          first_word = tag_first_cycle[p + 1];
+        if (!tag_reply_cycle.exists(p + 1))
+          replied = 1'b0;
+        else if (tag_reply_cycle[p + 1] > last_reply)
+          last_reply = tag_reply_cycle[p + 1];
+      end
+
+    if (is_new) begin
+      group_new[group] = 1'b1;
+      group_new_tones[group]++;
+      if (first_word < 0 || out_cycle[tone] < first_word)
+        fail($sformatf("MISMATCH %s tone %0d of group %0d used the new row but left before the write began",
+                       tout_name, tone, group));
+    end else begin
+      group_old_tones[group]++;
+      if (group_new[group])
+        fail($sformatf("MISMATCH %s tone %0d of group %0d used the old row after an earlier tone used the new one",
+                       tout_name, tone, group));
+      if (replied && last_reply >= 0 && in_cycle[tone] > last_reply)
+        fail($sformatf("MISMATCH %s tone %0d of group %0d entered after the write reply but used the old row",
+                       tout_name, tone, group));
+    end
+  endtask
+
+  // the lowest rewritten group is written before its tones arrive and every later group
+  // while its own tones are in the ring, to see both the new rows and a held write
+  task automatic run_live_writes();
+    int_queue_t  starts;
+    int          lowest;
+    int          trigger;
+    int          first_tone;
+
+    starts = packet_starts(live_req);
+    lowest = 32;
+    for (int p = 0; p + 1 < starts.size(); p++) begin
+      live_opcode.push_back(int'(live_req[starts[p]][31:28]));
+      live_group.push_back(int'(live_req[starts[p]][20:16]));
+      if (live_opcode[p] == 1 && live_group[p] < lowest)
+        lowest = live_group[p];
+    end
+
+    while (tin_next < 4)
+      @(posedge clk);
+
+    for (int p = 0; p < live_opcode.size(); p++) begin
+      if (live_group[p] > lowest && live_opcode[p] <= 2) begin
+        first_tone = -1;
+        for (int t = 0; t < tin_stop / 4; t++)
+          if (first_tone < 0 && tone_group[t] == live_group[p])
+            first_tone = t;
+        trigger = first_tone < 0 ? 0 : 4 * (first_tone + 5);
+        while (tin_next < trigger && tin_next < tin_stop)
+          @(posedge clk);
+      end
+      queue_packets(live_req, live_rep, p, p, 1);
+      while (reply_expect.size() != 0)
+        @(posedge clk);
+    end
+  endtask
+
+  // tout_ready patterns
+  task automatic run_backpressure();
+    int spent;
+    int low;
+    int high;
+
+    @(negedge clk);
+    tout_ready = 1'b0;
+    spent = 0;
+    while (tin_blocked < 200) begin
+      @(negedge clk);
+      spent++;
+      if (tin_next >= tin_stop || spent > 6000)
+        fail($sformatf("BACKPRESSURE tin never stalled with tout_ready low: %0d tones accepted", tin_next / 4));
+    end
+    $display("backpressure: tin stalled with %0d tones accepted and none delivered", tin_next / 4);
+
+    repeat (600) begin
+      @(negedge clk);
+      tout_ready = $urandom_range(1, 0) == 1;
+    end
+
+    spent = 0;
+    while (spent < 1500) begin
+      low = $urandom_range(150, 0);
+      high = $urandom_range(8, 1);
+      repeat (low) @(negedge clk) tout_ready = 1'b0;
+      repeat (high) @(negedge clk) tout_ready = 1'b1;
+      spent += low + high;
+    end
+
+    for (int i = 0; i < 300; i++)
+      @(negedge clk) tout_ready = i % 2 == 0;
+    for (int i = 0; i < 630; i++)
+      @(negedge clk) tout_ready = i % 21 == 0;
+
+    @(negedge clk);
+    tout_ready = 1'b1;
+  endtask
+
+  // bist
+  task automatic run_bist();
+    int last;
+
+    // hold the last tone after its beat 1, so that bist start meets a tone under way
+    last = tin_stop / 4 - 1;
+    tin_hold_at = 4 * last + 2;
+    tin_hold = 1'b1;
+    while (tin_next < tin_hold_at)
+      @(posedge clk);
+
+    queue_all(live_req, live_rep, 0);
+    cin_words.push_back('{TAG_OWN, 1'b1, 1'b1, BUSY_HEADER});
+    reply_expect.push_back('{TAG_OWN, CHECK_EXACT, {33{1'b1}}, {1'b1, BUSY_HEADER[31:28], 4'd4, BUSY_HEADER[23:0]}});
+    while (!bist_reply_seen)
+      @(posedge clk);
+
+    guard_from_beat = tin_stop;
+    tin_hold = 1'b0;
+    wait_replies();
+
+    do begin
+      wait_cycles(200);
+      queue_poll();
+      while (!poll_done)
+        @(posedge clk);
+      if (poll_state == 0)
+        fail($sformatf("BIST bist_state idle at cycle %0d after bist start", cycle));
+      if (poll_state != 3 && ready_high_cycle >= 0 && ready_high_cycle <= poll_accept_cycle)
+        fail($sformatf("BIST tin_ready high at cycle %0d while bist_state was still %0d", ready_high_cycle, poll_state));
+    end while (poll_state != 3);
+    ready_guard = 1'b0;
+    guard_from_beat = -1;
+    if (tin_next < tin_stop)
+      fail($sformatf("BIST done before tone %0d, under way at bist start, was completed", tin_next / 4));
+    $display("bist: done at cycle %0d, bist_fail %03h as expected", cycle, 12'(expected_fail));
+
+    if (tout_next < tout_stop)
+      fail($sformatf("BIST done with %0d of %0d tones delivered", tout_next / 4, tout_stop / 4));
+
+    queue_all(post_req, post_rep, 0);
+    wait_replies();
+    start_tones(post_in, post_out, no_beats, PACE_FULL, "post_tout");
+    wait_tones();
+  endtask
+
+  // reset in traffic
+  task automatic run_reset(input int cycles);
+    int trigger;
+
+    trigger = tin_stop / 12 > 2 ? tin_stop / 12 : 2;
+    while (tin_next < 4 * trigger + 2 || tones_out < 1)
+      @(posedge clk);
+
+    // an unfinished coefficient write, which reset must drop without a reply
+    if (test == "reset") begin
+      cin_words.push_back('{TAG_NONE, 1'b1, 1'b0, 32'h1000_0000});
+      for (int i = 0; i < 5; i++)
+        cin_words.push_back('{TAG_NONE, 1'b0, 1'b0, $urandom});
+      while (cin_words.size() != 0)
+        @(posedge clk);
+    end
+
+    $display("reset: rst_n asserted after %0d tones in and %0d out", tin_next / 4, tones_out);
+    reset_pulse(cycles, 1'b1, 1'b1);
+    wait_replies();
+    start_tones(post_in, post_out, no_beats, PACE_FULL, "post_tout");
+    wait_tones();
+  endtask
+
+  // figures
+  task automatic report_workload();
+    int   tones;
+    int   first;
+    int   latency;
+    real  per_tone;
+
+    tones = tout_stop / 4;
+    first = tones > 16 ? 8 : 1;
+    latency = 0;
+    for (int t = 0; t < tones; t++)
+      if (out_cycle[t] - in_cycle[t] > latency)
+        latency = out_cycle[t] - in_cycle[t];
+    per_tone = real'(in_cycle[tones-1] - in_cycle[first-1]) / real'(tones - first);
+    $display("FIGURE cycles_per_tone %0.2f", per_tone);
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // scan shift
+  task automatic run_shift();
+    logic [31:0] lfsr;
+
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    tout_ready = 1'b0;
+    cout_ready = 1'b0;
+    lfsr = 32'h1ace_b00c;
+    fork
+      begin
+        #50000.0;
+        fail("WATCHDOG shift run exceeded 50 us");
+      end
+    join_none
+
+    // the scan clocks start only once rst_n is low, and the first group 4 edge is not judged
+    #1.0;
+    rst_n = 1'b0;
+    #19.0;
+    shift_run = 1'b1;
+    @(posedge scan_clk[4]);
+    for (int i = 0; i < 5; i++) begin
+      @(posedge scan_clk[4]);
+      check_quiet("in test mode while rst_n was low");
+    end
+    @(posedge scan_clk[0]);
+    #1.0;
+    rst_n = 1'b1;
+
+    // new scan data 1 ns after the group 0 edge, ahead of every group's next edge
+    repeat (720) begin
+      @(posedge scan_clk[0]);
+      #1.0;
+      for (int b = 0; b < SCAN_BUS; b++) begin
+        scan_in[b] = lfsr[0];
+        lfsr = lfsr[0] ? (lfsr >> 1) ^ 32'h8020_0003 : lfsr >> 1;
+      end
+    end
+
+    $display("shift: 720 scan clock periods");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // group g rises at 4g ns in every 20 ns period
+  initial begin
+    scan_clk = '0;
+    wait (shift_run);
+    forever
+      for (int step = 0; step < 20; step++) begin
+        for (int g = 0; g < 5; g++)
+          scan_clk[g] = (step - 4 * g + 20) % 20 < 10;
+        #1.0;
+      end
+  end
+
+  // case file checks
+  task automatic check_file(input string name, input bit broken);
+    if (broken)
+      fail($sformatf("CASE FILE tests/cases/%s/%s is missing, short or too long", test, name));
+  endtask
+
+  task automatic check_unused(input string name, input int count);
+    if (count != 0)
+      fail($sformatf("CASE FILE %s holds %0d entries, but run %s does not use it", name, count, test));
+  endtask
+
+  task automatic load_cases();
+    int index;
+
+    wait (setup_cin_file.loaded && setup_cout_file.loaded && live_cin_file.loaded && live_cout_file.loaded &&
+          after_cin_file.loaded && after_cout_file.loaded && post_cin_file.loaded && post_cout_file.loaded &&
+          tin_file.loaded && tout_file.loaded && tout_new_file.loaded && post_tin_file.loaded &&
+          post_tout_file.loaded);
+
+    check_file("setup_cin.hex", setup_cin_file.broken);
+    check_file("setup_cout.hex", setup_cout_file.broken);
+    check_file("live_cin.hex", live_cin_file.broken);
+    check_file("live_cout.hex", live_cout_file.broken);
+    check_file("after_cin.hex", after_cin_file.broken);
+    check_file("after_cout.hex", after_cout_file.broken);
+    check_file("post_cin.hex", post_cin_file.broken);
+    check_file("post_cout.hex", post_cout_file.broken);
+    check_file("tin.hex", tin_file.broken);
+    check_file("tout.hex", tout_file.broken);
+    check_file("tout_new.hex", tout_new_file.broken);
+    check_file("post_tin.hex", post_tin_file.broken);
+    check_file("post_tout.hex", post_tout_file.broken);
+
+    setup_req = words_of(setup_cin_file.count, 0);
+    setup_rep = words_of(setup_cout_file.count, 1);
+    live_req = words_of(live_cin_file.count, 2);
+    live_rep = words_of(live_cout_file.count, 3);
+    after_req = words_of(after_cin_file.count, 4);
+    after_rep = words_of(after_cout_file.count, 5);
+    post_req = words_of(post_cin_file.count, 6);
+    post_rep = words_of(post_cout_file.count, 7);
+    main_in = beats_of(tin_file.count, 0);
+    main_out = beats_of(tout_file.count, 1);
+    main_new = beats_of(tout_new_file.count, 2);
+    post_in = beats_of(post_tin_file.count, 3);
+    post_out = beats_of(post_tout_file.count, 4);
+
+    if (main_in.size() != main_out.size() || main_in.size() % 4 != 0 || main_in.size() / 4 > MAX_TONES)
+      fail($sformatf("CASE FILE tin.hex has %0d beats and tout.hex %0d", main_in.size(), main_out.size()));
+    if (post_in.size() != post_out.size() || post_in.size() % 4 != 0)
+      fail($sformatf("CASE FILE post_tin.hex has %0d beats and post_tout.hex %0d", post_in.size(), post_out.size()));
+    if (main_in.size() != 0 && !main_in[0][128])
+      fail("CASE FILE tin.hex does not start with sos");
+    if (post_in.size() != 0 && !post_in[0][128])
+      fail("CASE FILE post_tin.hex does not start with sos");
+
+    if (test == "coef_live") begin
+      if (main_new.size() != main_out.size())
+        fail("CASE FILE tout_new.hex and tout.hex differ in length");
+    end else
+      check_unused("tout_new.hex", main_new.size());
+    if (test != "bist" && test != "bist_fail" && test != "reset" && test != "reset_min") begin
+      check_unused("post_cin.hex", post_req.size());
+      check_unused("post_tin.hex", post_in.size());
+    end
+
+    // group of every main tone, from its index in the symbol
+    index = 0;
+    for (int t = 0; t < main_in.size() / 4; t++) begin
+      index = main_in[4*t][128] ? 0 : index < 511 ? index + 1 : 511;
+      tone_group[t] = index < 448 ? index / 16 : -1;
+    end
+  endtask
+
+  // run sequence
+  task automatic run_functional();
+    int limit;
+
+    limit = 20000 + 150 * (main_in.size() + post_in.size()) / 4 +
+            20 * (setup_req.size() + live_req.size() + after_req.size() + post_req.size());
+    if (test == "bist" || test == "bist_fail")
+      limit += 60000;
+    fork
+      begin
+        #(limit * period);
+        fail($sformatf("WATCHDOG run %s exceeded %0d cycles", test, limit));
+      end
+    join_none
+
+    clock_on = 1'b1;
+    if (test == "reset_min") begin
+      // random start: clocks run with rst_n high and nothing judged
+      wait_cycles(3);
+      reset_pulse(4, 1'b0, 1'b0);
+    end else begin
+      #(0.1 * period);
+      assert_reset(1'b0);
+      #(6.1 * period - $realtime);
+      release_reset(1'b0);
+    end
+    wait_cycles(2);
+
+    if (test == "stall")
+      cin_stalls = 1'b1;
+    if (test == "backpressure")
+      cout_random = 1'b1;
+    queue_all(setup_req, setup_rep, 0);
+    wait_replies();
+    cout_random = 1'b0;
+    cout_ready = 1'b1;
+
+    case (test)
+      "workload":     start_tones(main_in, main_out, no_beats, PACE_TONE64, "tout");
+      "stall":        start_tones(main_in, main_out, no_beats, PACE_STALL, "tout");
+      "coef_live":    start_tones(main_in, main_out, main_new, PACE_FULL, "tout");
+      default:        start_tones(main_in, main_out, no_beats, PACE_FULL, "tout");
+    endcase
+
+    case (test)
+      "bist", "bist_fail":
+        run_bist();
+      "reset":
+        run_reset(6);
+      "reset_min":
+        run_reset(4);
+      "coef_live":
+        run_live_writes();
+      "backpressure": begin
+        fork
+          run_backpressure();
+        join_none
+        while (tin_next < 4)
+          @(posedge clk);
+        queue_all(live_req, live_rep, 0);
+      end
+      default: begin
+        while (tin_next < 4)
+          @(posedge clk);
+        queue_all(live_req, live_rep, 0);
+      end
+    endcase
+    wait_tones();
+    wait_replies();
+
+    if (test == "coef_live")
+      for (int g = 0; g < 32; g++)
+        if (group_old_tones[g] + group_new_tones[g] != 0)
+          $display("coef_live: group %0d, %0d tones with the old rows and %0d with the new",
+                   g, group_old_tones[g], group_new_tones[g]);
+    if (test == "workload")
+      report_workload();
+
+    queue_all(after_req, after_rep, 0);
+    wait_replies();
+
+    // late or surplus beats and words show up here
+    wait_cycles(200);
+    wait_tones();
+    wait_replies();
+    $display("run %s: %0d requests and %0d replies since the last reset", test, requests_done, replies_done);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    clock_on = 1'b0;
+    judging = 1'b0;
+    in_reset = 1'b0;
+    cycle = 0;
+    release_edges = 0;
+    last_activity = 0;
+    watch_post_reset = 1'b0;
+    shift_run = 1'b0;
+
+    rst_n = 1'b1;
+    tin_valid = 1'b0;
+    tin_data = '0;
+    tin_sos = 1'b0;
+    tin_sync = 1'b0;
+    tout_ready = 1'b1;
+    cin_valid = 1'b0;
+    cin_data = '0;
+    cin_last = 1'b0;
+    cout_ready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    tin_next = 0;
+    tin_stop = 0;
+    tin_taken = 1'b0;
+    tin_gap = 0;
+    tin_hold = 1'b0;
+    tin_hold_at = 0;
+    tin_blocked = 0;
+    pace = PACE_FULL;
+    tone_due_cycle = 0;
+    tone_index = 0;
+    unmapped = 0;
+    tout_name = "tout";
+    tout_dual = 1'b0;
+    tout_next = 0;
+    tout_stop = 0;
+    tones_out = 0;
+    tout_pending = 1'b0;
+    tout_held = '0;
+    old_match = 1'b0;
+    new_match = 1'b0;
+    cin_taken = 1'b0;
+    cin_gap = 0;
+    cin_stalls = 1'b0;
+    cout_random = 1'b0;
+    requests_done = 0;
+    replies_started = 0;
+    replies_done = 0;
+    error_replies = 0;
+    own_errors = 0;
+    reply_first = 1'b1;
+    reply_word = 0;
+    cout_pending = 1'b0;
+    cout_held = '0;
+    bist_reply_seen = 1'b0;
+    poll_done = 1'b0;
+    poll_state = 0;
+    poll_accept_cycle = 0;
+    ready_guard = 1'b0;
+    guard_from_beat = -1;
+    ready_high_cycle = -1;
+    for (int g = 0; g < 32; g++) begin
+      group_new[g] = 1'b0;
+      group_old_tones[g] = 0;
+      group_new_tones[g] = 0;
+    end
+    for (int t = 0; t < MAX_TONES; t++) begin
+      tone_group[t] = -1;
+      in_cycle[t] = -1;
+      out_cycle[t] = -1;
+    end
+
+    if (!$value$plusargs("test=%s", test))
+      fail("no +test given");
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 8.4918;
+      $display("no +period_ns given, clk runs at %0.4f ns", period);
+    end
+    expected_fail = 0;
+    if (test == "bist_fail") begin
+      if (!$value$plusargs("fail_bit=%d", fail_bit) || fail_bit < 0 || fail_bit > 11)
+        fail("bist_fail needs +fail_bit between 0 and 11");
+      expected_fail = 1 << fail_bit;
+    end
+
+    case (test)
+      "workload", "backpressure", "stall", "coef_live", "packets", "capture", "bist", "bist_fail",
+      "reset", "reset_min", "shift": ;
+      default: fail($sformatf("unknown run +test=%s", test));
+    endcase
+
+    load_cases();
+    if (test == "shift")
+      run_shift();
+    else
+      run_functional();
+  end
+
+endmodule
