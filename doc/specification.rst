@@ -221,4 +221,58 @@ Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the co
 Size and latency
 ----------------
 
-Counted at the first synthesis; see the table below, which is filled from the synthesis runs in runs/.
+Size
+~~~~
+
+Cells were counted at the first synthesis of the partition (Yosys, mapped to the slow library, without the flow's buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - flip-flops
+     - cycles per tone
+   * - 2
+     - 28,926
+     - 5,018
+     - 64
+   * - 3
+     - 36,156
+     - 5,393
+     - 45 with a y store of 8, 48 to 53 with 6
+
+LANES is 2, the count nearest the planned 18,000. The plan's 18,000 cells for the partition and 12,000 for the top were too low: the estimate sets, the y store, the pass buffer and the registered ports hold about 5,000 flip-flops in the partition, and the multipliers and the 16-to-1 operand selects of two lanes add about 14,000 gates. The planned size is corrected to about 29,000 cells per partition, so about 128,000 synthesized cells in all levels with the top's 12,000, before placement adds its buffers. The size check allows 1.5 times the limits' 36,000 and 24,000 cells, so it has room. No logic was added or removed to move the count.
+
+At LANES 3 the ring limit of six tones, not the partition, sets the rate: a tone then spends more than six times its 45-cycle period in the ring. A y store and ring limit of 8 restores 45 cycles per tone.
+
+Latency
+~~~~~~~
+
+Latency is measured from the first input beat of a tone to its last output beat, with tones one every 64 cycles and ``tout_ready`` high. At LANES 2 the workload run of the testbench gives 315 cycles. The path of tone 0, in cycles after its first input beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0 to 3
+     - input beats 0 to 3 accepted
+   * - 2
+     - admitted in the first cycle of a new-tone window (the window counter waits while the ring is empty)
+   * - 5 to 9
+     - beats at partition 0, after three entry stages
+   * - 48, 81, 115, 148
+     - partition 0, 1, 2 and 3 send their own estimate beats of the first sweep: the visit of partition 0 takes 38 cycles from its start to its own beat, and each later partition sends its beat 33 cycles after the upstream one (34 through the corner stage), because it starts early and waits only in cycles 6 and 7 of its line 0
+   * - 123 and 153
+     - beats 0 to 2, then beat 3, back at the entry through the exit stage and four return stages
+   * - 162
+     - admitted in the return window, 160 cycles after its first admission
+   * - 165 to 169
+     - beats at partition 0 for the second sweep
+   * - 213, 246, 280, 313
+     - output beats of partitions 0 to 3; partition 3's output beat waits for its last normalization
+   * - 315
+     - last output beat on ``tout_``
+
+The first sweep ends 9 cycles before the return window, and the total leaves 15 cycles under the specification's 330. A longer return path or one more entry stage costs a cycle each on the second sweep; nine more cycles on the first sweep make the tone miss its return window and cost 64.
