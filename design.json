@@ -104,7 +104,8 @@
   "model": "model/xtc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "xtc_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
