@@ -159,11 +159,16 @@ def stall(run):
 
 def coef_live(run):
     rng = run.rng
-    run.write_groups("setup", [0, 1, 2, 3, 4], g_bits=9)
-    tones = run.symbol(80)
+    run.write_groups("setup", range(28), g_bits=9)
+    tones = run.symbol(448)
 
-    # one row for each group, so that no tone can see a mix of old and new rows
-    rewrites = [(1, 2, random_row(rng, 2, 9)), (2, 13, random_row(rng, 13, 9))]
+    # one row for each group, so that no tone can see a mix of old and new rows. Group 1 is
+    # rewritten before its tones arrive, group 2 while they stream, and every second group from 4
+    # on just ahead of its first tone: in each partition, and in partition 3 for groups on both
+    # sides of 16.
+    rewrites = [(1, 2), (2, 13), (4, 12), (6, 13), (8, 14), (10, 1), (12, 6), (14, 11),
+                (16, 15), (18, 12), (20, 13), (22, 9), (24, 4), (26, 3)]
+    rewrites = [(group, line, random_row(rng, line, 9)) for group, line in rewrites]
     new_model = copy.deepcopy(run.model)
     for group, line, row in rewrites:
         new_model.request([header(COEF_WRITE, group, line)] + row)

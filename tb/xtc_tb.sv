@@ -8,6 +8,10 @@ module xtc_tb;
   localparam int WORD_DEPTH = 16384;
   localparam int MAX_TONES  = 1024;
 
+  localparam int TONE_CYCLES      = 64;
+  localparam int PARTITION_CYCLES = 33;
+  localparam int WRITE_LEADS [3]  = '{69, 53, 37};
+
   localparam int PACE_FULL   = 0;
   localparam int PACE_TONE64 = 1;
   localparam int PACE_STALL  = 2;
@@ -604,7 +608,16 @@ module xtc_tb;
         tin_taken = 1'b0;
         tin_valid = 1'b0;
         if (pace == PACE_STALL && $urandom_range(1, 0) == 1)
-          tin_gap = tin_next % 4 == 0 ? $urandom_range(40, 1) : $urandom_range(6, 1);
+          case (tin_next % 4)
+            0:       tin_gap = $urandom_range(40, 1);
+            3:       tin_gap = $urandom_range(80, 20);
+            default: tin_gap = $urandom_range(6, 1);
+          endcase
+
+        // let the input buffer run dry now and then, so that a tone held before beat 3 enters
+        // the ring with its beat 3 missing and partition 0 waits in line 0 for its upstream beat
+        if (pace == PACE_STALL && tin_next % 4 == 0 && $urandom_range(2, 0) == 0)
+          tin_gap += $urandom_range(300, 60);
       end
       if (!tin_valid) begin
         if (tin_gap > 0)
@@ -679,13 +692,20 @@ module xtc_tb;
     end
   endtask
 
-  // the lowest rewritten group is written before its tones arrive and every later group
-  // while its own tones are in the ring, to see both the new rows and a held write
+  // the lowest rewritten group is written before its tones arrive and the next one while its
+  // tones are in the ring, where the write is held. Every later write races its group's first
+  // tone, which enters the ring about two tone periods after it was accepted and reaches
+  // partition p some 33p cycles later: the write is sent a little ahead of that, with a lead that
+  // changes from one write to the next, so that some writes are still going on when the tone
+  // would start its first visit.
   task automatic run_live_writes();
     int_queue_t  starts;
     int          lowest;
     int          trigger;
     int          first_tone;
+    int          writes;
+    int          partition;
+    int          delay;
 
     starts = packet_starts(live_req);
     lowest = 32;
@@ -699,15 +719,27 @@ module xtc_tb;
     while (tin_next < 4)
       @(posedge clk);
 
+    writes = 0;
     for (int p = 0; p < live_opcode.size(); p++) begin
-      if (live_group[p] > lowest && live_opcode[p] <= 2) begin
+      if (live_opcode[p] == 1 && live_group[p] > lowest) begin
         first_tone = -1;
         for (int t = 0; t < tin_stop / 4; t++)
           if (first_tone < 0 && tone_group[t] == live_group[p])
             first_tone = t;
-        trigger = first_tone < 0 ? 0 : 4 * (first_tone + 5);
+        partition = int'(live_req[starts[p]][11:10]);
+
+        if (writes == 0) begin
+          trigger = first_tone < 0 ? 0 : 4 * (first_tone + 5);
+          delay = 0;
+        end else begin
+          trigger = first_tone < 0 ? 0 : 4 * first_tone + 1;
+          delay = 2 * TONE_CYCLES + PARTITION_CYCLES * partition - WRITE_LEADS[(writes - 1) % 3];
+        end
+        writes++;
+
         while (tin_next < trigger && tin_next < tin_stop)
           @(posedge clk);
+        wait_cycles(delay);
       end
       queue_packets(live_req, live_rep, p, p, 1);
       while (reply_expect.size() != 0)
