@@ -1,0 +1,68 @@
+Yenisei-XTC verification
+========================
+
+The testbench ``xtc_tb`` drives ``xtc_top`` at its ports only and compares every output beat and every reply word with files written by the bit-exact reference model (``model/xtc_model.py`` through ``model/gen_cases.py``). The partitions are tested where they stand, through the top. Each run reads its own folder of ``tests/cases`` and is selected by ``+test``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it does
+     - covers
+   * - workload
+     - one tone every 64 cycles, full-scale random samples and coefficients, ``tout_ready`` high; prints ``cycles_per_tone`` and ``latency_cycles``; its activity is the functional power workload
+     - throughput, latency, R1, R4
+   * - backpressure
+     - ``tout_ready`` held low until the ring and the input are full, then toggled in random and periodic patterns
+     - R2, order
+   * - stall
+     - ``tin_valid`` dropped inside tones, beat 3 held back by 20 to 80 cycles, long gaps that empty the input buffer, so partition 0 waits in line 0 for beat 3
+     - R4, early start
+   * - coef_live
+     - a 448-tone symbol at full rate while rows of 14 groups are rewritten, 12 of them racing their group's first tone; each tone must match the old or the new row entirely, in order
+     - R7
+   * - packets
+     - a 460-tone symbol, coefficient readback, malformed, unknown and out-of-range packets, status counts
+     - R8, error replies
+   * - capture
+     - a non-sync symbol, then a sync symbol captured and read back, range checks
+     - capture
+   * - bist
+     - BIST started while tones drain, busy replies, ``tin_ready`` low from a tone boundary, March C- on all twelve SRAMs, fresh coefficients and traffic after it
+     - R5
+   * - bist_fail
+     - as bist, with one data bit of partition 2's SRAM B stuck at 0 in the bench's SRAM model above word 447
+     - BIST fail status
+   * - reset
+     - ``rst_n`` asserted asynchronously in mid-traffic, port controls checked low, a status read offered from the first cycle after reset
+     - reset
+   * - reset_min
+     - a 4-cycle reset from a random start state, traffic, a second 4-cycle reset in mid-traffic
+     - minimum reset length
+   * - shift
+     - ``test_mode`` and ``scan_en`` high, LFSR patterns into every ``scan_in`` bit, five scan clocks at 50 MHz with group g's edge at 4g ns
+     - shift power workload
+
+The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. The SRAM wrapper holds the same assertion.
+
+Mutants
+-------
+
+The mutation check of ``signoff`` catches 27 of 30 mutants drawn over all modules and 20 of 20 in control logic (the draw of signoff 1.6d, default seed). The three survivors cannot change any output port, which was confirmed by comparing every output port in every cycle of all eleven runs with and without each mutant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port can see it
+   * - constant bit in the second entry of partition 2's control-request skid
+     - the top sends a partition one control request at a time and waits for its response, so the second entry is never written
+   * - clock of one estimate-set entry's clock gate inverted (partition 1)
+     - the entry then loads half a cycle early with the same data and enable; it is read only after its registered present bit is set, a cycle after the write
+   * - first stage of partition 2's reset synchronizer not reset
+     - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
