@@ -1,0 +1,2 @@
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]

@@ -1,0 +1,11 @@
+set clock_period 20.0
+set setup_uncertainty 0.6
+source constraints/xtc_part/clocks.sdc
+
+# capture runs on the group's scan clock
+set_case_analysis 1 [get_ports test_mode]
+# and loads the functional D of every flop
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/xtc_part/boundary.sdc
+source constraints/xtc_part/ports.sdc

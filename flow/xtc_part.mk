@@ -1,0 +1,93 @@
+XTC_PART_BUILD = build/xtc_part
+XTC_PART_RESULTS = $(XTC_PART_BUILD)/results/ihp-sg13g2/xtc_part/base
+XTC_PART_STAMPS = $(XTC_PART_BUILD)/stamps
+XTC_PART_PLACED = $(XTC_PART_RESULTS)/3_6_place_repair_timing.odb
+XTC_PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/xtc_part.json"))["files"]))')
+XTC_PART_ORFS = XTC_RTL="$(abspath $(XTC_PART_RTL))" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/xtc_part/config.mk
+XTC_PART_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+# Expected final cell area in um2, from which scripts/floorplan_part.py sizes the
+# core: 516,000 synthesized (ABC buffers removed) and 73,000 for the scan twins of
+# 5,015 flops gave 703,000 after placement and its repair (+19%), and the clock
+# tree and hold buffers are taken as 5% more.
+XTC_PART_CELL_AREA = 740000
+
+.PHONY: xtc_part-synth xtc_part-floorplan xtc_part-place xtc_part-abstract xtc_part-early xtc_part-check
+
+xtc_part-synth: $(XTC_PART_RESULTS)/1_synth.odb
+xtc_part-floorplan: $(XTC_PART_RESULTS)/2_floorplan.odb
+xtc_part-place: $(XTC_PART_STAMPS)/place.checked
+xtc_part-abstract: $(XTC_PART_BUILD)/abstract/xtc_part.lef
+
+# each stage reruns only when the content of its inputs changes
+define xtc_part_inputs
+$(XTC_PART_STAMPS)/$(1).inputs: FORCE
+	@mkdir -p $$(@D)
+	@(sha256sum $$(sort $(2)); echo '$(3)') > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call xtc_part_inputs,synth,$(XTC_PART_RTL) designs/xtc_part.json flow/xtc_part/config.mk flow/xtc_part/synth.mk,))
+$(eval $(call xtc_part_inputs,floorplan,scripts/floorplan_part.py flow/xtc_part/floorplan.mk \
+  $(wildcard constraints/xtc_part/*.sdc) flow/common/scan_replace.tcl \
+  $(addprefix flow/xtc_part/,macro_place.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl post_floorplan.tcl),\
+  $(XTC_PART_CELL_AREA)))
+$(eval $(call xtc_part_inputs,place,flow/xtc_part/place.mk flow/common/scan_stitch.tcl flow/xtc_part/check_place.tcl \
+  $(addprefix flow/xtc_part/,pins.tcl post_global_place_skip_io.tcl post_place.tcl repair_place.tcl),))
+$(eval $(call xtc_part_inputs,abstract,flow/xtc_part/abstract.tcl $(wildcard constraints/xtc_part/*.sdc),))
+
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which stops
+# the resizer (RSZ-0169). The flow reads a copy with the 0.064 pF that its load tables cover.
+XTC_PART_SRAM_LIBS = $(addprefix $(XTC_PART_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_,\
+  slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m55C.lib)
+
+$(XTC_PART_BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+
+$(XTC_PART_RESULTS)/1_synth.odb: $(XTC_PART_STAMPS)/synth.inputs $(XTC_PART_SRAM_LIBS)
+	$(XTC_PART_ORFS) clean_synth
+	$(XTC_PART_ORFS) synth
+
+$(XTC_PART_BUILD)/outline.mk: $(XTC_PART_STAMPS)/floorplan.inputs
+	python3 scripts/floorplan_part.py --cell-area $(XTC_PART_CELL_AREA) --output $@
+
+# the flow SDC is read afresh here, so a change of constraints restarts at the floorplan
+$(XTC_PART_RESULTS)/2_floorplan.odb: $(XTC_PART_RESULTS)/1_synth.odb $(XTC_PART_BUILD)/outline.mk \
+    $(XTC_PART_STAMPS)/floorplan.inputs
+	cp constraints/xtc_part/flow.sdc $(XTC_PART_RESULTS)/1_synth.sdc
+	$(XTC_PART_ORFS) do-floorplan
+
+$(XTC_PART_PLACED): $(XTC_PART_RESULTS)/2_floorplan.odb $(XTC_PART_STAMPS)/place.inputs
+	$(XTC_PART_ORFS) do-place
+	$(XTC_PART_ORFS) do-3_6_place_repair_timing
+
+# layout with the flow's constraints, then the constraints of every mode
+$(XTC_PART_STAMPS)/place.checked: $(XTC_PART_PLACED)
+	XTC_ODB=$(XTC_PART_PLACED) XTC_SDC=constraints/xtc_part/flow.sdc XTC_LAYOUT=1 \
+	  $(XTC_PART_OPENROAD) flow/xtc_part/check_place.tcl > $(XTC_PART_BUILD)/check_place.log 2>&1 \
+	  || { tail -n 20 $(XTC_PART_BUILD)/check_place.log; exit 1; }
+	for mode in func bist shift capture abstract; do \
+	  XTC_ODB=$(XTC_PART_PLACED) XTC_SDC=constraints/xtc_part/$$mode.sdc XTC_LAYOUT=0 \
+	    $(XTC_PART_OPENROAD) flow/xtc_part/check_place.tcl > $(XTC_PART_BUILD)/check_place_$$mode.log 2>&1 \
+	    || { tail -n 20 $(XTC_PART_BUILD)/check_place_$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+# one corner per session, so that each view keeps its own clock-to-output
+$(XTC_PART_BUILD)/abstract/xtc_part.lef: $(XTC_PART_STAMPS)/place.checked $(XTC_PART_STAMPS)/abstract.inputs
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  XTC_ODB=$(XTC_PART_PLACED) XTC_CORNER=$$corner XTC_ABSTRACT=$(@D) \
+	    $(XTC_PART_OPENROAD) flow/xtc_part/abstract.tcl || exit 1; \
+	done
+
+xtc_part-early: $(XTC_PART_STAMPS)/place.checked
+	signoff run signoff/xtc_part.toml --early $(XTC_PART_PLACED)
+
+xtc_part-check: $(XTC_PART_STAMPS)/place.checked
+	python3 scripts/check_floorplan_part.py --odb $(XTC_PART_PLACED) --config flow/xtc_part/config.mk
+
+.PHONY: FORCE
+FORCE:

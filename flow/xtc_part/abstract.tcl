@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(XTC_CORNER)
+set conditions [dict get {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C} $corner]
+set sram_conditions [dict get {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m55C} $corner]
+
+read_liberty $platform/lib/sg13g2_stdcell_${corner}_$conditions.lib
+read_liberty build/xtc_part/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_${corner}_$sram_conditions.lib
+read_db $::env(XTC_ODB)
+read_sdc constraints/xtc_part/abstract.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# the top adds its own source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name xtc_part_$corner -cell_name xtc_part $::env(XTC_ABSTRACT)/xtc_part_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(XTC_ABSTRACT)/xtc_part.lef

@@ -1,0 +1,1 @@
+source $::env(XTC_ROOT)/flow/common/scan_replace.tcl

@@ -1,0 +1,2 @@
+# buffers from placement and repair come without supply connections
+global_connect

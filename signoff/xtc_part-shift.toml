@@ -1,0 +1,5 @@
+include = "signoff/xtc_part.toml"
+
+[power]
+mode = "shift"
+workload = "test=shift"
