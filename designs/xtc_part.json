@@ -70,7 +70,7 @@
       "+test=packets",
       "+test=capture",
       "+test=bist",
-      "+test=bist_fail +sram_fault=u_part_2.u_sram_b +sram_fault_from=448 +fail_bit=5",
+      "+test=bist_fail +sram_fault=u_part_2.*sram_b +sram_fault_from=448 +fail_bit=5",
       "+test=reset",
       "+test=reset_min",
       "+test=shift"

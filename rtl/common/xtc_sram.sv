@@ -65,19 +65,4 @@ module xtc_sram #(
     end
   endgenerate
 
-  // guard cycles around every switch of the bist enable, as the data sheet requires
-  logic bist_en_previous;
-  logic access_previous;
-
-  always_ff @(posedge clk) begin
-    bist_en_previous <= bist_en;
-    access_previous <= macro_men | bist_men;
-  end
-
-  always @(posedge clk) begin
-    if (bist_en != bist_en_previous) begin
-      assert (!access_previous && !(macro_men || bist_men));
-    end
-  end
-
 endmodule

@@ -61,16 +61,38 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   // fault injection
   string  fault_path;
   string  own_path;
+  string  path;
+  string  fault_head;
+  string  fault_tail;
+  integer tail;
   integer start;
 
   initial begin
     faulty = 1'b0;
     fault_from = 0;
-    own_path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", fault_path) && fault_path.len() > 0)
-      for (start = 0; start + fault_path.len() <= own_path.len(); start = start + 1)
-        if (own_path.substr(start, start + fault_path.len() - 1) == fault_path)
-          faulty = 1'b1;
+    // netlists escape flattened names, so drop backslashes and spaces before matching
+    path = $sformatf("%m");
+    own_path = "";
+    for (start = 0; start < path.len(); start = start + 1)
+      if (path[start] != "\\" && path[start] != " ")
+        own_path = {own_path, string'(path[start])};
+    // the pattern is two parts around one '*', found in this order; netlists rename instances
+    if ($value$plusargs("sram_fault=%s", fault_path) && fault_path.len() > 0) begin
+      fault_head = fault_path;
+      fault_tail = "";
+      for (start = 0; start < fault_path.len(); start = start + 1)
+        if (fault_path[start] == "*") begin
+          fault_head = fault_path.substr(0, start - 1);
+          fault_tail = fault_path.substr(start + 1, fault_path.len() - 1);
+        end
+      for (start = 0; start + fault_head.len() <= own_path.len(); start = start + 1)
+        if (!faulty && own_path.substr(start, start + fault_head.len() - 1) == fault_head) begin
+          faulty = fault_tail.len() == 0;
+          for (tail = start + fault_head.len(); tail + fault_tail.len() <= own_path.len(); tail = tail + 1)
+            if (fault_tail.len() > 0 && own_path.substr(tail, tail + fault_tail.len() - 1) == fault_tail)
+              faulty = 1'b1;
+        end
+    end
     if (faulty) begin
       if (!$value$plusargs("sram_fault_from=%d", fault_from))
         fault_from = 0;

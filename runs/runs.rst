@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run that reached a stage and decided something. Figures are at the slow corner (1.08 V, 125 C) in func mode with ideal clocks, 5% OCV and the specification's uncertainty, read from the flow's own reports. Hold is at the fast corner. Areas count standard cells only. Records of the runs are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - P1
+     - xtc_part
+     - placement
+     - -0.90
+     - n/a
+     - not read
+     - not routed
+     - not routed
+     - 824,000
+     - *Partition, first placement*
+   * - P2
+     - xtc_part
+     - placement
+     - -0.27
+     - -18.51
+     - +0.01
+     - not routed
+     - not routed
+     - 709,895
+     - *Partition, first placement*
