@@ -36,7 +36,7 @@ The architecture was reviewed against the requirements before design work starte
      - A BIST start while tones flow raises ``A_BIST_EN`` next to functional reads, against the SRAM data sheet; tones in flight read garbage and later tones use March patterns. Static timing cannot see this because the bist mode fixes ``A_BIST_EN``.
      - serious
      - BIST is an exclusive state: ``tin_ready`` drops at a tone boundary, requests are refused, the ring and output drain, and each SRAM has ``A_MEN`` and ``A_BIST_MEN`` low for a cycle before and after every change of ``A_BIST_EN``. Contents are declared lost.
-     - BIST run started during traffic; guard-cycle assertion in the SRAM wrapper and in the bench's SRAM model at all twelve SRAMs; memory BIST simulation on the final netlist (not yet run).
+     - BIST run started during traffic; guard-cycle assertion in the bench's SRAM model at all twelve SRAMs, in RTL and netlist runs; memory BIST simulation on the final netlist (not yet run).
    * - R6
      - Sized from synthesized area, the partition ends near 58 to 62% once the tree, repair and scan are added, and no longer fits the planned outline.
      - serious

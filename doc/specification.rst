@@ -216,7 +216,7 @@ Test
 
 Every flip-flop is on a scan chain. Chains stay within one shift group, and all chains have lengths within 10% of each other. The chain count of each level is set from its flop count at synthesis (section Size and latency). The scan and BIST description for the chip's test controller is in *Yenisei-XTC test description*.
 
-Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the core clock: each partition's engine tests its two SRAMs, and the top's engine its four capture SRAMs. An engine holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and one cycle after each change of ``A_BIST_EN``, as the SRAM data sheet requires. An assertion in the SRAM wrapper checks this in every simulation.
+Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the core clock: each partition's engine tests its two SRAMs, and the top's engine its four capture SRAMs. An engine holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and one cycle after each change of ``A_BIST_EN``, as the SRAM data sheet requires. The bench's SRAM model checks this at every SRAM in every simulation, RTL and netlist alike.
 
 Size and latency
 ----------------
