@@ -218,6 +218,25 @@ Every flip-flop is on a scan chain. Chains stay within one shift group, and all 
 
 Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the core clock: each partition's engine tests its two SRAMs, and the top's engine its four capture SRAMs. An engine holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and one cycle after each change of ``A_BIST_EN``, as the SRAM data sheet requires. The bench's SRAM model checks this at every SRAM in every simulation, RTL and netlist alike.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition lies with its long side along x (R0). SRAM A sits against the south edge, mirrored so that its pin edge faces north, and SRAM B against the north edge with its pin edge facing south, so both face the middle band, which holds the lanes, the finalize stage and the estimate sets. The ring enters on the east short edge and leaves on the west one. The control, clock, reset, test and scan pins sit on the north edge beside SRAM B. Signals route on Metal1 to Metal5. The grid runs on Metal5 and TopMetal1 with the supply pins on TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins.
+
+The core holds the SRAMs and the expected final cell area at 53%. The expected area comes from the first placed runs: 516,000 um2 synthesized (without the synthesis buffers) and 73,000 um2 for the scan twins grew to 703,000 um2 after placement and repair, and 5% is added for the clock tree and hold buffers, so 740,000 um2. With 300,205 um2 of SRAM the core is 1559.5 x 1258.7 um and the partition 1569.1 x 1273.9 um (``scripts/floorplan_part.py``).
+
+Top
+~~~
+
+The die is an L inside a square of 4762.6 x 4766.6 um whose northeast quarter (2332 x 2332 um of core) is the FFT block's. Partitions 1 and 0 lie along the south edge in R0, partition 0 at the east end, and partitions 2 and 3 along the west edge in R270, partition 3 at the north end; each pair faces across a plain channel of 30 um. The southwest corner square, 1424 um on a side, holds the corner stage, the decoder and the reset synchronizer, and opens to the inner strip through 150 um beyond the partitions' short sides. The four capture SRAMs sit mirrored in a row at the notch's inner corner, beside the tone input stage. Each arm is the corner square, two partitions, one channel and 150 um of end stage: 4742 um.
+
+The square's side follows from the arm length, and the notch from the area of the L: (4 partitions, 4 SRAMs and the expected final cells of the top) over 52% gives 17.06 mm2 (``scripts/floorplan_top.py``). The top's expected cells are 392,000 um2 synthesized and 81,000 um2 more for scan twins, times 1.175 for the tree and repair.
+
+Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from three taps a rail on the west edge, north-south straps over the west arm fed from two taps a rail on the north edge, joined to the partitions' TopMetal1 pins. These five taps a rail are the power sources of the IR-drop check.
+
 Size and latency
 ----------------
 
