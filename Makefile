@@ -34,5 +34,7 @@ ci:
 	$(MAKE) xtc_part-place
 	$(MAKE) xtc_part-check
 	$(MAKE) xtc_part-early
+	$(MAKE) xtc_part-abstract
+	$(MAKE) xtc_top-place
 	$(MAKE) xtc_top-early
 	$(MAKE) xtc_top-check

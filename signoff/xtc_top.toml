@@ -1,6 +1,14 @@
 include = "signoff/xtc_top.limits.toml"
 design = "design.json"
 
+[vars]
+part_views = "build/xtc_part/abstract"
+
+[files]
+synth = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/1_2_yosys.v"
+odb = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.odb"
+gds = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
@@ -8,3 +16,36 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "xtc_part"
+lef = "$part_views/xtc_part.lef"
+gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.gds"
+lib = { slow = "$part_views/xtc_part_slow.lib", typical = "$part_views/xtc_part_typ.lib", fast = "$part_views/xtc_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_top/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/xtc_top/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xtc_top/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched to their scan_in and scan_out bits after placement, and each partition's inside it"
+
+# five taps per rail on TopMetal2, three on the west edge and two on the north edge, as scripts/floorplan_top.py places them
+[power]
+sources.VDD = [["TopMetal2", 1.000, 181.440], ["TopMetal2", 1.000, 635.040], ["TopMetal2", 1.000, 1088.640], ["TopMetal2", 326.080, 4765.580], ["TopMetal2", 930.880, 4765.580]]
+sources.VSS = [["TopMetal2", 1.000, 219.240], ["TopMetal2", 1.000, 672.840], ["TopMetal2", 1.000, 1126.440], ["TopMetal2", 363.880, 4765.580], ["TopMetal2", 968.680, 4765.580]]

@@ -1,0 +1,86 @@
+XTC_TOP_BUILD = build/xtc_top
+XTC_TOP_RESULTS = $(XTC_TOP_BUILD)/results/ihp-sg13g2/xtc_top/base
+XTC_TOP_STAMPS = $(XTC_TOP_BUILD)/stamps
+XTC_TOP_PLACED = $(XTC_TOP_RESULTS)/3_place.odb
+
+# the partitions are macros here: their RTL stays out of the top's synthesis
+XTC_TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/part/")))')
+XTC_PART_VIEWS ?= build/xtc_part/abstract
+XTC_TOP_VIEWS = $(addprefix $(XTC_PART_VIEWS)/,xtc_part.lef xtc_part_slow.lib xtc_part_typ.lib xtc_part_fast.lib)
+
+XTC_TOP_ORFS = XTC_RTL="$(abspath $(XTC_TOP_RTL))" XTC_PART_VIEWS=$(abspath $(XTC_PART_VIEWS)) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/xtc_top/config.mk
+XTC_TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pin-access xtc_top-image
+
+xtc_top-synth: $(XTC_TOP_RESULTS)/1_synth.odb
+xtc_top-floorplan: $(XTC_TOP_RESULTS)/2_floorplan.odb
+xtc_top-place: $(XTC_TOP_STAMPS)/place.checked
+
+# a stage reruns when the content of its own inputs changes
+define xtc_top_inputs
+$(XTC_TOP_STAMPS)/$(1).inputs: xtc_top-always
+	@mkdir -p $$(@D)
+	@(sha256sum $$(sort $(2)); $(or $(3),true)) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# synthesis reads only the head of config.mk, up to its floorplan settings
+$(eval $(call xtc_top_inputs,synth,$(XTC_TOP_RTL) $(XTC_TOP_VIEWS),sed '/^# floorplan/q' flow/xtc_top/config.mk))
+$(eval $(call xtc_top_inputs,floorplan,scripts/floorplan_top.py flow/xtc_top/config.mk \
+  $(addprefix constraints/xtc_top/,flow.sdc clocks_core.sdc clocks_scan.sdc boundary.sdc ports_data.sdc) \
+  flow/common/scan_replace.tcl \
+  $(addprefix flow/xtc_top/,floorplan.tcl tapcell.tcl pdn.tcl supply.tcl tracks.tcl fastroute.tcl)))
+$(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stitch.tcl flow/xtc_top/detail_place.tcl))
+$(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
+
+$(XTC_PART_VIEWS)/%:
+	$(MAKE) --no-print-directory xtc_part-abstract
+
+$(XTC_TOP_RESULTS)/1_synth.odb: $(XTC_TOP_STAMPS)/synth.inputs
+	$(XTC_TOP_ORFS) clean_synth
+	$(XTC_TOP_ORFS) synth
+
+$(XTC_TOP_BUILD)/floorplan.mk: $(XTC_TOP_RESULTS)/1_synth.odb $(XTC_TOP_STAMPS)/floorplan.inputs
+	$(XTC_TOP_OPENROAD) -python scripts/floorplan_top.py --odb $< --output-mk $@ --output-tcl $(XTC_TOP_BUILD)/floorplan.tcl
+
+# the flow SDC is read afresh here, so a change of constraints restarts at the floorplan
+$(XTC_TOP_RESULTS)/2_floorplan.odb: $(XTC_TOP_BUILD)/floorplan.mk $(XTC_TOP_STAMPS)/floorplan.inputs
+	cp constraints/xtc_top/flow.sdc $(XTC_TOP_RESULTS)/1_synth.sdc
+	$(XTC_TOP_ORFS) do-floorplan
+
+$(XTC_TOP_PLACED): $(XTC_TOP_RESULTS)/2_floorplan.odb $(XTC_TOP_STAMPS)/place.inputs
+	$(XTC_TOP_ORFS) do-place
+
+# the flow's SDC and each mode's against the placed netlist
+$(XTC_TOP_STAMPS)/place.checked: $(XTC_TOP_PLACED) $(XTC_TOP_STAMPS)/check.inputs
+	for mode in flow func bist shift capture; do \
+	  XTC_ODB=$(XTC_TOP_PLACED) XTC_SDC=constraints/xtc_top/$$mode.sdc XTC_PART_VIEWS=$(XTC_PART_VIEWS) \
+	    XTC_FLOORPLAN=$(XTC_TOP_BUILD)/floorplan.tcl \
+	    $(XTC_TOP_OPENROAD) flow/xtc_top/place_check.tcl > $(XTC_TOP_BUILD)/place_check_$$mode.log 2>&1; \
+	  status=$$?; tail -n 4 $(XTC_TOP_BUILD)/place_check_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+	touch $@
+
+xtc_top-early: $(XTC_TOP_STAMPS)/place.checked
+	signoff run signoff/xtc_top.toml -j 4 -D part_views=$(XTC_PART_VIEWS) --early $(XTC_TOP_PLACED)
+
+xtc_top-check: $(XTC_TOP_STAMPS)/place.checked
+	$(XTC_TOP_OPENROAD) -python scripts/check_floorplan_top.py --odb $(XTC_TOP_PLACED) \
+	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.toml
+
+xtc_top-pin-access: $(XTC_TOP_STAMPS)/place.checked
+	XTC_ROOT=$(CURDIR) XTC_ODB=$(XTC_TOP_PLACED) XTC_PART_VIEWS=$(XTC_PART_VIEWS) XTC_REPORT=$(XTC_TOP_BUILD)/pin_access.rpt \
+	  $(XTC_TOP_OPENROAD) flow/xtc_top/pin_access.tcl > $(XTC_TOP_BUILD)/pin_access.log 2>&1; \
+	  status=$$?; cat $(XTC_TOP_BUILD)/pin_access.rpt; exit $$status
+
+xtc_top-image: $(XTC_TOP_STAMPS)/place.checked
+	XTC_ODB=$(XTC_TOP_PLACED) XTC_DEF=$(XTC_TOP_BUILD)/3_place.def $(XTC_TOP_OPENROAD) flow/xtc_top/image.tcl > /dev/null
+	klayout -zz -rd def_file=$(XTC_TOP_BUILD)/3_place.def -rd image=$(XTC_TOP_BUILD)/xtc_top_placed.png \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(XTC_PART_VIEWS))/xtc_part.lef" \
+	  -r flow/xtc_top/image.py
+
+.PHONY: xtc_top-always
+xtc_top-always:

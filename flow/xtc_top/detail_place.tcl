@@ -1,0 +1,2 @@
+# cells added by repair come without supply connections
+global_connect

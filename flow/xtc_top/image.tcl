@@ -1,0 +1,2 @@
+read_db $::env(XTC_ODB)
+write_def $::env(XTC_DEF)

@@ -1,0 +1,5 @@
+include = "signoff/xtc_top.toml"
+
+[power]
+mode = "shift"
+workload = "test=shift"
