@@ -6,7 +6,7 @@ This document is for the chip's test controller. It gives the scan structure, th
 Scan structure
 --------------
 
-Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1 or its drive variants) on one of 80 chains. A chain never leaves its shift group, so each chain has one scan clock.
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1 or its drive variants) on one of 82 chains. A chain never leaves its shift group, so each chain has one scan clock.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1 or its drive variants) on 
    * - 4
      - top
      - ``scan_clk4``
-     - 16
-     - 64 to 79
-     - about 307
+     - 18
+     - 64 to 81
+     - about 312
 
 The exact chain lengths and orders are written by the flow when it stitches the chains after placement, and are read from the final netlist.
 

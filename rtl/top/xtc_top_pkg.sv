@@ -1,7 +1,7 @@
 package xtc_top_pkg;
 
   // scan
-  localparam int SCAN_CHAINS_OWN = 16;
+  localparam int SCAN_CHAINS_OWN = 18;
   localparam int SCAN_CHAINS_TOP = 4 * xtc_pkg::SCAN_CHAINS + SCAN_CHAINS_OWN;
 
   // ring stages and entry windows
