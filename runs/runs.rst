@@ -36,3 +36,33 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - not routed
      - 709,895
      - *Partition, first placement*
+   * - T1
+     - xtc_top
+     - placement
+     - -0.24
+     - -0.24
+     - -0.26
+     - not routed
+     - not routed
+     - not read
+     - *Top, first placement*
+   * - T2
+     - xtc_top
+     - placement
+     - -1.53
+     - -4.51
+     - -0.26
+     - not routed
+     - not routed
+     - 573,926
+     - *Top, first placement*
+   * - T3
+     - xtc_top
+     - placement
+     - -1.60
+     - -5.91
+     - -0.26
+     - not routed
+     - not routed
+     - not read
+     - *Top, first placement*

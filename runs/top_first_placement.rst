@@ -1,0 +1,47 @@
+Top, first placement
+====================
+
+The top was synthesized with the partitions as black boxes and placed on the L-shaped die, 4762.6 x 4766.6 um with the northeast quarter left to the FFT block, with its own flops swapped for scan flops and stitched into chains, and repaired at the slow and fast corners. Figures are from the flow's placement checks, one openroad session a mode.
+
+Run T1
+------
+
+T1 used stand-in views of the partition (the planned outline and pins, no timing arcs inside), so its figures judge only the top's own paths: func setup -0.24 ns, hold -0.26 ns before the clock tree, shift setup -2.0 ns. The run showed that the L, the partition rows, the capture SRAMs at the notch and the TopMetal2 grid with its five taps a rail fit together, and that every supply pin reaches the grid.
+
+Run T2
+------
+
+T2 read the partition's abstract from run P2 (LEF and Liberty for the slow, typical and fast corners, each written in a session of its own). The top's own cells came to 573,926 um2 after placement, 8.8% over the synthesized 527,617 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - func
+     - -1.53
+     - -4.51
+     - -0.26
+   * - bist
+     - -1.53
+     - -4.51
+     - -0.26
+   * - shift
+     - -1.57
+     - -107.0
+     - -0.26
+   * - capture
+     - +5.03
+     - 0
+     - -0.26
+
+The func miss is far over the -0.42 ns goal at placement and stays open. Hold is not judged before the clock tree. The stitched chains of the top's own flops came out at 350 to 351 flops in 16 chains against the partition's 313 to 314, over the 10% bound, so the top now has 18 chains (about 312 flops each). The next run also rebuilds the top with that change.
+
+Run T3
+------
+
+T3 rebuilt the top with 18 chains of its own: they came out at 311 to 312 flops, within 10% of the partition's. Func setup was -1.60 ns (TNS -5.91 ns), shift -1.83 ns, capture +4.96 ns, hold -0.26 ns before the clock tree. The picture in the README is of this run.
+
+Not checked in these runs: clock tree, routing, flat timing across the levels, IR drop. The pin access of the rotated partitions was not yet judged: the script that checks it stopped before writing its report.

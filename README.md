@@ -4,6 +4,8 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Placed top level](doc/figures/xtc_top_placed.png)
 
+The top after placement (run T3 in `runs/`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+
 The design is not signed off. It has been placed, not routed; see the table and `signoff/pending`.
 
 ## Targets and results
@@ -12,13 +14,14 @@ The design is not signed off. It has been placed, not routed; see the table and 
 |---|---|---|---|
 | throughput | at most 64 cycles per tone | 64 | bench, workload run |
 | latency | at most 330 cycles | 315 | bench, workload run |
-| core clock, setup at the slow corner | 8.4918 ns | see runs/ | placement only |
-| partition utilization | 53% | see runs/ | placement only |
-| top utilization (over the L) | 52% | see runs/ | placement only |
-| channels between partitions | at most 40 um | see runs/ | floorplan |
-| chains | within 10% of each other | see runs/ | placement |
-| static IR drop | 0.8% per level | not run | needs routing |
-| hold, stagger, DRC, LVS, antennas | met | not run | needs routing |
+| setup at the slow corner, partition | 8.4918 ns (within 0.42 ns at placement) | -0.27 ns after placement | runs P2 |
+| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -1.60 ns after placement | runs T3 |
+| partition utilization | 53% | 51.5% after placement | runs P2 |
+| top utilization over the L | 52% | sized for 52%; not measured after routing | runs T3 |
+| channels between partitions | at most 40 um | 30 um | top floorplan |
+| scan chains | within 10% of each other | partition 313 to 314 flops, top 311 to 312 | runs P2, T3 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants |
+| static IR drop, hold, stagger, DRC, LVS, antennas | as specified | not run: the levels are not routed | |
 
 ## Layout of the repository
 
