@@ -14,3 +14,13 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xtc_part_$corner -cell_name xtc_part $::env(XTC_ABSTRACT)/xtc_part_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(XTC_ABSTRACT)/xtc_part.lef
+
+# the top places partitions 2 and 3 rotated, which the written abstract does not allow
+set lef_file $::env(XTC_ABSTRACT)/xtc_part.lef
+set handle [open $lef_file r]
+set lef [read $handle]
+close $handle
+regsub {(\n\s*SIZE [^\n]*;)} $lef "\\1\n  SYMMETRY X Y R90 ;" lef
+set handle [open $lef_file w]
+puts -nonewline $handle $lef
+close $handle
