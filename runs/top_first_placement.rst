@@ -44,4 +44,16 @@ Run T3
 
 T3 rebuilt the top with 18 chains of its own: they came out at 311 to 312 flops, within 10% of the partition's. Func setup was -1.60 ns (TNS -5.91 ns), shift -1.83 ns, capture +4.96 ns, hold -0.26 ns before the clock tree. The picture in the README is of this run.
 
+The five worst func endpoints of T3 at the slow corner, timed again from its placed database with the partition's slow view:
+
+::
+
+   u_part_3/rst_n (xtc_part)               4.63    6.22   -1.59 (VIOLATED)
+   u_part_0/rst_n (xtc_part)               4.63    6.03   -1.40 (VIOLATED)
+   u_part_1/rst_n (xtc_part)               4.63    5.61   -0.98 (VIOLATED)
+   u_part_2/rst_n (xtc_part)               4.63    5.60   -0.97 (VIOLATED)
+   u_decoder.cin_ready$_DFF_PN0_/D         7.81    8.26   -0.45 (VIOLATED)
+
+The four worst are the reset: ``rst_n`` enters with 3.4 ns of the period used outside, crosses the L in 2.6 ns of buffers, and meets the partition's view, which asks for 3.62 ns before the clock at its ``rst_n`` pin because the partition's own SDC gives that pin a synchronous 40% budget. ``rst_n`` is asynchronous and each level synchronizes it, so both levels' SDC must bound it as an asynchronous input (a maximum delay with no hold check, with its reason) instead of as a clocked port. The fifth is the decoder's ``cin_ready`` register, 0.45 ns short, in the top's own logic.
+
 Not checked in these runs: clock tree, routing, flat timing across the levels, IR drop. The pin access of the rotated partitions was not yet judged: the script that checks it stopped before writing its report.
