@@ -42,7 +42,7 @@ The func miss is far over the -0.42 ns goal at placement and stays open. Hold is
 Run T3
 ------
 
-T3 rebuilt the top with 18 chains of its own: they came out at 311 to 312 flops, within 10% of the partition's. Func setup was -1.60 ns (TNS -5.91 ns), shift -1.83 ns, capture +4.96 ns, hold -0.26 ns before the clock tree. The picture in the README is of this run.
+T3 rebuilt the top with 18 chains of its own: they came out at 311 to 312 flops, within 10% of the partition's. Func setup was -1.60 ns (TNS -5.91 ns), shift -1.83 ns, capture +4.96 ns, hold -0.26 ns before the clock tree. Utilization over the L was 52.1% after placement (567,994 um2 of cells and 8,314,236 um2 of partitions and SRAMs in 17,057,895 um2), and the floorplan check passed every item. A second build of the same commits from a clean checkout gave the same figures. The picture in the README is of this run.
 
 The five worst func endpoints of T3 at the slow corner, timed again from its placed database with the partition's slow view:
 

@@ -15,9 +15,9 @@ The design is not signed off. It has been placed, not routed; see the table and 
 | throughput | at most 64 cycles per tone | 64 | bench, workload run |
 | latency | at most 330 cycles | 315 | bench, workload run |
 | setup at the slow corner, partition | 8.4918 ns (within 0.42 ns at placement) | -0.27 ns after placement | runs P2 |
-| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -1.60 ns after placement | runs T3 |
+| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -1.60 ns after placement (not met) | runs T3 |
 | partition utilization | 53% | 51.5% after placement | runs P2 |
-| top utilization over the L | 52% | sized for 52%; not measured after routing | runs T3 |
+| top utilization over the L | 52% | 52.1% after placement | runs T3 |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
 | scan chains | within 10% of each other | partition 313 to 314 flops, top 311 to 312 | runs P2, T3 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants |
