@@ -56,4 +56,4 @@ The five worst func endpoints of T3 at the slow corner, timed again from its pla
 
 The four worst are the reset: ``rst_n`` enters with 3.4 ns of the period used outside, crosses the L in 2.6 ns of buffers, and meets the partition's view, which asks for 3.62 ns before the clock at its ``rst_n`` pin because the partition's own SDC gives that pin a synchronous 40% budget. ``rst_n`` is asynchronous and each level synchronizes it, so both levels' SDC must bound it as an asynchronous input (a maximum delay with no hold check, with its reason) instead of as a clocked port. The fifth is the decoder's ``cin_ready`` register, 0.45 ns short, in the top's own logic.
 
-Not checked in these runs: clock tree, routing, flat timing across the levels, IR drop. The pin access of the rotated partitions was not yet judged: the script that checks it stopped before writing its report.
+Not checked in these runs: clock tree, routing, flat timing across the levels, IR drop. The pin access of the rotated partitions was judged on T3's placed database (``make xtc_top-pin-access``): the router found an in-layer access point on every partition pin, and global routing had no overflow (9.03% usage). On partitions 2 and 3 (R270), 451 of 475 pins have no routing track through their centre, because the partition's Metal3 pins sit on a 0.42 um grid that misses the top's 0.48 um vertical tracks after rotation; partitions 0 and 1 have none.

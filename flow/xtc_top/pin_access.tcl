@@ -6,36 +6,40 @@ read_db $::env(XTC_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(XTC_ROOT)/flow/xtc_top/fastroute.tcl
-
-# the router's access points on every partition pin, the turned ones against the upright ones
-pin_access
 set report [open $::env(XTC_REPORT) w]
-set failed 0
+
+# the router's access points on every pin; it names each macro pin that no track crosses
+utl::teeStringBegin
+pin_access
+set log [utl::teeStringEnd]
+if {![regexp {#macroNoAp\s*=\s*(\d+)} $log -> blind] || ![regexp {#macroValidPlanarAp\s*=\s*(\d+)} $log -> planar]
+    || ![regexp {#macroValidViaAp\s*=\s*(\d+)} $log -> via]} {
+  utl::error FLW 981 "pin_access printed no macro access summary"
+}
+puts $report "macro pins without an access point: $blind (valid planar access points $planar, by via $via)"
 foreach group {0 1 2 3} {
   set partition [$block findInst u_part_$group]
   set pins 0
-  set blind {}
   foreach iterm [$partition getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-    incr pins
-    if {[llength [$iterm getPrefAccessPoints]] == 0} {
-      lappend blind [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      incr pins
     }
   }
-  set line "u_part_$group ([$partition getOrient]): $pins connected pins, [llength $blind] without an access point"
+  set off_track [regexp -all "DRT-0419\[^\n\]*Term u_part_$group/" $log]
+  set line "u_part_$group ([$partition getOrient]): $pins connected pins, $off_track with no routing track through their centre"
   puts $report $line
-  utl::info FLW 981 $line
-  foreach name [lrange $blind 0 19] {
-    puts $report "  $name"
-  }
-  incr failed [llength $blind]
+  utl::info FLW 982 $line
 }
 
 # global route, and the overflow next to each partition's pin edges
-global_route -allow_congestion -congestion_report_file $::env(XTC_REPORT).congestion
+set congestion $::env(XTC_REPORT).congestion
+file delete $congestion
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $congestion
+set log [utl::teeStringEnd]
 set markers {}
-if {[file exists $::env(XTC_REPORT).congestion]} {
-  set text [read [open $::env(XTC_REPORT).congestion]]
+if {[file exists $congestion]} {
+  set text [read [open $congestion]]
   foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $text] {
     lappend markers [list $x1 $y1 $x2 $y2]
   }
@@ -53,10 +57,15 @@ foreach group {0 1 2 3} {
   }
   set line "u_part_$group: $near global-route overflow markers within 50 um"
   puts $report $line
-  utl::info FLW 982 $line
+  utl::info FLW 983 $line
 }
-puts $report "[llength $markers] overflow markers in the whole top"
+puts $report "[llength $markers] global-route overflow markers in the whole top"
+foreach line [split $log \n] {
+  if {[regexp {^Total|GRT-0018} $line]} {
+    puts $report [string trim $line]
+  }
+}
 close $report
-if {$failed} {
-  utl::error FLW 983 "$failed partition pins have no access point"
+if {$blind} {
+  utl::error FLW 984 "$blind macro pins have no access point"
 }
