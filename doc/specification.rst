@@ -121,7 +121,7 @@ At LANES 2 each line is: cycles 0 to 3 terms q0 to q7, cycle 4 term q8 and NORM,
 Pipeline and the one-cycle finalize
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A term issued in cycle c has its SRAM address and estimate index presented in cycle c, its coefficient and operand registered at the end of c+1 (the coefficient at the SRAM's pins), its product in two multiply stages, and is added to the lane's accumulator at the end of c+4. After a line's last issue cycle e, the finalize stage in cycle e+5 adds the lanes' accumulators, subtracts the sum from y_k, rounds and saturates, and writes z_k into the estimate set at the end of e+5. A term issued in cycle e+5 reads it in its operand stage e+6. Since a line's last issue cycle is the cycle before the next line starts, the earliest slot that can use the previous line's result is cycle 4 of the next line. That is where the previous line's term (q14 at cycle 7, or cycle 5 at LANES 3) and its normalization (NORM, cycle 4) lie.
+A term issued in cycle c has its SRAM address and estimate index presented in cycle c, its coefficient and operand registered at the end of c+1 (the coefficient at the SRAM's pins), its product in two multiply stages, and is subtracted from the lane's accumulator at the end of c+4. A line's first term loads lane 0's accumulator with y_k * 2^14 + 2^13 and every other lane's with zero, so after a line's last issue cycle e the finalize stage in cycle e+5 only adds the lanes' accumulators, drops the 14 fraction bits, saturates (bits 39 to 29 of the sum must all be equal) and writes z_k into the estimate set at the end of e+5. A term issued in cycle e+5 reads it in its operand stage e+6. Since a line's last issue cycle is the cycle before the next line starts, the earliest slot that can use the previous line's result is cycle 4 of the next line. That is where the previous line's term (q14 at cycle 7, or cycle 5 at LANES 3) and its normalization (NORM, cycle 4) lie.
 
 A NORM slot uses the lane's multiplier with dinv_k in place of a coefficient, and its product goes to a separate rounding path in the finalize stage rather than to the accumulator, so it never meets a line's finalize. dinv_k is stored at position 15 of line k's row, in the upper half of word 7; the word is read anyway for term q14, and its upper half is kept in the dinv register for the NORM slot that follows. The NORM slot therefore reads no SRAM.
 

@@ -152,8 +152,7 @@ module xtc_part
   logic                  dinv_sram;
   logic [1:0]            sequencer_read;
   logic [1:0][8:0]       sequencer_addr;
-  logic                  line_close;
-  logic [1:0]            issue_line;
+  logic [1:0]            accumulate_line;
   logic                  operand_set;
   logic                  finalize;
   logic                  finalize_set;
@@ -196,8 +195,7 @@ module xtc_part
     .dinv_sram        (dinv_sram),
     .sram_read        (sequencer_read),
     .sram_addr        (sequencer_addr),
-    .line_close       (line_close),
-    .issue_line       (issue_line),
+    .accumulate_line  (accumulate_line),
     .operand_set      (operand_set),
     .finalize         (finalize),
     .finalize_set     (finalize_set),
@@ -392,6 +390,8 @@ module xtc_part
   // lanes, all reading the operand set
   logic [15:0][31:0]       operands;
   logic [31:0]             last_estimate;
+  logic [37:0]             preload_real;
+  logic [37:0]             preload_imag;
   logic [LANES-1:0][37:0]  acc_real;
   logic [LANES-1:0][37:0]  acc_imag;
   logic [LANES-1:0]        lane_norm_valid;
@@ -417,6 +417,8 @@ module xtc_part
       .norm_operand (last_estimate),
       .coef_pins    (coef_pins),
       .dinv         (dinv),
+      .preload_real (lane == 0 ? preload_real : 38'd0),
+      .preload_imag (lane == 0 ? preload_imag : 38'd0),
       .acc_real     (acc_real[lane]),
       .acc_imag     (acc_imag[lane]),
       .norm_valid   (lane_norm_valid[lane]),
@@ -431,18 +433,19 @@ module xtc_part
   logic [31:0] output_word;
 
   xtc_part_finalize u_finalize (
-    .clk           (clk),
-    .line_close    (line_close),
-    .line          (issue_line),
-    .y             (y),
-    .finalize      (finalize),
-    .acc_real      (acc_real),
-    .acc_imag      (acc_imag),
-    .norm_real     (lane_norm_real[LANES-1]),
-    .norm_imag     (lane_norm_imag[LANES-1]),
-    .estimate      (estimate),
-    .last_estimate (last_estimate),
-    .output_word   (output_word)
+    .clk             (clk),
+    .accumulate_line (accumulate_line),
+    .y               (y),
+    .finalize        (finalize),
+    .acc_real        (acc_real),
+    .acc_imag        (acc_imag),
+    .norm_real       (lane_norm_real[LANES-1]),
+    .norm_imag       (lane_norm_imag[LANES-1]),
+    .preload_real    (preload_real),
+    .preload_imag    (preload_imag),
+    .estimate        (estimate),
+    .last_estimate   (last_estimate),
+    .output_word     (output_word)
   );
 
   // output beat register

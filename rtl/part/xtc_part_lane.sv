@@ -17,6 +17,8 @@ module xtc_part_lane
   input  logic [31:0]         norm_operand,
   input  logic [1:0][63:0]    coef_pins,
   input  logic [31:0]         dinv,
+  input  logic signed [37:0]  preload_real,
+  input  logic signed [37:0]  preload_imag,
 
   output logic signed [37:0]  acc_real,
   output logic signed [37:0]  acc_imag,
@@ -173,11 +175,12 @@ module xtc_part_lane
     product_imag <= {ri_high, 8'd0} + 33'(ri_low) + {ir_high, 8'd0} + 33'(ir_low);
   end
 
-  // a line's first term loads the accumulator in the cycle the finalize reads the previous sum
+  // a line's first term loads the preload in the cycle the finalize reads the previous sum,
+  // and products are subtracted so that the finalize only adds the lanes
   always_ff @(posedge clk) begin
     if (term_accumulate) begin
-      acc_real <= (first_accumulate ? 38'sd0 : acc_real) + 38'(product_real);
-      acc_imag <= (first_accumulate ? 38'sd0 : acc_imag) + 38'(product_imag);
+      acc_real <= (first_accumulate ? preload_real : acc_real) - 38'(product_real);
+      acc_imag <= (first_accumulate ? preload_imag : acc_imag) - 38'(product_imag);
     end
   end
 

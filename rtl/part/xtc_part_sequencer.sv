@@ -39,8 +39,7 @@ module xtc_part_sequencer
   output logic [1:0]            sram_read,
   output logic [1:0][8:0]       sram_addr,
 
-  output logic                  line_close,
-  output logic [1:0]            issue_line,
+  output logic [1:0]            accumulate_line,
   output logic                  operand_set,
   output logic                  finalize,
   output logic                  finalize_set,
@@ -264,8 +263,7 @@ module xtc_part_sequencer
     operand_set <= current_set;
   end
 
-  assign line_close = issue & last_cycle;
-  assign issue_line = line;
+  assign accumulate_line = line_number[3];
   assign finalize = line_end[4];
   assign finalize_set = line_set[4];
   assign finalize_line = line_number[4];
