@@ -96,6 +96,7 @@
       "+test=bist_fail +sram_fault=u_part_2.*sram_b +sram_fault_from=448 +fail_bit=5",
       "+test=reset",
       "+test=reset_min",
+      "+test=phases",
       "+test=shift"
     ],
     "timescale": "1ns/1ps"

@@ -57,3 +57,23 @@ The architecture was reviewed against the requirements before design work starte
      - minor
      - Each mux sits at its partition's clock pin, and the top's tree balances the five mux inputs.
      - Flat timing of the links 0 to 1 and 2 to 3 at both corners and the skew script (not yet run: needs the routed levels).
+   * - R10
+     - With ``tout_ready`` low, a second-sweep tone blocks partition 3 while new-tone windows keep admitting first-sweep tones. After a short release and more admissions, a finished first-sweep tone of partition 3 needs the return path, the return path needs partition 0, partition 0 needs partition 1, and so on round the ring, and nothing moves again. The plan argued freedom from deadlock one partition at a time and could not see this loop.
+     - serious
+     - The entry counts tones from admission to the exit stage and admits a new one only while fewer than six are inside. The argument now covers the whole loop through the return path, which would need eight tones in the partitions and a ninth at the entry to close (specification, section Freedom from deadlock).
+     - Backpressure run: input always offered, ``tout_ready`` low until ``tin_ready`` has been low for 300 cycles, then released for 1 to 20 beats, eight times, before the random patterns. The bench fails if ``tout_ready`` stays high for 1,000 cycles with a whole tone inside and no output beat. A copy of the RTL with the limit raised to 20 and deeper y stores deadlocks in this run.
+   * - R11
+     - The entry windows follow a free-running counter, and nothing ties the FFT's phase to it. A tone that becomes ready one cycle after a new-tone window began waits 63 cycles even in an empty ring, so the latency reaches up to 378 cycles at one tone every 64 cycles, above 330.
+     - serious
+     - The window counter waits at the start of a new-tone window while the ring is empty, so the first tone of a burst enters at once and a stream of one tone every 64 cycles keeps that phase. A tone that arrives while others are inside and after its window waits for the next one, which is contention (specification, section Latency).
+     - Phases run: a tone alone at each of the 64 arrival phases after the ring has drained and after a reset, and streams started at four phases, each with a latency of exactly 315 cycles. Pairs whose second tone arrives while the first is inside check the wait for the next window. A copy of the RTL with a free-running counter fails at the first tone.
+   * - R12
+     - A row is eight SRAM words written one at a time. If words 0 to 3 are written, the group's first tone then starts its first visit and words 4 to 7 follow, that tone uses a row that is neither the old nor the new one.
+     - minor
+     - The decoder takes the whole row before it sends word 0. The partition holds word 0 until no tone of the group is between its visits, and from then until word 7 is written no tone of the group starts a first visit (specification, section Coefficient writes against tones).
+     - coef_live run: 24 rows sent ahead of their group's first tone with a lead that shrinks by four cycles from one row to the next, so that the first visit falls before, among and after the eight words. Each tone must match the old or the new row on all four beats, and a held write must reply within 150 cycles once its group has left. A copy of the RTL without the lock on first visits fails at tone 240.
+   * - R13
+     - ``rst_n`` falls just before an SRAM clock edge and clears the registers that drive the SRAM's address and enable inside its setup and hold window, so stored words can be disturbed. Static timing does not check this, the RTL memory keeps its contents, and the interface promised that SRAM contents are kept.
+     - serious
+     - Coefficient and capture contents are lost at every reset, and the coefficients are written again before tones are sent, as after BIST (interface, section Reset).
+     - The bench's SRAM models make every word random when ``rst_n`` is asserted. The reset and reset_min runs write group 0 again before their tones after reset and read an unwritten row and unwritten capture slots as unspecified data. The phases run writes group 0 again after each of its 64 resets.

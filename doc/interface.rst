@@ -284,12 +284,12 @@ Coefficient write and tones
 
 A coefficient write is applied as one row. Each tone uses a row entirely as it was before the write or entirely as it is after it, on both sweeps. To keep this, the partition that holds line k holds the write until no tone of that group is between its first and its second visit there, and then keeps tones of that group from starting a first visit until the row is complete. Which tones see the new row therefore depends on timing: the only guarantee is that tones entering after the write's reply see the new row, and tones that left ``tout_`` before the write's first word was accepted saw the old one. A write can wait for up to one pass of its group through the ring, during which the decoder accepts no request.
 
-A coefficient read returns the row as written last.
+A coefficient read returns the row as written last. A row not written since the last reset or BIST reads as unspecified data.
 
 Capture
 ~~~~~~~
 
-A capture arm takes effect at the next tone with ``tin_sos`` and ``tin_sync`` both high; a symbol already under way is not captured. The capture then stores tones 0, 4, 8 and so on up to tone 444 of that symbol, and is done at the next ``tin_sos`` or after tone 447, whichever comes first. An arm while armed or capturing restarts the wait for the next sync symbol. A capture read is answered with status 4 unless the capture state is done. The capture buffer is not cleared: slots that the last capture did not reach return what they held before.
+A capture arm takes effect at the next tone with ``tin_sos`` and ``tin_sync`` both high; a symbol already under way is not captured. The capture then stores tones 0, 4, 8 and so on up to tone 444 of that symbol, and is done at the next ``tin_sos`` or after tone 447, whichever comes first. An arm while armed or capturing restarts the wait for the next sync symbol. A capture read is answered with status 4 unless the capture state is done. The capture buffer is not cleared: slots that the last capture did not reach return what they held before, which is unspecified data if no capture has reached them since the last reset or BIST.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -301,7 +301,7 @@ The test overwrites every word: coefficients and capture contents are lost, and 
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released synchronously through a two-stage synchronizer in the top and in each partition. It must be held low for at least 4 cycles of ``clk`` (and of each scan clock in test mode), which covers the synchronizers' two stages with margin. Reset clears every register, stream and counter: tones inside are lost, an unfinished packet is dropped without a reply, and capture and BIST return to idle. SRAM contents are kept.
+``rst_n`` is asserted asynchronously and released synchronously through a two-stage synchronizer in the top and in each partition. It must be held low for at least 4 cycles of ``clk`` (and of each scan clock in test mode), which covers the synchronizers' two stages with margin. Reset clears every register, stream and counter: tones inside are lost, an unfinished packet is dropped without a reply, and capture and BIST return to idle. Coefficient and capture contents are lost as well, because reset can disturb an SRAM access under way (see the specification, section Clocks, resets and modes). After every reset, as after BIST, the coefficients must be written again before tones are sent.
 
 In reset, and until the first rising edge of ``clk`` after the synchronizer releases, ``tin_ready``, ``cin_ready``, ``tout_valid`` and ``cout_valid`` are low, so no port accepts or offers a transfer. The first transfer can be made in the cycle after the top's synchronizer has released, which is the third rising edge of ``clk`` after ``rst_n`` rises.
 

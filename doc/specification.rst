@@ -171,12 +171,18 @@ Every ring link is registered at both ends. A stage registers valid, data and he
 Freedom from deadlock
 ~~~~~~~~~~~~~~~~~~~~~
 
-A partition holds at most two tones, and its computing tone needs nothing from downstream to finish computing: all its beats come from upstream, and they arrive in order ahead of the next tone's. A partition can only be blocked in sending. Downstream partition p+1 accepts tone T's beats into a free set once it has sent every beat of T-2, so the blocking chain ends either at ``tout_ready``, which is outside the ring, or at the entry. The entry admits a new tone only when fewer than six tones are in the ring, while the ring between the entry and the exit holds eight sets in its partitions and at least one tone in its stages, so some set is free and the tone in front of it can move. Returning tones wait only for their own window, which comes every 64 cycles. Sweep-two tones leave at the exit, so once ``tout_ready`` rises every tone reaches the output.
+The ring is a closed loop: partitions 0 to 3, the exit stage, the return path and the entry, back to partition 0. A tone enters it only at the entry and leaves it only from the exit stage to the tone output stage. A chain of waits can therefore run all the way round through the return path, and freedom from deadlock is argued for the loop as a whole, not for one partition.
+
+A partition holds at most two tones, one in each estimate set. The tone it computes needs nothing from downstream, because all its beats come from upstream and arrive ahead of the next tone's. This is also true of the second visit at partition 0, which can start before partition 3's own beat of the first sweep is back. That beat is the last one of its tone through the exit stage and the return path, and the entry is already sending that tone, so no beat of another tone stands in front of it. A partition is therefore blocked only in sending, when the next partition has no free set, and the blocked tone then holds no set downstream. Partition p+1 frees a set once it has sent every beat of the tone in it.
+
+Suppose that ``tout_ready`` is high and that some tones never move again. The exit stage passes output beats to the tone output stage, so a chain of blocked senders, followed downstream, can only reach a full return path. The return path drains into the entry, whose return window comes every 64 cycles, so the entry is blocked only when partition 0 has no free set. Partition 0 is then full and blocked in sending to partition 1, which must be full as well, and so on to partition 3. The four partitions would hold eight different tones and the entry a ninth. The entry admits a new tone only while fewer than six tones are in the ring (admitted and not yet delivered to the exit stage), so this loop of waits can never close and every tone reaches the output. While ``tout_ready`` is low, the waits end at ``tout_ready``, outside the ring, and the ring moves again when it rises.
 
 Latency
 -------
 
 Latency is counted from a tone's first input beat to its last output beat, without contention: tones one every 64 cycles, ``tout_ready`` high. The derivation at the chosen LANES is in section Size and latency, with the figure measured by the workload run of the testbench.
+
+A tone that finds the ring empty is admitted at once, whatever the time since the last tone, because the window counter waits at the start of a new-tone window while the ring is empty. Its latency is then the derived figure. In a stream of one tone every 64 cycles that starts into an empty ring, every later tone arrives at the same point of the window as the first and has the same latency. A tone that arrives while other tones are in the ring and after its new-tone window has begun waits for the next new-tone window, up to 63 cycles, because partition 0 serves a returning tone in between. That wait is contention, so it is not counted against the latency limit.
 
 Configuration and control
 -------------------------
@@ -208,6 +214,8 @@ Clocks, resets and modes
 Each shift group has its own clock mux in the top, placed at the partition's clock pin (group 4 at the top's own tree root), selecting ``scan_clk`` g when ``test_mode`` is high. The top's tree balances ``clk`` to the five mux inputs. The scan clocks never run together with ``clk``.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and in each partition, each on its own clock. In test mode the synchronizers are bypassed so that scan controls the reset. The minimum length is 4 cycles (see *Yenisei-XTC interface*, section Reset).
+
+Reset does not reach the SRAMs, but it clears the registers that drive their address and enable pins at any point of the clock period, so these pins can change inside an SRAM's setup and hold window and disturb stored words. Coefficient and capture contents are therefore lost at every reset, as after BIST, and the coefficients must be written again before tones are sent. Static timing does not cover this, and the bench's SRAM models make every word random when ``rst_n`` is asserted.
 
 Clock gating uses sg13g2_slgcp_1 behind a wrapper, with its scan enable input driven by ``scan_en``, on the estimate sets, the y store, the output beat register and the top's packet and input buffers.
 

@@ -1,7 +1,7 @@
 Yenisei-XTC verification
 ========================
 
-The testbench ``xtc_tb`` drives ``xtc_top`` at its ports only and compares every output beat and every reply word with files written by the bit-exact reference model (``model/xtc_model.py`` through ``model/gen_cases.py``). The partitions are tested where they stand, through the top. Each run reads its own folder of ``tests/cases`` and is selected by ``+test``.
+The testbench ``xtc_tb`` drives ``xtc_top`` at its ports only and compares every output beat and every reply word with files written by the bit-exact reference model (``model/xtc_model.py`` through ``model/gen_cases.py``). The partitions are tested where they stand, through the top. Each run reads its own folder of ``tests/cases`` and is selected by ``+test``. A reply word whose data the interface leaves unspecified, such as a row or capture slot not written since reset, is marked in its file, and only its last bit is compared. Every run fails when no transfer is made for 5,000 cycles while beats or words are still due, or when ``tout_ready`` has been high for 1,000 cycles with a whole tone inside and no output beat.
 
 Runs
 ----
@@ -17,14 +17,14 @@ Runs
      - one tone every 64 cycles, full-scale random samples and coefficients, ``tout_ready`` high; prints ``cycles_per_tone`` and ``latency_cycles``; its activity is the functional power workload
      - throughput, latency, R1, R4
    * - backpressure
-     - ``tout_ready`` held low until the ring and the input are full, then toggled in random and periodic patterns
-     - R2, order
+     - input always offered, ``tout_ready`` held low until the ring and the input are full, eight times released for 1 to 20 beats and held low again until ``tin_ready`` has been low for 300 cycles, then toggled in random and periodic patterns
+     - R2, R10, order
    * - stall
      - ``tin_valid`` dropped inside tones, beat 3 held back by 20 to 80 cycles, long gaps that empty the input buffer, so partition 0 waits in line 0 for beat 3
      - R4, early start
    * - coef_live
-     - a 448-tone symbol at full rate while rows of 14 groups are rewritten, 12 of them racing their group's first tone; each tone must match the old or the new row entirely, in order
-     - R7
+     - a 448-tone symbol at full rate while rows of 26 groups are rewritten, 24 of them sent ahead of their group's first tone with a lead that shrinks by four cycles from one row to the next, each tone matching the old or the new row entirely and in order, and each write replying within 150 cycles once its group has left
+     - R7, R12
    * - packets
      - a 460-tone symbol, coefficient readback, malformed, unknown and out-of-range packets, status counts
      - R8, error replies
@@ -38,16 +38,19 @@ Runs
      - as bist, with one data bit of partition 2's SRAM B stuck at 0 in the bench's SRAM model above word 447
      - BIST fail status
    * - reset
-     - ``rst_n`` asserted asynchronously in mid-traffic, port controls checked low, a status read offered from the first cycle after reset
-     - reset
+     - ``rst_n`` asserted asynchronously in mid-traffic during a capture, port controls checked low, a status read offered from the first cycle after reset, group 0 written again before the tones after reset, an unwritten row and unwritten capture slots read as unspecified
+     - reset, R13
    * - reset_min
-     - a 4-cycle reset from a random start state, traffic, a second 4-cycle reset in mid-traffic
-     - minimum reset length
+     - a 4-cycle reset from a random start state, traffic, a second 4-cycle reset in mid-traffic, then as reset
+     - minimum reset length, R13
+   * - phases
+     - a tone alone at each of the 64 arrival phases after the ring has drained, eight pairs whose second tone arrives while the first is inside, four streams of one tone every 64 cycles, and a tone after each of 64 resets, every tone without contention taking exactly 315 cycles and the second of a pair 315 plus its wait for the next new-tone window
+     - R11, latency
    * - shift
      - ``test_mode`` and ``scan_en`` high, LFSR patterns into every ``scan_in`` bit, five scan clocks at 50 MHz with group g's edge at 4g ns
      - shift power workload
 
-The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start.
+The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. They make every word random when ``rst_n`` is asserted. The macro has no reset pin, and the design is also elaborated without the testbench, so the testbench copies ``rst_n`` into ``bench_rst_n``, a variable of the compilation unit that the first model declares. The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start.
 
 Mutants
 -------

@@ -5,7 +5,7 @@ import os
 import random
 import zlib
 
-from xtc_model import (LINES, Canceller, beat_data, header, pack, COEF_WRITE, COEF_READ,
+from xtc_model import (LINES, UNSPECIFIED, Canceller, beat_data, header, pack, COEF_WRITE, COEF_READ,
                        CAPTURE_ARM, CAPTURE_READ, BIST_START, STATUS_READ)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -21,6 +21,8 @@ EDGE_VALUES = [-32768, -32767, -16384, -8193, -8192, -1, 0, 1, 8191, 8192, 16384
 # bit 5 is sram b of partition 2. The fault must sit above word 447, where no coefficient is
 # stored, so that the traffic after the test stays exact.
 BIST_FAIL_INJECTED = 1 << 5
+
+PHASE_RESETS = 64
 
 
 def pick(rng, choices):
@@ -56,8 +58,10 @@ def edge_samples(rng):
     return [edge_word(rng) for _ in range(LINES)]
 
 
+# bit 33 marks a reply word with unspecified data, of which the bench checks only the last bit
 def packet_entries(words):
-    return [(int(n == len(words) - 1) << 32) | word for n, word in enumerate(words)]
+    return [(int(word is UNSPECIFIED) << 33) | (int(n == len(words) - 1) << 32) | (word or 0)
+            for n, word in enumerate(words)]
 
 
 def tone_entries(words, sos, sync):
@@ -141,9 +145,9 @@ def workload(run):
 
 def backpressure(run):
     run.write_groups("setup", [0, 1, 2], g_bits=9)
-    tones = run.symbol(40)
-    for n in range(1, 40):
-        tones[n] = (tones[n][0], 0, run.rng.getrandbits(1))
+    tones = run.symbol(40) + run.symbol(36)
+    for n in range(len(tones)):
+        tones[n] = (tones[n][0], tones[n][1], run.rng.getrandbits(1))
     run.traffic("t", tones)
     run.read_row("after", 1, 4)
     run.status("after")
@@ -162,12 +166,11 @@ def coef_live(run):
     run.write_groups("setup", range(28), g_bits=9)
     tones = run.symbol(448)
 
-    # one row for each group, so that no tone can see a mix of old and new rows. Group 1 is
-    # rewritten before its tones arrive, group 2 while they stream, and every second group from 4
-    # on just ahead of its first tone: in each partition, and in partition 3 for groups on both
-    # sides of 16.
-    rewrites = [(1, 2), (2, 13), (4, 12), (6, 13), (8, 14), (10, 1), (12, 6), (14, 11),
-                (16, 15), (18, 12), (20, 13), (22, 9), (24, 4), (26, 3)]
+    # one row for each group, so that a tone sees either the old or the new version. Group 1 is
+    # rewritten before its tones arrive and group 2 while they stream. The write to group 2 is held
+    # until its tones have passed, too late for group 3, so every group from 4 on is rewritten just
+    # ahead of its first tone, turning through the partitions and their four lines.
+    rewrites = [(1, 2), (2, 13)] + [(group, 4 * (group % 4) + (group // 4) % 4) for group in range(4, 28)]
     rewrites = [(group, line, random_row(rng, line, 9)) for group, line in rewrites]
     new_model = copy.deepcopy(run.model)
     for group, line, row in rewrites:
@@ -237,7 +240,7 @@ def capture(run):
     last = [(random_samples(rng), 1, 0)]
     run.traffic("t", first + run.symbol(120, sync=1) + last)
 
-    for slot in range(30):
+    for slot in list(range(30)) + [30, 111]:
         run.send("after", [header(CAPTURE_READ, slot=slot)])
     run.send("after", [header(CAPTURE_READ, slot=112)])
     run.send("after", [header(CAPTURE_READ, slot=127)])
@@ -271,13 +274,22 @@ def reset(run, tones=30, post_tones=8):
     run.send("setup", [header(CAPTURE_ARM)])
     run.status("setup")
     run.write_groups("setup", [0, 1], g_bits=9)
-    run.traffic("t", run.symbol(tones))
+    run.traffic("t", run.symbol(tones, sync=1))
 
+    # coefficients and capture contents are lost at reset, so group 0 is written again and
+    # group 1 is left unwritten
     run.model.reset()
     run.status("post")
+    run.write_groups("post", [0], g_bits=9)
+    run.read_row("post", 0, 5)
     run.read_row("post", 1, 5)
     run.send("post", [header(CAPTURE_READ, slot=0)])
-    run.traffic("post_t", run.symbol(post_tones))
+    run.send("post", [header(CAPTURE_ARM)])
+    run.traffic("post_t", run.symbol(post_tones, sync=1) + run.symbol(1))
+
+    for slot in range(4):
+        run.send("after", [header(CAPTURE_READ, slot=slot)])
+    run.status("after")
 
 
 def reset_min(run):
@@ -285,12 +297,38 @@ def reset_min(run):
     reset(run, tones=12, post_tones=6)
 
 
+def phases(run):
+    rng = run.rng
+    run.write_groups("setup", [0], g_bits=12)
+
+    # each symbol enters a drained ring: one tone alone for each of the 64 phases, pairs whose
+    # second tone arrives while the first is inside, and streams of one tone every 64 cycles
+    tones = []
+    for _ in range(64):
+        tones += run.symbol(1, sync=rng.getrandbits(1))
+    for _ in range(8):
+        tones += run.symbol(2)
+    for _ in range(4):
+        tones += run.symbol(8, sync=1)
+    run.traffic("t", tones)
+    run.status("after")
+
+    # one tone after each reset, once group 0 is written again
+    run.model.reset()
+    run.write_groups("post", [0], g_bits=12)
+    post = []
+    for _ in range(PHASE_RESETS):
+        post += run.symbol(1)
+    run.traffic("post_t", post)
+
+
 def shift(run):
     pass
 
 
 RUNS = {function.__name__: function for function in
-        [workload, backpressure, stall, coef_live, packets, capture, bist, bist_fail, reset, reset_min, shift]}
+        [workload, backpressure, stall, coef_live, packets, capture, bist, bist_fail, reset, reset_min, phases,
+         shift]}
 
 MARKER = "This folder is written by model/gen_cases.py and must not be edited by hand.\n"
 

@@ -8,8 +8,8 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from xtc_model import (LINES, ONE, Canceller, UnknownContents, beat_data, cancel, header, identity_row,
-                       pack, sweeps, unpack, COEF_WRITE, COEF_READ, CAPTURE_ARM, CAPTURE_READ,
+from xtc_model import (LINES, ONE, UNSPECIFIED, Canceller, UnknownContents, beat_data, cancel, header,
+                       identity_row, pack, sweeps, unpack, COEF_WRITE, COEF_READ, CAPTURE_ARM, CAPTURE_READ,
                        BIST_START, STATUS_READ)
 
 
@@ -201,12 +201,7 @@ def test_capture():
     for slot in range(30):
         reply = model.request([header(CAPTURE_READ, slot=slot)])
         assert reply[1:] == tones[20 + 4 * slot]
-    try:
-        model.request([header(CAPTURE_READ, slot=30)])
-    except UnknownContents:
-        pass
-    else:
-        assert False, "slot 30 was never captured"
+    assert model.request([header(CAPTURE_READ, slot=30)])[1:] == [UNSPECIFIED] * LINES
 
     model.request([header(CAPTURE_ARM)])
     assert status_of(model.request([header(CAPTURE_READ)])) == 4
@@ -227,9 +222,18 @@ def test_bist_and_reset():
     row = model.row(1, 4)
 
     model.reset()
-    assert model.status() == [0, 0, 0]
+    assert model.status() == [0, 0, 0] and model.next_index == 0
+    assert model.request([header(COEF_READ, 1, 4)])[1:] == [UNSPECIFIED] * LINES
+    try:
+        model.tone([0] * LINES, sos=1)
+    except UnknownContents:
+        pass
+    else:
+        assert False, "coefficients must be unknown after reset"
+    write_all_groups(model, rng, groups=1)
+    model.request([header(COEF_WRITE, 1, 4)] + row)
     assert model.request([header(COEF_READ, 1, 4)])[1:] == row
-    assert model.tone([0] * LINES, sos=0) is not None and model.next_index == 1
+    assert model.tone([0] * LINES, sos=1) is not None and model.next_index == 1
 
     assert model.request([header(BIST_START)]) == [header(BIST_START)]
     assert model.status()[1] == 1 << 2

@@ -16,6 +16,10 @@ REQUEST_WORDS = {COEF_WRITE: 17, COEF_READ: 1, CAPTURE_ARM: 1, CAPTURE_READ: 1, 
 DONE_STATUS, UNKNOWN_OPCODE, WRONG_LENGTH, OUT_OF_RANGE, BUSY = 0, 1, 2, 3, 4
 
 
+# a reply word that no write since the last reset or bist has set
+UNSPECIFIED = None
+
+
 class UnknownContents(LookupError):
     pass
 
@@ -93,12 +97,12 @@ def beat_words(data):
 
 class Canceller:
     def __init__(self):
-        # sram contents in line order, missing entries are unknown
-        self.rows = {}
-        self.capture_slots = {}
         self.reset()
 
     def reset(self):
+        # sram contents in line order, missing entries are unknown
+        self.rows = {}
+        self.capture_slots = {}
         self.next_index = 0
         self.pending_beats = []
         self.unmapped_tones = 0
@@ -116,6 +120,10 @@ class Canceller:
         if slot not in self.capture_slots:
             raise UnknownContents("capture slot %d is unknown" % slot)
         return list(self.capture_slots[slot])
+
+    @staticmethod
+    def stored(table, key):
+        return list(table[key]) if key in table else [UNSPECIFIED] * LINES
 
     # tone stream
 
@@ -187,11 +195,11 @@ class Canceller:
         if opcode == COEF_WRITE:
             self.rows[group, line] = list(words[1:])
         elif opcode == COEF_READ:
-            reply += self.row(group, line)
+            reply += self.stored(self.rows, (group, line))
         elif opcode == CAPTURE_ARM:
             self.capture_state = ARMED
         elif opcode == CAPTURE_READ:
-            reply += self.slot(slot)
+            reply += self.stored(self.capture_slots, slot)
         elif opcode == BIST_START:
             self.bist_state = DRAINING
         elif opcode == STATUS_READ:

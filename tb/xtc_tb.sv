@@ -10,7 +10,15 @@ module xtc_tb;
 
   localparam int TONE_CYCLES      = 64;
   localparam int PARTITION_CYCLES = 33;
-  localparam int WRITE_LEADS [3]  = '{69, 53, 37};
+  localparam int LEAD_FIRST       = 102;
+  localparam int LEAD_STEP        = 4;
+  localparam int WRITE_CYCLES     = 150;
+  localparam int PROGRESS_CYCLES  = 1000;
+
+  localparam int LATENCY_CYCLES = 315;
+  localparam int LATENCY_LIMIT  = 330;
+  localparam int PAIR_GAPS [8]  = '{65, 80, 97, 111, 128, 150, 190, 250};
+  localparam int RELEASE_BEATS [8] = '{4, 8, 1, 12, 6, 4, 20, 2};
 
   localparam int PACE_FULL   = 0;
   localparam int PACE_TONE64 = 1;
@@ -45,7 +53,7 @@ module xtc_tb;
     logic [32:0] word;
   } reply_t;
 
-  typedef logic [32:0]  word_queue_t[$];
+  typedef logic [33:0]  word_queue_t[$];
   typedef logic [129:0] beat_queue_t[$];
   typedef int           int_queue_t[$];
 
@@ -111,14 +119,14 @@ module xtc_tb;
   );
 
   // case files
-  xtc_tb_hexfile #(.NAME("setup_cin.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) setup_cin_file ();
-  xtc_tb_hexfile #(.NAME("setup_cout.hex"), .WIDTH(33),  .DEPTH(WORD_DEPTH)) setup_cout_file ();
-  xtc_tb_hexfile #(.NAME("live_cin.hex"),   .WIDTH(33),  .DEPTH(WORD_DEPTH)) live_cin_file ();
-  xtc_tb_hexfile #(.NAME("live_cout.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) live_cout_file ();
-  xtc_tb_hexfile #(.NAME("after_cin.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) after_cin_file ();
-  xtc_tb_hexfile #(.NAME("after_cout.hex"), .WIDTH(33),  .DEPTH(WORD_DEPTH)) after_cout_file ();
-  xtc_tb_hexfile #(.NAME("post_cin.hex"),   .WIDTH(33),  .DEPTH(WORD_DEPTH)) post_cin_file ();
-  xtc_tb_hexfile #(.NAME("post_cout.hex"),  .WIDTH(33),  .DEPTH(WORD_DEPTH)) post_cout_file ();
+  xtc_tb_hexfile #(.NAME("setup_cin.hex"),  .WIDTH(34),  .DEPTH(WORD_DEPTH)) setup_cin_file ();
+  xtc_tb_hexfile #(.NAME("setup_cout.hex"), .WIDTH(34),  .DEPTH(WORD_DEPTH)) setup_cout_file ();
+  xtc_tb_hexfile #(.NAME("live_cin.hex"),   .WIDTH(34),  .DEPTH(WORD_DEPTH)) live_cin_file ();
+  xtc_tb_hexfile #(.NAME("live_cout.hex"),  .WIDTH(34),  .DEPTH(WORD_DEPTH)) live_cout_file ();
+  xtc_tb_hexfile #(.NAME("after_cin.hex"),  .WIDTH(34),  .DEPTH(WORD_DEPTH)) after_cin_file ();
+  xtc_tb_hexfile #(.NAME("after_cout.hex"), .WIDTH(34),  .DEPTH(WORD_DEPTH)) after_cout_file ();
+  xtc_tb_hexfile #(.NAME("post_cin.hex"),   .WIDTH(34),  .DEPTH(WORD_DEPTH)) post_cin_file ();
+  xtc_tb_hexfile #(.NAME("post_cout.hex"),  .WIDTH(34),  .DEPTH(WORD_DEPTH)) post_cout_file ();
   xtc_tb_hexfile #(.NAME("tin.hex"),        .WIDTH(130), .DEPTH(TONE_DEPTH)) tin_file ();
   xtc_tb_hexfile #(.NAME("tout.hex"),       .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_file ();
   xtc_tb_hexfile #(.NAME("tout_new.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_new_file ();
@@ -155,6 +163,9 @@ module xtc_tb;
   int          tone_index;
   int          unmapped;
   int          in_cycle [MAX_TONES];
+  int          latency_expected [MAX_TONES];
+  bit          contended [MAX_TONES];
+  string       arrival [MAX_TONES];
 
   // tone output
   string       tout_name;
@@ -169,6 +180,7 @@ module xtc_tb;
   bit          old_match;
   bit          new_match;
   int          out_cycle [MAX_TONES];
+  int          stuck_cycles;
 
   // configuration port
   request_t    cin_words[$];
@@ -186,7 +198,9 @@ module xtc_tb;
   int          reply_word;
   bit          cout_pending;
   logic [32:0] cout_held;
+  int          last_reply_cycle;
   int          tag_first_cycle[int];
+  int          tag_last_cycle[int];
   int          tag_reply_cycle[int];
 
   // bist
@@ -205,6 +219,7 @@ module xtc_tb;
   bit          group_new [32];
   int          group_old_tones [32];
   int          group_new_tones [32];
+  int          longest_write;
 
   // shift
   bit          shift_run;
@@ -282,11 +297,12 @@ module xtc_tb;
       for (int w = req_starts[p]; w < req_starts[p+1]; w++)
         cin_words.push_back('{tag, w == req_starts[p], req[w][32], req[w][31:0]});
 
+      // a word marked in bit 33 has unspecified data, and only its last bit is compared
       for (int w = rep_starts[p]; w < rep_starts[p+1]; w++) begin
         check = CHECK_EXACT;
         if (header[31:28] == 4'd6 && w == rep_starts[p] + 1 && rep[rep_starts[p]][27:24] == 4'd0)
           check = CHECK_COUNTS;
-        reply_expect.push_back('{tag, check, {33{1'b1}}, rep[w]});
+        reply_expect.push_back('{tag, check, rep[w][33] ? {1'b1, 32'd0} : {33{1'b1}}, rep[w][32:0]});
       end
     end
   endtask
@@ -323,6 +339,9 @@ module xtc_tb;
     for (int t = 0; t < MAX_TONES; t++) begin
       in_cycle[t] = -1;
       out_cycle[t] = -1;
+      latency_expected[t] = 0;
+      contended[t] = 1'b0;
+      arrival[t] = "";
     end
   endtask
 
@@ -413,6 +432,11 @@ module xtc_tb;
     release_reset(offer_post);
   endtask
 
+  // the sram models lose their contents at reset. A continuous assignment to this $unit
+  // variable does not wake the models in Verilator, so it is copied in a process.
+  always @(rst_n)
+    $unit::bench_rst_n = rst_n;
+
   // clock
   initial begin
     clk = 1'b0;
@@ -434,6 +458,7 @@ module xtc_tb;
         sample_tout();
         sample_cin();
         sample_cout();
+        check_progress();
         if (cycle - last_activity > 5000 &&
             (tin_next < tin_stop || tout_next < tout_stop || cin_words.size() != 0 || reply_expect.size() != 0))
           fail($sformatf("HANG no transfer for 5000 cycles at cycle %0d: tin beat %0d of %0d, %s beat %0d of %0d, %0d request and %0d reply words left",
@@ -443,6 +468,17 @@ module xtc_tb;
         release_edges++;
     end
   end
+
+  // with tout_ready high, a tone that is wholly inside must keep the output moving
+  task automatic check_progress();
+    if (tout_ready && !tout_valid && tout_next < tout_stop && tout_next / 4 < tin_next / 4)
+      stuck_cycles++;
+    else
+      stuck_cycles = 0;
+    if (stuck_cycles > PROGRESS_CYCLES)
+      fail($sformatf("HANG tout_ready high for %0d cycles at cycle %0d with %0d tones accepted and %0d delivered",
+                     PROGRESS_CYCLES, cycle, tin_next / 4, tout_next / 4));
+  endtask
 
   task automatic sample_tin();
     int tone;
@@ -505,6 +541,12 @@ module xtc_tb;
       if (beat == 3) begin
         out_cycle[tone] = cycle;
         tones_out++;
+        if (latency_expected[tone] > 0 && !contended[tone] && cycle - in_cycle[tone] > LATENCY_LIMIT)
+          fail($sformatf("LATENCY %s tone %0d took %0d cycles without contention, above the limit of %0d, arriving %s",
+                         tout_name, tone, cycle - in_cycle[tone], LATENCY_LIMIT, arrival[tone]));
+        if (latency_expected[tone] > 0 && cycle - in_cycle[tone] != latency_expected[tone])
+          fail($sformatf("LATENCY %s tone %0d took %0d cycles, expected %0d, arriving %s",
+                         tout_name, tone, cycle - in_cycle[tone], latency_expected[tone], arrival[tone]));
         if (tout_dual)
           judge_version(tone);
       end
@@ -531,6 +573,8 @@ module xtc_tb;
         poll_accept_cycle = cycle;
       else if (word.first && word.tag != TAG_NONE && !tag_first_cycle.exists(int'(word.tag)))
         tag_first_cycle[int'(word.tag)] = cycle;
+      if (word.last && word.tag != TAG_NONE)
+        tag_last_cycle[int'(word.tag)] = cycle;
       if (word.last)
         requests_done++;
       cin_taken = 1'b1;
@@ -592,6 +636,7 @@ module xtc_tb;
       reply_first = got[32];
       if (got[32]) begin
         replies_done++;
+        last_reply_cycle = cycle;
         if (entry.tag != TAG_NONE)
           tag_reply_cycle[int'(entry.tag)] = cycle;
         if (entry.tag == TAG_BIST)
@@ -695,9 +740,9 @@ module xtc_tb;
   // the lowest rewritten group is written before its tones arrive and the next one while its
   // tones are in the ring, where the write is held. Every later write races its group's first
   // tone, which enters the ring about two tone periods after it was accepted and reaches
-  // partition p some 33p cycles later: the write is sent a little ahead of that, with a lead that
-  // changes from one write to the next, so that some writes are still going on when the tone
-  // would start its first visit.
+  // partition p some 33p cycles later. The write is sent ahead of that by a lead that shrinks by
+  // four cycles from one write to the next, so that the first visit falls before, among and
+  // after the eight words of the row as they reach the partition.
   task automatic run_live_writes();
     int_queue_t  starts;
     int          lowest;
@@ -733,7 +778,7 @@ module xtc_tb;
           delay = 0;
         end else begin
           trigger = first_tone < 0 ? 0 : 4 * first_tone + 1;
-          delay = 2 * TONE_CYCLES + PARTITION_CYCLES * partition - WRITE_LEADS[(writes - 1) % 3];
+          delay = 2 * TONE_CYCLES + PARTITION_CYCLES * partition - (LEAD_FIRST - LEAD_STEP * (writes - 1));
         end
         writes++;
 
@@ -744,25 +789,153 @@ module xtc_tb;
       queue_packets(live_req, live_rep, p, p, 1);
       while (reply_expect.size() != 0)
         @(posedge clk);
+      if (live_opcode[p] == 1)
+        check_write_wait(p);
     end
   endtask
 
+  // once the last tone of its group has left, a held write must finish as if the ring were empty
+  task automatic check_write_wait(input int p);
+    int last_tone;
+    int free_from;
+
+    last_tone = -1;
+    for (int t = 0; t < tin_stop / 4; t++)
+      if (tone_group[t] == live_group[p])
+        last_tone = t;
+    if (last_tone >= 0 && out_cycle[last_tone] < 0)
+      return;
+
+    free_from = tag_last_cycle[p + 1];
+    if (last_tone >= 0 && out_cycle[last_tone] > free_from)
+      free_from = out_cycle[last_tone];
+    if (tag_reply_cycle[p + 1] - free_from > longest_write)
+      longest_write = tag_reply_cycle[p + 1] - free_from;
+    if (tag_reply_cycle[p + 1] - free_from > WRITE_CYCLES)
+      fail($sformatf("HOLD write of group %0d replied at cycle %0d, %0d cycles after its last word and the last tone of its group",
+                     live_group[p], tag_reply_cycle[p + 1], tag_reply_cycle[p + 1] - free_from));
+  endtask
+
+  // latency for every arrival phase
+  task automatic expect_latency(input int tone, input int wait_cycles, input string note);
+    latency_expected[tone] = LATENCY_CYCLES + wait_cycles;
+    contended[tone] = wait_cycles != 0;
+    arrival[tone] = note;
+  endtask
+
+  task automatic run_phases();
+    int_queue_t starts;
+    int         alone;
+    int         pairs;
+    int         streams;
+    int         first;
+    int         length;
+    int         phase;
+    int         gap;
+    int         drained;
+
+    // a burst starts at every tone with sos, and waits until the tones before it have left
+    for (int t = 0; t < tin_stop / 4; t++)
+      if (tin_beats[4 * t][128])
+        starts.push_back(t);
+    starts.push_back(tin_stop / 4);
+
+    alone = 0;
+    pairs = 0;
+    streams = 0;
+    tin_hold = 1'b1;
+    for (int b = 0; b + 1 < starts.size(); b++) begin
+      first = starts[b];
+      length = starts[b + 1] - first;
+      tin_hold_at = 4 * first;
+      while (tin_next < 4 * first || tout_next < 4 * first)
+        @(posedge clk);
+      drained = first == 0 ? cycle : out_cycle[first - 1];
+
+      case (length)
+        1:       phase = alone++ % TONE_CYCLES;
+        2:       phase = (29 * pairs + 11) % TONE_CYCLES;
+        default: phase = (23 * streams++ + 5) % TONE_CYCLES;
+      endcase
+
+      // two cycles of margin keep the arrival clear of the edge at which the drain was seen
+      tone_due_cycle = drained + 2 + phase;
+      for (int t = first; t < first + length; t++)
+        expect_latency(t, 0, $sformatf("%0d cycles after the ring drained", 2 + phase));
+      tin_hold_at = 4 * (first + length);
+
+      // the second tone of a pair finds the first inside and waits for the next new-tone window
+      if (length == 2) begin
+        gap = PAIR_GAPS[pairs % $size(PAIR_GAPS)];
+        pairs++;
+        while (tin_next <= 4 * first)
+          @(posedge clk);
+        tone_due_cycle = in_cycle[first] + gap;
+        expect_latency(first + 1, (TONE_CYCLES - gap % TONE_CYCLES) % TONE_CYCLES,
+                       $sformatf("%0d cycles after the tone before", gap));
+      end
+    end
+    wait_tones();
+    $display("phases: %0d tones alone, %0d pairs and %0d streams, every tone without contention in %0d cycles",
+             alone, pairs, streams, LATENCY_CYCLES);
+
+    // one tone after each reset, once group 0 is written again
+    start_tones(post_in, post_out, no_beats, PACE_TONE64, "post_tout");
+    tin_hold = 1'b1;
+    for (int r = 0; r < post_in.size() / 4; r++) begin
+      tin_hold_at = 4 * r;
+      reset_pulse(6, 1'b1, 1'b0);
+      tin_stop = post_in.size();
+      tout_stop = post_out.size();
+      queue_all(post_req, post_rep, 0);
+      wait_replies();
+
+      phase = r % TONE_CYCLES;
+      tone_due_cycle = last_reply_cycle + 2 + phase;
+      expect_latency(r, 0, $sformatf("%0d cycles after the coefficients were written again after reset", 2 + phase));
+      tin_hold_at = 4 * (r + 1);
+      while (tout_next < 4 * (r + 1))
+        @(posedge clk);
+    end
+    $display("phases: %0d resets, each followed by a tone in %0d cycles", post_in.size() / 4, LATENCY_CYCLES);
+  endtask
+
   // tout_ready patterns
-  task automatic run_backpressure();
+  task automatic block_input(input int cycles);
     int spent;
-    int low;
-    int high;
 
     @(negedge clk);
     tout_ready = 1'b0;
     spent = 0;
-    while (tin_blocked < 200) begin
+    while (tin_blocked < cycles) begin
       @(negedge clk);
       spent++;
       if (tin_next >= tin_stop || spent > 6000)
         fail($sformatf("BACKPRESSURE tin never stalled with tout_ready low: %0d tones accepted", tin_next / 4));
     end
+  endtask
+
+  task automatic run_backpressure();
+    int spent;
+    int low;
+    int high;
+    int target;
+
+    block_input(200);
     $display("backpressure: tin stalled with %0d tones accepted and none delivered", tin_next / 4);
+
+    // the ring refills with new tones after each short release, which would close a cycle of
+    // waits through the return path if the entry let in more than the ring can turn over
+    foreach (RELEASE_BEATS[i]) begin
+      target = tout_next + RELEASE_BEATS[i];
+      @(negedge clk);
+      tout_ready = 1'b1;
+      while (tout_next < target)
+        @(negedge clk);
+      block_input(300);
+    end
+    $display("backpressure: %0d releases of 1 to 20 beats, each followed by tin stalled for 300 cycles, %0d tones accepted",
+             $size(RELEASE_BEATS), tin_next / 4);
 
     repeat (600) begin
       @(negedge clk);
@@ -993,7 +1166,7 @@ module xtc_tb;
         fail("CASE FILE tout_new.hex and tout.hex differ in length");
     end else
       check_unused("tout_new.hex", main_new.size());
-    if (test != "bist" && test != "bist_fail" && test != "reset" && test != "reset_min") begin
+    if (test != "bist" && test != "bist_fail" && test != "reset" && test != "reset_min" && test != "phases") begin
       check_unused("post_cin.hex", post_req.size());
       check_unused("post_tin.hex", post_in.size());
     end
@@ -1014,6 +1187,8 @@ module xtc_tb;
             20 * (setup_req.size() + live_req.size() + after_req.size() + post_req.size());
     if (test == "bist" || test == "bist_fail")
       limit += 60000;
+    if (test == "phases")
+      limit += 500 * (main_in.size() + post_in.size()) / 4 + 20 * post_req.size() * post_in.size() / 4;
     fork
       begin
         #(limit * period);
@@ -1044,7 +1219,8 @@ module xtc_tb;
     cout_ready = 1'b1;
 
     case (test)
-      "workload":     start_tones(main_in, main_out, no_beats, PACE_TONE64, "tout");
+      "workload", "phases":
+                      start_tones(main_in, main_out, no_beats, PACE_TONE64, "tout");
       "stall":        start_tones(main_in, main_out, no_beats, PACE_STALL, "tout");
       "coef_live":    start_tones(main_in, main_out, main_new, PACE_FULL, "tout");
       default:        start_tones(main_in, main_out, no_beats, PACE_FULL, "tout");
@@ -1059,6 +1235,8 @@ module xtc_tb;
         run_reset(4);
       "coef_live":
         run_live_writes();
+      "phases":
+        run_phases();
       "backpressure": begin
         fork
           run_backpressure();
@@ -1081,6 +1259,9 @@ module xtc_tb;
         if (group_old_tones[g] + group_new_tones[g] != 0)
           $display("coef_live: group %0d, %0d tones with the old rows and %0d with the new",
                    g, group_old_tones[g], group_new_tones[g]);
+    if (test == "coef_live")
+      $display("coef_live: a write replied at most %0d cycles after its last word and the last tone of its group",
+               longest_write);
     if (test == "workload")
       report_workload();
 
@@ -1136,6 +1317,7 @@ module xtc_tb;
     tout_next = 0;
     tout_stop = 0;
     tones_out = 0;
+    stuck_cycles = 0;
     tout_pending = 1'b0;
     tout_held = '0;
     old_match = 1'b0;
@@ -1151,6 +1333,7 @@ module xtc_tb;
     own_errors = 0;
     reply_first = 1'b1;
     reply_word = 0;
+    last_reply_cycle = 0;
     cout_pending = 1'b0;
     cout_held = '0;
     bist_reply_seen = 1'b0;
@@ -1165,10 +1348,14 @@ module xtc_tb;
       group_old_tones[g] = 0;
       group_new_tones[g] = 0;
     end
+    longest_write = 0;
     for (int t = 0; t < MAX_TONES; t++) begin
       tone_group[t] = -1;
       in_cycle[t] = -1;
       out_cycle[t] = -1;
+      latency_expected[t] = 0;
+      contended[t] = 1'b0;
+      arrival[t] = "";
     end
 
     if (!$value$plusargs("test=%s", test))
@@ -1186,7 +1373,7 @@ module xtc_tb;
 
     case (test)
       "workload", "backpressure", "stall", "coef_live", "packets", "capture", "bist", "bist_fail",
-      "reset", "reset_min", "shift": ;
+      "reset", "reset_min", "phases", "shift": ;
       default: fail($sformatf("unknown run +test=%s", test));
     endcase
 

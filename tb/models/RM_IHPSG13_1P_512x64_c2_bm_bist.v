@@ -1,3 +1,11 @@
+// the bench copies its rst_n into bench_rst_n. A model cannot name the bench, because the design
+// is also elaborated without it, so the variable sits in the compilation unit and whichever model
+// is read first declares it.
+`ifndef RM_IHPSG13_BENCH_RESET
+`define RM_IHPSG13_BENCH_RESET
+bit bench_rst_n = 1'b1;
+`endif
+
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
     input         A_CLK,
     input         A_MEN,
@@ -44,6 +52,14 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     read_data = {$urandom, $urandom};
     read_faulty = 1'b0;
   end
+
+  // the macro has no reset pin, but reset can move its address and enable pins inside the setup
+  // and hold window, so the contents are taken as lost whenever the bench asserts rst_n
+  integer lost;
+
+  always @(negedge bench_rst_n)
+    for (lost = 0; lost < WORDS; lost = lost + 1)
+      memory[lost] = {$urandom, $urandom};
 
   // operation table
   always @(posedge port_clk)

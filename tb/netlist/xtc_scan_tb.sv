@@ -1,0 +1,143 @@
+`timescale 1ns/1ps
+
+module xtc_scan_tb #(
+  parameter int CHAINS      = 82,
+  parameter int PART_CHAINS = 16,
+  parameter int MAX_LENGTH  = 640,
+  parameter int COMPARED    = 256
+);
+
+  localparam int CYCLES = MAX_LENGTH + COMPARED;
+
+  logic              clk;
+  logic              rst_n;
+  logic [4:0]        scan_clk;
+  logic              test_mode;
+  logic              scan_en;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
+
+  wire               tin_ready;
+  wire               tout_valid;
+  wire  [127:0]      tout_data;
+  wire               tout_sos;
+  wire               tout_sync;
+  wire               cin_ready;
+  wire               cout_valid;
+  wire  [31:0]       cout_data;
+  wire               cout_last;
+
+  xtc_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .tin_valid  (1'b0),
+    .tin_ready  (tin_ready),
+    .tin_data   (128'd0),
+    .tin_sos    (1'b0),
+    .tin_sync   (1'b0),
+    .tout_valid (tout_valid),
+    .tout_ready (1'b0),
+    .tout_data  (tout_data),
+    .tout_sos   (tout_sos),
+    .tout_sync  (tout_sync),
+    .cin_valid  (1'b0),
+    .cin_ready  (cin_ready),
+    .cin_data   (32'd0),
+    .cin_last   (1'b0),
+    .cout_valid (cout_valid),
+    .cout_ready (1'b0),
+    .cout_data  (cout_data),
+    .cout_last  (cout_last),
+    .scan_clk0  (scan_clk[0]),
+    .scan_clk1  (scan_clk[1]),
+    .scan_clk2  (scan_clk[2]),
+    .scan_clk3  (scan_clk[3]),
+    .scan_clk4  (scan_clk[4]),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  logic [CYCLES-1:0] sent [CHAINS];
+  logic [CYCLES-1:0] seen [CHAINS];
+  logic [31:0]       lfsr;
+
+  function automatic int group_of(input int chain);
+    return chain < 4 * PART_CHAINS ? chain / PART_CHAINS : 4;
+  endfunction
+
+  function automatic bit delayed_by(input int chain, input int length, input bit inverted);
+    for (int k = MAX_LENGTH; k < CYCLES; k++)
+      if (seen[chain][k] !== (sent[chain][k - length] ^ inverted))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic sample_group(input int group, input int cycle);
+    for (int c = 0; c < CHAINS; c++)
+      if (group_of(c) == group) begin
+        sent[c][cycle] = scan_in[c];
+        seen[c][cycle] = scan_out[c];
+      end
+  endtask
+
+  // shift
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_clk = '0;
+    scan_in = '0;
+    lfsr = 32'h5eed_c0de;
+    #20.0;
+
+    // clocks change on whole nanoseconds, the bench acts half a nanosecond later
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      for (int step = 0; step < 20; step++) begin
+        for (int g = 0; g < 5; g++)
+          scan_clk[g] = (step - 4 * g + 20) % 20 < 10;
+        #0.5;
+        if (step == 0)
+          for (int c = 0; c < CHAINS; c++) begin
+            scan_in[c] = lfsr[0];
+            lfsr = lfsr[0] ? (lfsr >> 1) ^ 32'h8020_0003 : lfsr >> 1;
+          end
+        for (int g = 1; g < 5; g++)
+          if (step == 4 * g - 1)
+            sample_group(g, cycle);
+        if (step == 19)
+          sample_group(0, cycle);
+        #0.5;
+      end
+
+    // each scan_out must repeat its own scan_in exactly one chain length later
+    for (int c = 0; c < CHAINS; c++) begin
+      int length;
+      bit inverted;
+
+      length = 0;
+      inverted = 1'b0;
+      for (int l = 1; l <= MAX_LENGTH && length == 0; l++)
+        if (delayed_by(c, l, 1'b0))
+          length = l;
+      for (int l = 1; l <= MAX_LENGTH && length == 0; l++)
+        if (delayed_by(c, l, 1'b1)) begin
+          length = l;
+          inverted = 1'b1;
+        end
+
+      if (length == 0)
+        $display("chain %0d group %0d broken", c, group_of(c));
+      else if (inverted)
+        $display("chain %0d group %0d inverted length %0d", c, group_of(c), length);
+      else
+        $display("chain %0d group %0d length %0d", c, group_of(c), length);
+    end
+
+    $display("shift: %0d scan clock periods, %0d compared", CYCLES, COMPARED);
+    $finish;
+  end
+
+endmodule
