@@ -12,7 +12,7 @@ module xtc_control_bus (
 
   output logic [3:0]                              ctl_req_valid,
   input  logic [3:0]                              ctl_req_ready,
-  output logic [xtc_pkg::CTL_REQ_WIDTH-1:0]       ctl_req_data,
+  output logic [3:0][xtc_pkg::CTL_REQ_WIDTH-1:0]  ctl_req_data,
   input  logic [3:0]                              ctl_rsp_valid,
   output logic [3:0]                              ctl_rsp_ready,
   input  logic [3:0][xtc_pkg::CTL_RSP_WIDTH-1:0]  ctl_rsp_data
@@ -21,48 +21,69 @@ module xtc_control_bus (
   logic [3:0] issue_mask;
   logic [3:0] response_pending;
   logic [3:0] response_take;
-  logic       response_enable;
 
   // one request at a time, a bist start goes to every partition
   assign issue_mask = bist_issue ? 4'b1111 : {4{issue}} & (4'b0001 << issue_partition);
 
-  always_ff @(posedge clk) begin
-    if (bist_issue)
-      ctl_req_data <= {xtc_pkg::CTL_BIST, (xtc_pkg::CTL_REQ_WIDTH - 2)'(0)};
-    else if (issue)
-      ctl_req_data <= issue_request;
+  // Each partition has its own request, ready and response registers, so that each can be
+  // placed at its partition. In shift mode a link into the next shift group has 4 ns.
+  for (genvar p = 0; p < 4; p++) begin : g_request
+    always_ff @(posedge clk) begin
+      if (issue_mask[p]) begin
+        if (bist_issue)
+          ctl_req_data[p] <= {xtc_pkg::CTL_BIST, (xtc_pkg::CTL_REQ_WIDTH - 2)'(0)};
+        else
+          ctl_req_data[p] <= issue_request;
+      end
+    end
   end
 
-  // requests
+  // requests, and ready only for a response that is awaited
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_req_valid <= 4'b0000;
+      ctl_rsp_ready <= 4'b0000;
       response_pending <= 4'b0000;
-      response_enable <= 1'b0;
     end else begin
       ctl_req_valid <= (ctl_req_valid & ~ctl_req_ready) | issue_mask;
+      ctl_rsp_ready <= (ctl_rsp_ready & ~(ctl_rsp_valid & ctl_rsp_ready)) | issue_mask;
       response_pending <= (response_pending & ~response_take) | issue_mask;
-      response_enable <= 1'b1;
     end
   end
 
   assign busy = |response_pending;
 
-  // responses
-  assign ctl_rsp_ready = {4{response_enable}};
-  assign response_take = ctl_rsp_valid & ctl_rsp_ready;
+  // responses, registered per partition before the shared register
+  logic [3:0]                               response_valid;
+  logic [3:0][xtc_pkg::CTL_RSP_WIDTH-1:0]   response_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      response_valid <= 4'b0000;
+    else
+      response_valid <= ctl_rsp_valid & ctl_rsp_ready;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_response
+    always_ff @(posedge clk) begin
+      if (ctl_rsp_valid[p])
+        response_word[p] <= ctl_rsp_data[p];
+    end
+  end
+
+  assign response_take = response_valid;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (response_take[p])
-        response_data <= ctl_rsp_data[p];
+        response_data <= response_word[p];
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_result
     always_ff @(posedge clk) begin
       if (response_take[p])
-        bist_result[2*p +: 2] <= ctl_rsp_data[p][1:0];
+        bist_result[2*p +: 2] <= response_word[p][1:0];
     end
   end
 

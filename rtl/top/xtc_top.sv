@@ -90,7 +90,7 @@ module xtc_top
 
   logic [3:0]                      ctl_req_valid;
   logic [3:0]                      ctl_req_ready;
-  logic [xtc_pkg::CTL_REQ_WIDTH-1:0] ctl_req_data;
+  logic [3:0][xtc_pkg::CTL_REQ_WIDTH-1:0] ctl_req_data;
   logic [3:0]                      ctl_rsp_valid;
   logic [3:0]                      ctl_rsp_ready;
   logic [3:0][xtc_pkg::CTL_RSP_WIDTH-1:0] ctl_rsp_data;
@@ -302,7 +302,7 @@ module xtc_top
     .rout_head     (rout_head[0]),
     .ctl_req_valid (ctl_req_valid[0]),
     .ctl_req_ready (ctl_req_ready[0]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[0]),
     .ctl_rsp_valid (ctl_rsp_valid[0]),
     .ctl_rsp_ready (ctl_rsp_ready[0]),
     .ctl_rsp_data  (ctl_rsp_data[0]),
@@ -326,7 +326,7 @@ module xtc_top
     .rout_head     (rout_head[1]),
     .ctl_req_valid (ctl_req_valid[1]),
     .ctl_req_ready (ctl_req_ready[1]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[1]),
     .ctl_rsp_valid (ctl_rsp_valid[1]),
     .ctl_rsp_ready (ctl_rsp_ready[1]),
     .ctl_rsp_data  (ctl_rsp_data[1]),
@@ -350,7 +350,7 @@ module xtc_top
     .rout_head     (rout_head[2]),
     .ctl_req_valid (ctl_req_valid[2]),
     .ctl_req_ready (ctl_req_ready[2]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[2]),
     .ctl_rsp_valid (ctl_rsp_valid[2]),
     .ctl_rsp_ready (ctl_rsp_ready[2]),
     .ctl_rsp_data  (ctl_rsp_data[2]),
@@ -374,7 +374,7 @@ module xtc_top
     .rout_head     (rout_head[3]),
     .ctl_req_valid (ctl_req_valid[3]),
     .ctl_req_ready (ctl_req_ready[3]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[3]),
     .ctl_rsp_valid (ctl_rsp_valid[3]),
     .ctl_rsp_ready (ctl_rsp_ready[3]),
     .ctl_rsp_data  (ctl_rsp_data[3]),
