@@ -13,12 +13,17 @@ XTC_PART_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 # tree and hold buffers are taken as 5% more.
 XTC_PART_CELL_AREA = 740000
 
-.PHONY: xtc_part-synth xtc_part-floorplan xtc_part-place xtc_part-abstract xtc_part-early xtc_part-check
+.PHONY: xtc_part-synth xtc_part-floorplan xtc_part-place xtc_part-abstract xtc_part-early xtc_part-check \
+  xtc_part-cts xtc_part-route xtc_part-final xtc_part-views
 
 xtc_part-synth: $(XTC_PART_RESULTS)/1_synth.odb
 xtc_part-floorplan: $(XTC_PART_RESULTS)/2_floorplan.odb
 xtc_part-place: $(XTC_PART_STAMPS)/place.checked
 xtc_part-abstract: $(XTC_PART_BUILD)/abstract/xtc_part.lef
+xtc_part-cts: $(XTC_PART_RESULTS)/4_cts.odb
+xtc_part-route: $(XTC_PART_RESULTS)/5_route.odb
+xtc_part-final: $(XTC_PART_RESULTS)/6_final.gds
+xtc_part-views: $(XTC_PART_BUILD)/views/xtc_part.lef
 
 # each stage reruns only when the content of its inputs changes
 define xtc_part_inputs
@@ -36,6 +41,8 @@ $(eval $(call xtc_part_inputs,floorplan,scripts/floorplan_part.py flow/xtc_part/
 $(eval $(call xtc_part_inputs,place,flow/xtc_part/place.mk flow/common/scan_stitch.tcl flow/xtc_part/check_place.tcl \
   $(addprefix flow/xtc_part/,pins.tcl post_global_place_skip_io.tcl post_place.tcl repair_place.tcl),))
 $(eval $(call xtc_part_inputs,abstract,flow/xtc_part/abstract.tcl $(wildcard constraints/xtc_part/*.sdc),))
+$(eval $(call xtc_part_inputs,cts,flow/xtc_part/route.mk flow/common/post_cts.tcl constraints/xtc_part/flow.sdc,))
+$(eval $(call xtc_part_inputs,route,flow/xtc_part/route.mk flow/common/pre_route.tcl,))
 
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which stops
 # the resizer (RSZ-0169). The flow reads a copy with the 0.064 pF that its load tables cover.
@@ -80,6 +87,28 @@ $(XTC_PART_BUILD)/abstract/xtc_part.lef: $(XTC_PART_STAMPS)/place.checked $(XTC_
 	@mkdir -p $(@D)
 	for corner in slow typ fast; do \
 	  XTC_ODB=$(XTC_PART_PLACED) XTC_CORNER=$$corner XTC_ABSTRACT=$(@D) \
+	    $(XTC_PART_OPENROAD) flow/xtc_part/abstract.tcl || exit 1; \
+	done
+
+# the tree starts from the repaired placement, which the flow's own copy step would skip
+$(XTC_PART_RESULTS)/4_cts.odb: $(XTC_PART_STAMPS)/place.checked $(XTC_PART_STAMPS)/cts.inputs
+	cp $(XTC_PART_PLACED) $(XTC_PART_RESULTS)/3_place.odb
+	$(XTC_PART_ORFS) clean_cts
+	$(XTC_PART_ORFS) do-cts
+
+$(XTC_PART_RESULTS)/5_route.odb: $(XTC_PART_RESULTS)/4_cts.odb $(XTC_PART_STAMPS)/route.inputs
+	$(XTC_PART_ORFS) clean_route
+	$(XTC_PART_ORFS) do-route
+
+$(XTC_PART_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/5_route.odb
+	$(XTC_PART_ORFS) do-finish
+	$(XTC_PART_ORFS) do-gds
+
+# views of the routed partition for the top, one corner per session as for the placed abstract
+$(XTC_PART_BUILD)/views/xtc_part.lef: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/abstract.inputs
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  XTC_ODB=$(XTC_PART_RESULTS)/6_final.odb XTC_SPEF=$(XTC_PART_RESULTS)/6_final.spef XTC_CORNER=$$corner XTC_ABSTRACT=$(@D) \
 	    $(XTC_PART_OPENROAD) flow/xtc_part/abstract.tcl || exit 1; \
 	done
 

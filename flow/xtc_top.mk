@@ -12,11 +12,15 @@ XTC_TOP_ORFS = XTC_RTL="$(abspath $(XTC_TOP_RTL))" XTC_PART_VIEWS=$(abspath $(XT
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/xtc_top/config.mk
 XTC_TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pin-access xtc_top-image
+.PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pin-access xtc_top-image \
+  xtc_top-cts xtc_top-route xtc_top-final
 
 xtc_top-synth: $(XTC_TOP_RESULTS)/1_synth.odb
 xtc_top-floorplan: $(XTC_TOP_RESULTS)/2_floorplan.odb
 xtc_top-place: $(XTC_TOP_STAMPS)/place.checked
+xtc_top-cts: $(XTC_TOP_RESULTS)/4_cts.odb
+xtc_top-route: $(XTC_TOP_RESULTS)/5_route.odb
+xtc_top-final: $(XTC_TOP_RESULTS)/6_final.gds
 
 # a stage reruns when the content of its own inputs changes
 define xtc_top_inputs
@@ -34,6 +38,8 @@ $(eval $(call xtc_top_inputs,floorplan,scripts/floorplan_top.py flow/xtc_top/con
   $(addprefix flow/xtc_top/,floorplan.tcl tapcell.tcl pdn.tcl supply.tcl tracks.tcl fastroute.tcl)))
 $(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stitch.tcl flow/xtc_top/detail_place.tcl))
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
+$(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
+$(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))
 
 $(XTC_PART_VIEWS)/%:
 	$(MAKE) --no-print-directory xtc_part-abstract
@@ -62,6 +68,19 @@ $(XTC_TOP_STAMPS)/place.checked: $(XTC_TOP_PLACED) $(XTC_TOP_STAMPS)/check.input
 	  status=$$?; tail -n 4 $(XTC_TOP_BUILD)/place_check_$$mode.log; test $$status -eq 0 || exit 1; \
 	done
 	touch $@
+
+$(XTC_TOP_RESULTS)/4_cts.odb: $(XTC_TOP_STAMPS)/place.checked $(XTC_TOP_STAMPS)/cts.inputs
+	$(XTC_TOP_ORFS) clean_cts
+	$(XTC_TOP_ORFS) do-cts
+
+$(XTC_TOP_RESULTS)/5_route.odb: $(XTC_TOP_RESULTS)/4_cts.odb $(XTC_TOP_STAMPS)/route.inputs
+	$(XTC_TOP_ORFS) clean_route
+	$(XTC_TOP_ORFS) do-route
+
+# the partitions' GDS is merged in by the final stage
+$(XTC_TOP_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/5_route.odb $(XTC_PART_RESULTS)/6_final.gds
+	$(XTC_TOP_ORFS) do-finish
+	$(XTC_TOP_ORFS) do-gds
 
 xtc_top-early: $(XTC_TOP_STAMPS)/place.checked
 	signoff run signoff/xtc_top.toml -j 4 -D part_views=$(XTC_PART_VIEWS) --early $(XTC_TOP_PLACED)

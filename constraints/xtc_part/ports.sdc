@@ -18,3 +18,8 @@ set_input_delay {*}$outside -max $static_budget $static_inputs
 set_input_delay {*}$outside -min 0.0 $static_inputs
 set_output_delay {*}$outside -max $static_budget $static_outputs
 set_output_delay {*}$outside -min 0.0 $static_outputs
+
+# rst_n is asserted asynchronously and released through the two-stage synchronizer, so it is
+# bounded to one period instead of being timed as a clocked input, and has no hold check
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

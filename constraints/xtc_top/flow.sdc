@@ -2,15 +2,31 @@ source constraints/xtc_top/clocks_core.sdc
 set scan_step 0.0
 source constraints/xtc_top/clocks_scan.sdc
 
+# The shift relation is added on the same ports, so that placement and repair see the 4 ns that a
+# link into the next shift group gets in shift mode. Capture clocks stay in phase as in capture mode.
+for {set group 0} {$group < 5} {incr group} {
+  set rise [expr {$group * 4.0}]
+  create_clock -add -name shift_clk$group -period 20.0 -waveform [list $rise [expr {$rise + 10.0}]] [get_ports scan_clk$group]
+}
+set_clock_uncertainty -setup 0.6 [get_clocks shift_clk*]
+set_clock_uncertainty -hold 0.05 [get_clocks shift_clk*]
+
 # test_mode and scan_en stay free here, so that repair sees capture and shift paths too.
-# clk and the scan clocks share the clock muxes' outputs but never run at the same time.
-set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk*]
+# clk and the scan clocks share the clock muxes' outputs but never run at the same time,
+# and capture and shift are two relations of the same scan clocks.
+set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clocks {scan_clk* shift_clk*}]
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk*] -group [get_clocks shift_clk*]
 
 source constraints/xtc_top/boundary.sdc
 source constraints/xtc_top/ports_data.sdc
 
 # reset and scan data as in func
 xtc_budget $outside [expr {0.4 * 8.4918}] [get_ports {rst_n scan_in[*]}] [get_ports {scan_out[*]}]
+
+# rst_n is asserted asynchronously and released through a synchronizer in every level, so it is
+# bounded to one period instead of being timed as a clocked input, and has no hold check
+set_max_delay 8.4918 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # the two test controls move at the tester's pace, so they are budgeted against a scan clock here.
 # against clk, the free scan_en would ask for a 5,600-flop enable tree within 5 ns.

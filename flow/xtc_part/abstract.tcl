@@ -8,7 +8,12 @@ read_liberty build/xtc_part/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_${corner}_$sram_
 read_db $::env(XTC_ODB)
 read_sdc constraints/xtc_part/abstract.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(XTC_SPEF)]} {
+  read_spef $::env(XTC_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]

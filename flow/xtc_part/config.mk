@@ -30,3 +30,4 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 include $(XTC_ROOT)/flow/xtc_part/synth.mk
 include $(XTC_ROOT)/flow/xtc_part/floorplan.mk
 include $(XTC_ROOT)/flow/xtc_part/place.mk
+include $(XTC_ROOT)/flow/xtc_part/route.mk

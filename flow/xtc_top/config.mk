@@ -18,7 +18,8 @@ export XTC_PART_VIEWS ?= $(XTC_ROOT)/build/xtc_part/abstract
 XTC_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 XTC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(XTC_SRAM_DIR)/lef/$(XTC_SRAM).lef $(XTC_PART_VIEWS)/xtc_part.lef
-export ADDITIONAL_GDS = $(XTC_SRAM_DIR)/gds/$(XTC_SRAM).gds
+export ADDITIONAL_GDS = $(XTC_SRAM_DIR)/gds/$(XTC_SRAM).gds \
+  $(XTC_ROOT)/build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.gds
 export ADDITIONAL_LIBS = $(XTC_SRAM_DIR)/lib/$(XTC_SRAM)_typ_1p20V_25C.lib $(XTC_PART_VIEWS)/xtc_part_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(XTC_SRAM_DIR)/lib/$(XTC_SRAM)_slow_1p08V_125C.lib $(XTC_PART_VIEWS)/xtc_part_slow.lib
@@ -57,3 +58,4 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 250}
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+include $(XTC_ROOT)/flow/xtc_top/route.mk

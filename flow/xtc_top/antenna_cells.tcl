@@ -1,0 +1,41 @@
+# The partition's abstract carries no antenna areas, so the router can't see the gates behind its
+# input pins nor judge the wires into the gates that it drives. A diode goes beside every partition
+# input pin and beside every gate input that a partition output drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc xtc_add_diode {net x y} {
+  global block diode_master diodes
+  set inst [odb::dbInst_create $block $diode_master "xtc_diode_$diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock] || ![string match u_part_* [$partition getName]]} continue
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "clk"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      xtc_add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink getInst] eq $partition || ![$sink isInputSignal]} continue
+        lassign [$sink getAvgXY] found x y
+        if {$found} {
+          xtc_add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+utl::info FLW 961 "$diodes antenna diodes at the partitions' pins"
+
+global_connect
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+check_placement
