@@ -14,12 +14,17 @@ module xtc_sram #(
   input  logic             bist_ren,
   input  logic [8:0]       bist_addr,
   input  logic [WIDTH-1:0] bist_din,
-  input  logic             bist_hold
+  input  logic             bist_hold,
+  input  logic             scan_en
 );
 
+  // Both enables are held low while the chains shift, because scan data reaches the control
+  // registers and would toggle A_BIST_EN next to an access, against the guard cycles.
   logic macro_men;
+  logic macro_bist_men;
 
-  assign macro_men = men & ~bist_hold;
+  assign macro_men = men & ~bist_hold & ~scan_en;
+  assign macro_bist_men = bist_men & ~scan_en;
 
   generate
     if (WIDTH == 64) begin : g_512x64
@@ -35,7 +40,7 @@ module xtc_sram #(
         .A_BM        ({WIDTH{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (bist_wen),
         .A_BIST_REN  (bist_ren),
         .A_BIST_ADDR (bist_addr),
@@ -55,7 +60,7 @@ module xtc_sram #(
         .A_BM        ({WIDTH{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (bist_wen),
         .A_BIST_REN  (bist_ren),
         .A_BIST_ADDR (bist_addr),

@@ -254,7 +254,8 @@ module xtc_part
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
     .bist_din  (bist_din),
-    .bist_hold (bist_hold)
+    .bist_hold (bist_hold),
+    .scan_en   (scan_en)
   );
 
   xtc_sram #(
@@ -273,7 +274,8 @@ module xtc_part
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
     .bist_din  (bist_din),
-    .bist_hold (bist_hold)
+    .bist_hold (bist_hold),
+    .scan_en   (scan_en)
   );
 
   // only the pin registers sit behind the macro outputs, because the access takes 6.48 ns of the period

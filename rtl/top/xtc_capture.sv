@@ -26,6 +26,7 @@ module xtc_capture
   input  logic [8:0]                     bist_addr,
   input  logic [31:0]                    bist_din,
   input  logic                           bist_hold,
+  input  logic                           scan_en,
   output logic [4*32-1:0]                pin_data
 );
 
@@ -87,7 +88,8 @@ module xtc_capture
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
       .bist_din  (bist_din),
-      .bist_hold (bist_hold)
+      .bist_hold (bist_hold),
+      .scan_en   (scan_en)
     );
 
     always_ff @(posedge clk) begin

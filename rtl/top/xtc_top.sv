@@ -225,6 +225,7 @@ module xtc_top
     .bist_addr  (sram_bist_addr),
     .bist_din   (sram_bist_din),
     .bist_hold  (sram_bist_hold),
+    .scan_en    (scan_en),
     .pin_data   (sram_data)
   );
 
