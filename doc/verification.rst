@@ -69,3 +69,148 @@ The mutation check of ``signoff`` catches 27 of 30 mutants drawn over all module
      - the entry then loads half a cycle early with the same data and enable; it is read only after its registered present bit is set, a cycle after the write
    * - first stage of partition 2's reset synchronizer not reset
      - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
+
+Netlist simulations
+-------------------
+
+Three checks that ``signoff`` does not make run on the final netlists, with the partition netlist instantiated four times by the top's: the scan chains, the four-state reset and the memory BIST. ``scripts/netlist_sim.py`` builds and judges them, and ``flow/checks_sim.mk`` holds their make targets. Cells are modelled without delays from the kit's typical Liberty by Yosys (``read_liberty``). The clock gate sg13g2_slgcp_1, which the Liberty describes by a state table, has its own model in ``tb/netlist``. Latch cells are left out of the generated library, because a flip-flop clocked on the edge that opens such a latch would take its new value. A netlist that gains a latch therefore stops at elaboration until the latch has a model. The SRAMs are the bench's SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - target
+     - simulator
+     - check
+   * - ``scan-shift-sim``
+     - Verilator
+     - ``test_mode``, ``scan_en`` and ``rst_n`` high, ``clk`` stopped, the five scan clocks at 50 MHz with group g's edge at 4g ns. Each ``scan_in`` bit gets its own LFSR sequence for twice the longest chain plus 256 periods. Over the last 256 periods every ``scan_out`` bit must repeat its own ``scan_in`` sequence, not inverted, delayed by exactly the length that the flow logged when it stitched the chain (messages FLW-0912 and FLW-0962). The chains of each group must together hold every flip-flop of their level.
+   * - ``reset-sim``
+     - Icarus Verilog, four-state
+     - Functional mode, every flip-flop starting at X, ``rst_n`` low for the specification's minimum of 4 cycles. The top's ``tin_ready``, ``tout_valid``, ``cin_ready`` and ``cout_valid`` and each partition's ``rin_ready``, ``rout_valid``, ``ctl_req_ready`` and ``ctl_rsp_valid`` at its pins are sampled at every falling edge of ``clk`` in reset and for 48 cycles after it, and none may be X or Z. ``scan_out`` is counted but not judged, because in functional mode it shows the last flip-flop of each chain, which may hold data that no reset clears.
+   * - ``bist-sim``
+     - Verilator
+     - BIST start and status read packets on ``cin_`` and ``cout_``, with a status read every 256 cycles until ``bist_state`` is done. One run has no fault, and each of twelve more has data bit 0 stuck at 0 from word 448 in one SRAM alone (``+sram_fault``, ``+sram_fault_from``). ``bist_fail`` must be exactly the bit of that SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make variable
+     - default
+   * - ``SIM_TOP_NETLIST``
+     - ``build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.v``
+   * - ``SIM_PART_NETLIST``
+     - ``build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.v``
+   * - ``SIM_TOP_LOGS``, ``SIM_PART_LOGS``
+     - the flow's log folders of the two levels, read for the stitched chain lengths
+   * - ``SIM_BUILD``
+     - ``build/netlist_sim``
+   * - ``SIM_THREADS``
+     - 4, the Verilator build jobs and the BIST runs in parallel
+
+Scan data reaches the SRAMs' BIST enable pins, so the SRAM models' guard on ``A_BIST_EN`` fires about 1,500 times in a shift run. ``scan-shift-sim`` counts these messages and does not judge them, because the guard's rule concerns functional and BIST operation. Icarus 13 crashes on the cast ``string'(path[start])`` in the SRAM models' fault matching, so ``reset-sim`` compiles copies in the build folder with a one-character substring in its place.
+
+The final netlists did not exist yet when the checks were first run. They ran on netlists written by ``write_verilog`` from the partition after clock tree synthesis (46,463 cells, 4,983 flip-flops) and from the placed top (30,289 cells, 5,608 flip-flops), with four threads on a shared machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - target
+     - time
+     - result
+   * - ``scan-shift-sim``
+     - 6 min 13 s (build 6 min 4 s, shift 8 s)
+     - pass, 82 chains of 311 or 312 flip-flops, each as stitched
+   * - ``reset-sim``
+     - 1 min 27 s (compile 50 s, run 37 s)
+     - pass, all 20 outputs unknown before reset and none in reset or after it, 67 of 82 ``scan_out`` bits unknown
+   * - ``bist-sim``
+     - 2 min 47 s (build 2 min 46 s, 13 runs under 1 s together)
+     - pass, ``bist_fail`` as injected in all 13 runs, done at the status read 5,345 cycles after BIST start
+
+A later run reuses the Verilator build while the netlists and benches are unchanged. Each check was seen to fail on a bad netlist or expectation: a partition chain shortened by one flip-flop, a top chain through an inverter and another cut to a tie cell, the flip-flop of ``cin_ready`` without its reset, and an expected ``bist_fail`` bit other than the faulty SRAM's.
+
+Timing across the levels
+------------------------
+
+Sign-off times each level on its own, and the top sees a partition only through its Liberty view. Paths that cross a partition's edge, and the clock arrival at the partitions' registers, are therefore checked again on the whole chip by two OpenSTA runs of the project's own, ``scripts/flat_timing.tcl`` and ``scripts/stagger.tcl`` (with ``scripts/stagger.py``), whose make targets are in ``flow/checks_sta.mk``. Both read the same design: the top's netlist and SPEF, the partition's netlist linked under ``u_part_0`` to ``u_part_3``, the partition's SPEF read under each of the four instances, and the kit's Liberty of the corner for the standard cells and both SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+   * - slow
+     - sg13g2_stdcell_slow_1p08V_125C
+     - slow_1p08V_125C
+   * - fast
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - fast_1p32V_m55C
+
+The kit has no standard cell view at -55 C, so the fast corner pairs the -40 C cells with the -55 C SRAMs. The flow writes one SPEF per level, which serves both corners.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` runs one session for each mode (func, bist, shift and capture) and corner. It reads the top's SDC of the mode, which names only top ports and leaf pins and so applies to the flat hierarchy unchanged, and propagates every clock. Each session writes a summary with setup and hold WNS and TNS, and the worst setup and hold slack of every crossing below, with full reports of the worst paths and of each crossing's paths beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - partition pins
+   * - entry to partition 0, and its ready back
+     - ``u_part_0`` ``rin_*``
+   * - partition 0 to 1, and its ready back
+     - ``u_part_0`` ``rout_*``, ``u_part_1`` ``rin_ready``
+   * - partition 1 to the corner stage, and its ready back
+     - ``u_part_1`` ``rout_*``
+   * - corner stage to partition 2, and its ready back
+     - ``u_part_2`` ``rin_*``
+   * - partition 2 to 3, and its ready back
+     - ``u_part_2`` ``rout_*``, ``u_part_3`` ``rin_ready``
+   * - partition 3 to the exit stage and return path, and its ready back
+     - ``u_part_3`` ``rout_*``
+   * - control requests and responses
+     - ``ctl_*`` of all four
+   * - reset and test controls
+     - ``rst_n``, ``test_mode``, ``scan_en`` of all four
+   * - scan chains
+     - ``scan_in``, ``scan_out`` of all four
+
+A session fails if a file can't be read, if an instance is left without a Liberty cell or a module, if a SPEF belongs to another design or leaves a warning, if more than 10 drivers are not or only partly annotated, if the SDC leaves a warning or an error, or if any setup, hold, recovery, removal or maximum delay check is violated. Every mode and corner is run even after one fails, and the target then fails.
+
+Shift edge stagger
+~~~~~~~~~~~~~~~~~~
+
+``make stagger`` reads the shift mode's SDC at the slow and the fast corner with propagated clocks, and takes the arrival of the rising edge at the clock pin of every scan flop (the sg13g2_sdf cells), midway between its early and late arrival. The five shift groups reach their flops through the clock muxes in the top, group g's edge leaving ``scan_clk`` g at 4g ns. A 2 ns window is slid over the shift period of the SDC (20 ns), wrapping around, and the figure is the largest share of all scan flops whose edge falls inside it. The figure must be at most 25%. The target prints the figure, its window and the arrival spread of each group, and fails above 25% or if a scan flop has no arrival or more than one clock.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - default
+     - use
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``
+     - ``6_final.v``, ``6_final.spef`` of the top's flow results
+     - the top
+   * - ``FLAT_PART_NETLIST``, ``FLAT_PART_SPEF``
+     - ``6_final.v``, ``6_final.spef`` of the partition's flow results
+     - the partition. An empty SPEF variable leaves that level without parasitics
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - all four modes, slow and fast
+     - a subset while working
+   * - ``FLAT_CLOCKS``
+     - ``propagated``
+     - ``ideal`` for databases without a clock tree (flat timing only)
+   * - ``STA_THREADS``
+     - 2
+     - threads of each session, which run one after the other
+
+Before the levels are routed, the variables can name netlists written from the placed databases with ``write_verilog`` and SPEF estimated from placement (``estimate_parasitics -placement -spef_file``). Without a clock tree the propagated arrival is that of one unbuffered net per clock, so only the ideal-clock figures of such a run mean anything, and the stagger figure does not.

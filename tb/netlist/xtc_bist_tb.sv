@@ -71,6 +71,10 @@ module xtc_bist_tb #(
     errors++;
   endtask
 
+  // the SRAM models lose their contents while the bench holds reset
+  always @(rst_n)
+    bench_rst_n = rst_n;
+
   initial begin
     clk = 1'b0;
     forever #(PERIOD / 2.0) clk = ~clk;
@@ -85,7 +89,7 @@ module xtc_bist_tb #(
     $finish;
   end
 
-  // stimulus and replies move at the falling edge: a word seen there with its partner's
+  // stimulus and replies move at the falling edge, and a word seen there with its partner's
   // valid or ready high is transferred at the next rising edge
   always @(negedge clk)
     if (rst_n && cout_valid) begin

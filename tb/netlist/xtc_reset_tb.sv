@@ -101,6 +101,10 @@ module xtc_reset_tb #(
     end
   endtask
 
+  // the SRAM models lose their contents while the bench holds reset
+  always @(rst_n)
+    bench_rst_n = rst_n;
+
   initial begin
     clk = 1'b0;
     forever #(PERIOD / 2.0) clk = ~clk;

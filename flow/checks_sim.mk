@@ -1,0 +1,20 @@
+PYTHON ?= python3
+SIM_BUILD ?= build/netlist_sim
+SIM_THREADS ?= 4
+SIM_PART_NETLIST ?= build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.v
+SIM_TOP_NETLIST ?= build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.v
+SIM_PART_LOGS ?= build/xtc_part/logs/ihp-sg13g2/xtc_part/base
+SIM_TOP_LOGS ?= build/xtc_top/logs/ihp-sg13g2/xtc_top/base
+SIM_ARGS = --top-netlist $(SIM_TOP_NETLIST) --part-netlist $(SIM_PART_NETLIST) --build $(SIM_BUILD) --threads $(SIM_THREADS)
+
+.PHONY: scan-shift-sim reset-sim bist-sim
+
+# the chain lengths to expect are the ones the flow logged when it stitched the chains
+scan-shift-sim:
+	$(PYTHON) scripts/netlist_sim.py scan $(SIM_ARGS) --part-logs $(SIM_PART_LOGS) --top-logs $(SIM_TOP_LOGS)
+
+reset-sim:
+	$(PYTHON) scripts/netlist_sim.py reset $(SIM_ARGS)
+
+bist-sim:
+	$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS)
