@@ -55,7 +55,13 @@ The bench's SRAM models follow the operation tables of the SRAM data sheet and r
 Mutants
 -------
 
-The mutation check of ``signoff`` catches 27 of 30 mutants drawn over all modules and 20 of 20 in control logic (the draw of signoff 1.6d, default seed). The three survivors cannot change any output port, which was confirmed by comparing every output port in every cycle of all eleven runs with and without each mutant:
+The mutation check of ``signoff`` catches 27 of 30 mutants drawn over all modules and 20 of 20 in control logic (the draw of signoff 1.6d, default seed). Two of the caught mutants need checks of their own, and both checks were seen to fail on their mutant.
+
+In the first, partition 3 compares a tone's group with the group being written as if bit 4 of the tone's group were set, so a write of group g+16 holds the tones of group g. The phases run catches it. Each of its four streams passes while the rows of one partition, from partition 3 down to partition 0, are rewritten for group 16, 8, 4 or 2, which differ from the streams' group 0 in one bit. A write holds only the tones of its own group and uses SRAM cycles that the lanes leave free, so every tone of a stream must still take exactly 315 cycles.
+
+In the second, the exit stage passes a first-sweep beat on while the return path cannot take it, and the beat is lost. The return path fills up only when first-sweep tones come back faster than the return windows take them. The backpressure run brings this about in four bursts at its end. In each burst one tone is parked in the exit and output stages with ``tout_ready`` low, five tones are sent behind it and finish their first sweep up to partition 3, and ``tout_ready`` is raised at a different phase of the entry windows. In the unchanged design the return path then refuses the exit stage for 142 cycles over the four bursts, and the mutant stops the run with a tone that never leaves.
+
+The three survivors cannot change any output port, which was confirmed by comparing every output port at every clock edge of all twelve runs with and without each mutant:
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +70,9 @@ The mutation check of ``signoff`` catches 27 of 30 mutants drawn over all module
    * - mutant
      - why no port can see it
    * - constant bit in the second entry of partition 2's control-request skid
-     - the top sends a partition one control request at a time and waits for its response, so the second entry is never written
+     - the top sends a partition one control request at a time and waits for its response, so the skid never holds two requests and its second entry is never moved to the first
    * - clock of one estimate-set entry's clock gate inverted (partition 1)
-     - the entry then loads half a cycle early with the same data and enable; it is read only after its registered present bit is set, a cycle after the write
+     - the entry then loads at the falling edge, half a cycle early, with the same data and enable. Forwarding and the lanes read it only after the beat's present bit is set at the next rising edge.
    * - first stage of partition 2's reset synchronizer not reset
      - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
 

@@ -23,6 +23,7 @@ EDGE_VALUES = [-32768, -32767, -16384, -8193, -8192, -1, 0, 1, 8191, 8192, 16384
 BIST_FAIL_INJECTED = 1 << 5
 
 PHASE_RESETS = 64
+STREAM_WRITE_GROUPS = [16, 8, 4, 2]
 
 
 def pick(rng, choices):
@@ -148,6 +149,9 @@ def backpressure(run):
     tones = run.symbol(40) + run.symbol(36)
     for n in range(len(tones)):
         tones[n] = (tones[n][0], tones[n][1], run.rng.getrandbits(1))
+
+    # the last symbol is held back for the bursts that fill the return path
+    tones += run.symbol(24)
     run.traffic("t", tones)
     run.read_row("after", 1, 4)
     run.status("after")
@@ -320,6 +324,12 @@ def phases(run):
     for _ in range(PHASE_RESETS):
         post += run.symbol(1)
     run.traffic("post_t", post)
+
+    # stream s passes while the rows of partition 3 - s are rewritten for a group one bit away from
+    # its group 0. The rows are drawn last so that the other files keep their values.
+    for stream, group in enumerate(STREAM_WRITE_GROUPS):
+        for line in reversed(range(4 * (3 - stream), 4 * (4 - stream))):
+            run.write_row("live", group, line, random_row(rng, line, 12))
 
 
 def shift(run):

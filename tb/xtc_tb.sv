@@ -19,6 +19,9 @@ module xtc_tb;
   localparam int LATENCY_LIMIT  = 330;
   localparam int PAIR_GAPS [8]  = '{65, 80, 97, 111, 128, 150, 190, 250};
   localparam int RELEASE_BEATS [8] = '{4, 8, 1, 12, 6, 4, 20, 2};
+  localparam int BURST_TONES    = 6;
+  localparam int PARK_CYCLES    = 400;
+  localparam int RELEASE_PHASE [4] = '{0, 16, 32, 48};
 
   localparam int PACE_FULL   = 0;
   localparam int PACE_TONE64 = 1;
@@ -220,6 +223,8 @@ module xtc_tb;
   int          group_old_tones [32];
   int          group_new_tones [32];
   int          longest_write;
+  int          rows_written;
+  bit          rows_busy;
 
   // shift
   bit          shift_run;
@@ -823,6 +828,26 @@ module xtc_tb;
     arrival[tone] = note;
   endtask
 
+  // A write holds only the tones of its own group, so a stream keeps its latency while the rows of
+  // one partition are rewritten for a group one bit away from the stream's group 0.
+  task automatic rewrite_rows(input int stream, input int streams, input int last_tone);
+    int_queue_t starts;
+    int         rows;
+
+    while (rows_busy)
+      @(posedge clk);
+    rows_busy = 1'b1;
+    starts = packet_starts(live_req);
+    rows = (starts.size() - 1) / streams;
+    for (int p = 0; rows > 0 && tout_next < 4 * last_tone; p = (p + 1) % rows) begin
+      queue_packets(live_req, live_rep, stream * rows + p, stream * rows + p, 0);
+      while (reply_expect.size() != 0)
+        @(posedge clk);
+      rows_written++;
+    end
+    rows_busy = 1'b0;
+  endtask
+
   task automatic run_phases();
     int_queue_t starts;
     int         alone;
@@ -833,6 +858,7 @@ module xtc_tb;
     int         phase;
     int         gap;
     int         drained;
+    int         stream_count;
 
     // a burst starts at every tone with sos, and waits until the tones before it have left
     for (int t = 0; t < tin_stop / 4; t++)
@@ -843,6 +869,10 @@ module xtc_tb;
     alone = 0;
     pairs = 0;
     streams = 0;
+    stream_count = 0;
+    for (int b = 0; b + 1 < starts.size(); b++)
+      if (starts[b + 1] - starts[b] > 2)
+        stream_count++;
     tin_hold = 1'b1;
     for (int b = 0; b + 1 < starts.size(); b++) begin
       first = starts[b];
@@ -860,6 +890,12 @@ module xtc_tb;
 
       // two cycles of margin keep the arrival clear of the edge at which the drain was seen
       tone_due_cycle = drained + 2 + phase;
+      if (length > 2)
+        fork
+          automatic int stream = streams - 1;
+          automatic int last_tone = first + length;
+          rewrite_rows(stream, stream_count, last_tone);
+        join_none
       for (int t = first; t < first + length; t++)
         expect_latency(t, 0, $sformatf("%0d cycles after the ring drained", 2 + phase));
       tin_hold_at = 4 * (first + length);
@@ -876,8 +912,11 @@ module xtc_tb;
       end
     end
     wait_tones();
+    while (rows_busy)
+      @(posedge clk);
     $display("phases: %0d tones alone, %0d pairs and %0d streams, every tone without contention in %0d cycles",
              alone, pairs, streams, LATENCY_CYCLES);
+    $display("phases: %0d rows of other groups written while the streams passed", rows_written);
 
     // one tone after each reset, once group 0 is written again
     start_tones(post_in, post_out, no_beats, PACE_TONE64, "post_tout");
@@ -920,6 +959,14 @@ module xtc_tb;
     int low;
     int high;
     int target;
+    int held;
+
+    // the last symbol is held back for the bursts that fill the return path
+    held = tin_stop / 4 - 1;
+    while (held > 0 && !tin_beats[4 * held][128])
+      held--;
+    tin_hold_at = 4 * held;
+    tin_hold = 1'b1;
 
     block_input(200);
     $display("backpressure: tin stalled with %0d tones accepted and none delivered", tin_next / 4);
@@ -958,6 +1005,39 @@ module xtc_tb;
 
     @(negedge clk);
     tout_ready = 1'b1;
+    fill_return_path(held);
+  endtask
+
+  // A tone parked in the exit and output stages stops partition 3, and the tones sent behind it
+  // finish their first sweep there. Once released they come back faster than the return windows
+  // take them, so the return path fills up and holds the exit stage.
+  task automatic fill_return_path(input int held);
+    int first;
+    int phase;
+
+    for (int burst = 0; held + BURST_TONES * (burst + 1) <= tin_stop / 4; burst++) begin
+      first = held + BURST_TONES * burst;
+      while (tout_next < 4 * first)
+        @(negedge clk);
+      tout_ready = 1'b0;
+      tin_hold_at = 4 * (first + 1);
+      while (tin_next < tin_hold_at)
+        @(negedge clk);
+      repeat (PARK_CYCLES) @(negedge clk);
+
+      tin_hold_at = 4 * (first + BURST_TONES);
+      while (tin_next < tin_hold_at)
+        @(negedge clk);
+      repeat (PARK_CYCLES) @(negedge clk);
+
+      // the windows count from the parked tone, which entered an empty ring at once
+      phase = RELEASE_PHASE[burst % $size(RELEASE_PHASE)];
+      while ((cycle - in_cycle[first]) % TONE_CYCLES != phase)
+        @(negedge clk);
+      tout_ready = 1'b1;
+    end
+    $display("backpressure: %0d bursts of %0d tones behind a parked tone", (tin_stop / 4 - held) / BURST_TONES, BURST_TONES);
+    tin_hold = 1'b0;
   endtask
 
   // bist
@@ -1349,6 +1429,8 @@ module xtc_tb;
       group_new_tones[g] = 0;
     end
     longest_write = 0;
+    rows_written = 0;
+    rows_busy = 1'b0;
     for (int t = 0; t < MAX_TONES; t++) begin
       tone_group[t] = -1;
       in_cycle[t] = -1;
