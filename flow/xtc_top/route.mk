@@ -1,7 +1,8 @@
-# clock tree: the kit's fanout limit of 8 binds the leaves, and the trunk to the far arm wants long steps
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# clock tree below group 4's mux and its gates; the trunks to the five muxes are built before it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(XTC_ROOT)/flow/xtc_top/pre_cts.tcl
 export XTC_FLOW_SDC = $(XTC_ROOT)/constraints/xtc_top/flow.sdc
 export POST_CTS_TCL = $(XTC_ROOT)/flow/common/post_cts.tcl
 
