@@ -77,3 +77,18 @@ The architecture was reviewed against the requirements before design work starte
      - serious
      - Coefficient and capture contents are lost at every reset, and the coefficients are written again before tones are sent, as after BIST (interface, section Reset).
      - The bench's SRAM models make every word random when ``rst_n`` is asserted. The reset and reset_min runs write group 0 again before their tones after reset and read an unwritten row and unwritten capture slots as unspecified data. The phases run writes group 0 again after each of its 64 resets.
+   * - R14
+     - In shift mode a link into the next shift group has 4 ns less 0.6 ns of uncertainty. Partition 3's control response passed the shared response mux in the corner square before its register (-2.09 ns), one ready and one request register in the corner fed all four partitions (-1.85 ns at partition 0), and the flow's constraints held the scan clocks in phase, so placement left the entry stage's last register far from partition 0 (-1.05 ns). Found at the top's placement (runs, T4).
+     - serious
+     - Each partition has its own request, ready and response registers in the top, with the mux behind them, and the flow's constraints add the staggered shift relation beside the in-phase one, so that placement and repair see the 4 ns (specification, section Clocks, resets and modes).
+     - Top placement (runs, T5): shift setup -0.01 ns. Sign-off timing in shift mode at both corners, and the flat timing script.
+   * - R15
+     - While the chains shift, scan data reach the SRAM control registers and toggle ``A_BIST_EN`` next to ``A_MEN`` and ``A_BIST_MEN``, against the data sheet's guard cycles. The SRAM models flagged about 1,500 violations in a shift simulation of the netlist; the RTL, whose scan ports are not yet stitched, could not show it.
+     - minor
+     - The SRAM wrapper holds both enables low while ``scan_en`` is high (specification, section Clocks, resets and modes).
+     - Shift run on the final netlist (sign-off gate simulation) and the project's scan shift simulation, with the SRAM models' guard check.
+   * - R16
+     - ``rst_n`` was constrained as a clocked input at both levels, with the partition's views characterized with ``test_mode`` free, so the top saw a 3.6 ns setup arc at every partition's ``rst_n`` (the test-mode reset bypass to every flop) and missed by 1.59 ns at placement.
+     - minor
+     - ``rst_n`` is bounded to one period as an asynchronous input with no hold check, and the views are characterized in functional mode (specification, section Clocks, resets and modes).
+     - Top placement (runs, T4 and T5); sign-off constraint and timing checks.

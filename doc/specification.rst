@@ -187,7 +187,7 @@ A tone that finds the ring empty is admitted at once, whatever the time since th
 Configuration and control
 -------------------------
 
-The packet decoder checks a request whole before it acts, so a malformed packet has no effect. It reorders a coefficient row from line order (data word j+1 for g_kj) into issue positions, sends it to the partition that owns line k as eight control requests, and replies when the last has been answered. Capture, BIST and status are handled in the top. Each partition has its own control request and response link from the top.
+The packet decoder checks a request whole before it acts, so a malformed packet has no effect. It reorders a coefficient row from line order (data word j+1 for g_kj) into issue positions, sends it to the partition that owns line k as eight control requests, and replies when the last has been answered. Capture, BIST and status are handled in the top. Each partition has its own control request and response link from the top, with its own request, ready and response registers in the top, so that each can be placed at its partition (see section Clocks, resets and modes for the shift-mode reason).
 
 Clocks, resets and modes
 ------------------------
@@ -211,11 +211,19 @@ Clocks, resets and modes
      - ``scan_clk0`` to ``scan_clk4``, 20 ns, in phase, same uncertainty
      - ``scan_en`` 0, ``test_mode`` 1
 
-Each shift group has its own clock mux in the top, placed at the partition's clock pin (group 4 at the top's own tree root), selecting ``scan_clk`` g when ``test_mode`` is high. The top's tree balances ``clk`` to the five mux inputs. The scan clocks never run together with ``clk``.
+Each shift group has its own clock mux in the top, placed at the partition's clock pin (group 4 at the centroid of the top's own registers), selecting ``scan_clk`` g when ``test_mode`` is high. The scan clocks never run together with ``clk``.
+
+The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip: one sg13g2_buf_16 every 400 um, and every one of the ten trunks (``clk`` and ``scan_clk`` g to mux g) padded to the stage count of the longest, so that the five muxes see an edge together. The clock tree is built below group 4's mux and its clock gates only. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm.
+
+In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one, so that placement puts these registers at their partitions. These links are never repaired for hold against the offset, since the offset itself gives them 4 ns.
+
+``rst_n`` is timed as an asynchronous input at both levels: its paths are bounded to one period (``set_max_delay`` from the port, clock latency ignored, no hold check), so that a release reaches the top's and all four partitions' synchronizers in the same cycle. The partition's timing views are characterized in functional mode (``test_mode`` 0), because in test mode ``rst_n`` bypasses the synchronizer and fans out to every flop, a 3.6 ns arc that exists only at the scan clocks' 20 ns.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and in each partition, each on its own clock. In test mode the synchronizers are bypassed so that scan controls the reset. The minimum length is 4 cycles (see *Yenisei-XTC interface*, section Reset).
 
 Reset does not reach the SRAMs, but it clears the registers that drive their address and enable pins at any point of the clock period, so these pins can change inside an SRAM's setup and hold window and disturb stored words. Coefficient and capture contents are therefore lost at every reset, as after BIST, and the coefficients must be written again before tones are sent. Static timing does not cover this, and the bench's SRAM models make every word random when ``rst_n`` is asserted.
+
+The SRAM wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low while ``scan_en`` is high. Shifted data reach the SRAM control registers, and would otherwise toggle ``A_BIST_EN`` beside an access, against the guard cycles.
 
 Clock gating uses sg13g2_slgcp_1 behind a wrapper, with its scan enable input driven by ``scan_en``, on the estimate sets, the y store, the output beat register and the top's packet and input buffers.
 
@@ -232,7 +240,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition lies with its long side along x (R0). SRAM A sits against the south edge, mirrored so that its pin edge faces north, and SRAM B against the north edge with its pin edge facing south, so both face the middle band, which holds the lanes, the finalize stage and the estimate sets. The ring enters on the east short edge and leaves on the west one. The control, clock, reset, test and scan pins sit on the north edge beside SRAM B. Signals route on Metal1 to Metal5. The grid runs on Metal5 and TopMetal1 with the supply pins on TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins.
+The partition lies with its long side along x (R0). SRAM A sits against the south edge, mirrored so that its pin edge faces north, and SRAM B against the north edge with its pin edge facing south, so both face the middle band, which holds the lanes, the finalize stage and the estimate sets. The ring enters on the east short edge and leaves on the west one. The control, clock, reset, test and scan pins sit on the north edge beside SRAM B. Every pin lies on a 3.36 um pitch, a common multiple of the 0.48 um vertical and 0.42 um horizontal tracks, so that it stays on the top's tracks in R0 and in R270, and each ring bit sits at the same height on both short edges, so that a link crosses the channel straight. Signals route on Metal1 to Metal5. The grid runs on Metal5 and TopMetal1 with the supply pins on TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins.
 
 The core holds the SRAMs and the expected final cell area at 53%. The expected area comes from the first placed runs: 516,000 um2 synthesized (without the synthesis buffers) and 73,000 um2 for the scan twins grew to 703,000 um2 after placement and repair, and 5% is added for the clock tree and hold buffers, so 740,000 um2. With 300,205 um2 of SRAM the core is 1559.5 x 1258.7 um and the partition 1569.1 x 1273.9 um (``scripts/floorplan_part.py``).
 
