@@ -4,6 +4,8 @@ delete_clock [get_clocks shift_clk*]
 # The five clock muxes get buffered trunks from the clock ports, built here, and the tree builder
 # only builds group 4's tree below its mux. Left to itself it ran each trunk unbuffered over up to
 # 4 mm and padded the branches with several hundred delay buffers, 17 to 45 ns of latency.
+# hooks are sourced inside a procedure, so the variables that the procedures below share are global
+global block dbu step trunk_buffer corner_x corner_y
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step 400.0
