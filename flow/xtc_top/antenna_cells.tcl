@@ -1,6 +1,8 @@
 # The partition's abstract carries no antenna areas, so the router can't see the gates behind its
 # input pins nor judge the wires into the gates that it drives. A diode goes beside every partition
 # input pin and beside every gate input that a partition output drives.
+# hooks are sourced inside a procedure, so the procedure below reaches these as globals
+global block diode_master diodes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
