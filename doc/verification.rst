@@ -215,8 +215,7 @@ Settings
    * - ``FLAT_CLOCKS``
      - ``propagated``
      - ``ideal`` for databases without a clock tree (flat timing only)
-   * - ``STA_THREADS``
-     - 2
-     - threads of each session, which run one after the other
+
+The slow and the fast session run side by side with one thread each, since an OpenSTA session with ``-threads 2`` keeps three threads busy.
 
 Before the levels are routed, the variables can name netlists written from the placed databases with ``write_verilog`` and SPEF estimated from placement (``estimate_parasitics -placement -spef_file``). Without a clock tree the propagated arrival is that of one unbuffered net per clock, so only the ideal-clock figures of such a run mean anything, and the stagger figure does not.

@@ -27,7 +27,7 @@ foreach partition [$block getInsts] {
       xtc_add_diode $net [$box xMin] [$box yMin]
     } elseif {[$iterm isOutputSignal]} {
       foreach sink [$net getITerms] {
-        if {[$sink getInst] eq $partition || ![$sink isInputSignal]} continue
+        if {[[[$sink getInst] getMaster] isBlock] || ![$sink isInputSignal]} continue
         lassign [$sink getAvgXY] found x y
         if {$found} {
           xtc_add_diode $net $x $y
