@@ -31,7 +31,7 @@ clean:
 # continuous integration, the README's test command
 ci:
 	$(PYTHON) model/test_xtc_model.py
-	$(SIGNOFF) run signoff/xtc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/xtc_top.ci
+	$(SIGNOFF) run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/xtc_top.ci
 	$(SIGNOFF) run signoff/xtc_part.toml --only lock,design,bench -j 8 --out build/signoff/xtc_part.ci
 	$(MAKE) xtc_part-place
 	$(MAKE) xtc_part-check
