@@ -66,3 +66,53 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - not routed
      - not read
      - *Top, first placement*
+   * - P3
+     - xtc_part
+     - clock tree
+     - -0.85
+     - -84.0
+     - +0.05
+     - not routed
+     - not routed
+     - not read
+     - *Partition, clock tree and routing*
+   * - P4
+     - xtc_part
+     - global route
+     - -0.10
+     - not read
+     - not read
+     - 0
+     - stopped for an RTL change
+     - not read
+     - *Partition, clock tree and routing*
+   * - T4
+     - xtc_top
+     - placement
+     - +0.06
+     - 0
+     - -0.25
+     - not routed
+     - not routed
+     - not read
+     - *Top, second placement and clock trunks*
+   * - T5
+     - xtc_top
+     - placement
+     - -0.07
+     - -0.07
+     - -0.25
+     - not routed
+     - not routed
+     - not read
+     - *Top, second placement and clock trunks*
+   * - T6
+     - xtc_top
+     - placement
+     - -0.02
+     - -0.02
+     - -0.27
+     - not routed
+     - not routed
+     - not read
+     - *Top, second placement and clock trunks*
