@@ -10,9 +10,13 @@ read_sdc constraints/xtc_part/abstract.sdc
 source $platform/setRC.tcl
 if {[info exists ::env(XTC_SPEF)]} {
   read_spef $::env(XTC_SPEF)
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+
+# a database with a clock tree gives its latency to the views, one without it gives ideal clocks
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
 }
 
 # the top adds its own source latency
