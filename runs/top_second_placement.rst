@@ -80,3 +80,24 @@ The first clock tree on T6 gave the top 17 to 45 ns of clock latency. The tree b
 ``-delay_buffer_derate 0`` still left 355 delay buffers, and ``repair_clock_nets`` crashed in the timer. The flow now builds ten trunks itself before the tree builder runs (``clk`` and ``scan_clk`` g to mux g), sg13g2_buf_16 every 400 um through the strip's corner, all padded to 13 stages, moves group 4's mux to the centroid of its 4,075 sinks, and lets the tree builder build only group 4's tree and its gated branches. A trunk then reaches its mux in 2.6 ns at the slow corner.
 
 The views of the placed partition give its ``clk`` pin the 8.4 pF of every flop's clock pin, since that partition has no tree, so a mux driving it takes 38 ns and the top's clock tree can only be judged with the routed partition's views. Not checked in these runs: routing, hold after the tree, IR drop.
+
+Clock tree with the partition's tree
+------------------------------------
+
+A trial tree on T6 with views written from the partition's clock-tree database (P5, estimated parasitics, propagated clock) gave these arrivals of ``clk`` at the slow corner, read with ``get_property arrival_max_rise`` on every register clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - arrival (ns)
+   * - partition clock pins, end of the trunks
+     - 2.57 to 3.05
+   * - partition registers (pin plus the partition's own 1.70 to 1.93)
+     - about 4.6
+   * - top registers, mean of 6,110
+     - 6.74
+   * - top registers, latest (exit stage, gated branches)
+     - 8.49
+
+Below group 4's mux the tree is 19 to 25 buffers deep over the whole L, and the gated branches, built as separate nets, are not balanced against the ungated ones. The top was not routed on this tree. Two changes are needed before it is: a shallower tree with the gated branches balanced, and about 2 ns more delay on the four partitions' trunks, so that both sides of every link see the edge together.
