@@ -116,12 +116,16 @@ foreach group {0 1 2 3 4} {
     set stages [expr {max($stages, $count)}]
   }
 }
+# A partition's registers sit 1.8 ns behind its clock pin, group 4's about 3 ns behind its mux, so the
+# partitions' trunks carry 12 more buffers, about 0.1 ns each where they stand together at the port.
+set partition_stages [expr {$stages + 12}]
 foreach group {0 1 2 3 4} {
   set mux [xtc_mux $group]
-  xtc_trunk clk $mux A0 $stages
-  xtc_trunk scan_clk$group $mux A1 $stages
+  set count [expr {$group < 4 ? $partition_stages : $stages}]
+  xtc_trunk clk $mux A0 $count
+  xtc_trunk scan_clk$group $mux A1 $count
 }
-utl::info FLW 973 "ten clock trunks of $stages buffers"
+utl::info FLW 973 "clock trunks of $partition_stages buffers to the partitions and $stages to group 4"
 
 # the tree below group 4's mux and below each of its clock gates
 set tree_nets [[[$mux4 findITerm X] getNet] getName]

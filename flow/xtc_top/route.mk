@@ -1,6 +1,7 @@
-# clock tree below group 4's mux and its gates; the trunks to the five muxes are built before it
+# clock tree below group 4's mux and its gates; the trunks to the five muxes are built before it.
+# Buffers every 200 um made it 19 to 25 deep over the L, with 6.7 ns of mean latency; 400 um, 11 to 12.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 100
+  -distance_between_buffers 400 -sink_clustering_size 8 -sink_clustering_max_diameter 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(XTC_ROOT)/flow/xtc_top/pre_cts.tcl
 export XTC_FLOW_SDC = $(XTC_ROOT)/constraints/xtc_top/flow.sdc
@@ -9,7 +10,9 @@ export POST_CTS_TCL = $(XTC_ROOT)/flow/common/post_cts.tcl
 # global route and antennas
 export PRE_GLOBAL_ROUTE_TCL = $(XTC_ROOT)/flow/xtc_top/antenna_cells.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Decaps and fill take every free site before detailed routing, so a repair after it has no room
+# for a diode (DPL-0036). Antennas are repaired at global routing only, and checked after.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # decaps go in before detailed routing, plain fill after it
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
