@@ -9,7 +9,9 @@ export POST_CTS_TCL = $(XTC_ROOT)/flow/common/post_cts.tcl
 
 # global route and antennas
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Decaps and fill take every free site before detailed routing, so a repair after it has no room
+# for a diode (DPL-0036). Antennas are repaired at global routing only, and checked after.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # decaps go in before detailed routing, plain fill after it
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

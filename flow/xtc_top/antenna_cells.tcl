@@ -39,5 +39,6 @@ foreach partition [$block getInsts] {
 utl::info FLW 961 "$diodes antenna diodes at the partitions' pins"
 
 global_connect
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+# the flow drops DETAIL_PLACEMENT_ARGS from this stage's environment
+detailed_placement -max_displacement {1500 250}
 check_placement

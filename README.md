@@ -6,22 +6,23 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 The top after placement (run T3 in `runs/`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. It has been placed, not routed; see the table and `signoff/pending`.
+The design is not signed off. The partition has been routed and the top placed, with its clock tree under way; see the table, `runs/` and `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 64 cycles per tone | 64 | bench, workload run |
-| latency | at most 330 cycles | 315 | bench, workload run |
-| setup at the slow corner, partition | 8.4918 ns (within 0.42 ns at placement) | -0.27 ns after placement | runs P2 |
-| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -1.60 ns after placement (not met) | runs T3 |
-| partition utilization | 53% | 51.5% after placement | runs P2 |
+| latency | at most 330 cycles | 315, and 315 at every one of 64 arrival phases | bench, workload and phases runs |
+| setup at the slow corner, partition | 8.4918 ns (within 0.42 ns at placement) | met after placement and after the clock tree; -0.02 ns at global route | runs P5 |
+| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -0.02 ns func, -0.00 ns shift after placement | runs T6 |
+| partition utilization | 53% | 47% after placement (outline to be derived at RTL freeze) | runs P5 |
 | top utilization over the L | 52% | 52.1% after placement | runs T3 |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | within 10% of each other | partition 313 to 314 flops, top 311 to 312 | runs P2, T3 |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339 | runs P5, T6 |
+| coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants |
-| static IR drop, hold, stagger, DRC, LVS, antennas | as specified | not run: the levels are not routed | |
+| static IR drop, hold, stagger, DRC, LVS, antennas | as specified | not yet measured on a routed top | |
 
 ## Layout of the repository
 
@@ -44,7 +45,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`: the model's tests, the bench and mutation checks at both levels, the partition's flow through placement, the early sign-off of both levels and the floorplan and scan checks.
+The test command is `.ci/run`, which calls `make ci`: the model's tests, the bench, coverage and mutation checks at both levels, the partition's flow through placement, the early sign-off of both levels and the floorplan and scan checks.
 
 | command | does |
 |---|---|
@@ -55,5 +56,11 @@ The test command is `.ci/run`, which calls `make ci`: the model's tests, the ben
 | `make xtc_top-place` | top: synthesis, floorplan, placement |
 | `make xtc_part-check xtc_top-check` | floorplan and scan checks |
 | `make xtc_part-early xtc_top-early` | early sign-off of constraints and taps |
+| `make xtc_part-final xtc_part-views` | partition: clock tree, routing, GDS, and its routed views for the top |
+| `make xtc_top-final` | top: clock tree, routing, GDS with the partitions merged |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels and both workloads, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, in `build/handoff` |
+| `make scan-shift-sim reset-sim bist-sim` | netlist simulations: every scan chain, four-state reset, memory BIST on all twelve SRAMs |
+| `make flat-timing stagger` | timing across both levels in one session, and the shift-edge stagger figure |
 
 `build/` holds every result and is never committed.
