@@ -20,8 +20,9 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk*] -group [get_
 source constraints/xtc_top/boundary.sdc
 source constraints/xtc_top/ports_data.sdc
 
-# reset and scan data as in func
-xtc_budget $outside [expr {0.4 * 8.4918}] [get_ports {rst_n scan_in[*]}] [get_ports {scan_out[*]}]
+# reset as in func
+# rst_n counts from clk's source, because its bound below ignores clock latency
+xtc_budget [list -clock clk] [expr {0.4 * 8.4918}] [get_ports rst_n] {}
 
 # rst_n is asserted asynchronously and released through a synchronizer in every level, so it is
 # bounded to one period instead of being timed as a clocked input, and has no hold check
@@ -31,3 +32,7 @@ set_false_path -hold -from [get_ports rst_n]
 # the two test controls move at the tester's pace, so they are budgeted against a scan clock here.
 # against clk, the free scan_en would ask for a 5,600-flop enable tree within 5 ns.
 xtc_budget [at_mean_arrival scan_clk4] 8.0 [get_ports {test_mode scan_en}] {}
+
+# scan data only matter while the chains shift, so they are budgeted against the scan clocks, which
+# stand in phase here. Against clk, a partition's last flop would drive scan_out across the die in 5 ns.
+xtc_budget [at_mean_arrival scan_clk4] 8.0 [get_ports scan_in*] [get_ports scan_out*]
