@@ -5,7 +5,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(XTC_ROOT)/flow/xtc_top/pre_cts.tcl
 export XTC_FLOW_SDC = $(XTC_ROOT)/constraints/xtc_top/flow.sdc
-export POST_CTS_TCL = $(XTC_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(XTC_ROOT)/flow/xtc_top/post_cts.tcl
 
 # global route and antennas
 export PRE_GLOBAL_ROUTE_TCL = $(XTC_ROOT)/flow/xtc_top/antenna_cells.tcl
