@@ -116,3 +116,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - not routed
      - not read
      - *Top, second placement and clock trunks*
+   * - P5
+     - xtc_part
+     - GDS
+     - -0.02 (global route)
+     - not read
+     - +0.05 (repair margin)
+     - 0
+     - 0 (router); 6 antenna nets
+     - 741,211
+     - *Partition, clock tree and routing*

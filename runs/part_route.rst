@@ -1,0 +1,52 @@
+Partition, clock tree and routing
+=================================
+
+Runs P3 to P5 took the partition from placement to a routed database. Timing figures are the flow's own, at the slow corner with 5% OCV, estimated parasitics before routing, hold at the fast corner with a 0.05 ns margin in repair.
+
+Run P3: first clock tree
+------------------------
+
+P3 built a tree on P2's placement with the flow's defaults for the kit (buffers every 100 um, clusters of 8 sinks at most 50 um across):
+
+::
+
+   [INFO CTS-0098] Clock net "clk_regs"
+   [INFO CTS-0099]  Sinks 3369
+   [INFO CTS-0102]  Path depth 12 - 13
+      2.12         network latency g_set[1].u_set.g_entry[7].value[29]$_DFF_P_/CLK
+             2.63 network latency g_lane[0].u_lane.ii_high[6]$_DFF_P_/CLK
+
+The clock gates' branches hung 1.3 ns earlier than the ungated registers. Setup after the tree was -0.85 ns on the one-cycle finalize, which the RTL change of the next run removed. Buffers every 200 um and clusters up to 100 um across made the tree 7 to 8 deep, with 1.70 to 1.93 ns of latency at the registers in P5.
+
+Run P4: new RTL and pins
+------------------------
+
+P4 rebuilt the partition from the RTL in which lane 0 starts each line from y (finalize +2.77 ns after synthesis, against +0.37 ns), with every pin on a 3.36 um pitch. Setup was met after placement and after the tree, -0.10 ns at global routing, with no overflow. Detailed routing was stopped when the SRAM wrapper changed (finding R15).
+
+Run P5
+------
+
+P5 rebuilt the partition with the SRAM enables held low in shift. Global routing left no overflow (Metal2 50%, Metal3 51%, Metal4 21%, Metal5 19%) and no antenna violation after five rounds of repair, with -0.02 ns of setup. Detailed routing went from 2,501 violations to 0 in six iterations and 42 minutes on 8 threads. The repair of antennas after it then stopped the run:
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 6 instances:
+   [INFO DPL-0035]  ANTENNA_74
+   [ERROR DPL-0036] Detailed placement failed.
+
+Decaps and fill take every free site before detailed routing, so no row had room for a diode. Antennas are now repaired at global routing only and checked after routing, and detailed routing was run again.
+
+The second detailed routing again ended with 0 violations, after 44 minutes. Global routing's antenna repair had left no violation, but the check after detailed routing found 6 nets over the ratio (``ANT-0002 Found 6 net violations``), which now stand without a later repair. The flow then filled, extracted parasitics and wrote the GDS and the routed views (LEF, and Liberty for each corner in a session of its own, with the tree's latency).
+
+.. figure:: ../doc/figures/xtc_part_routed.png
+
+   Partition after routing (run P5): SRAM A and SRAM B on the west half of the south and north edges, the ring pins on the short edges, the control pins on the north edge; the blue rows to the east hold only decaps and fill.
+
+The project's floorplan check on the routed database:
+
+::
+
+   FAIL utilization: 53.1% (cells 741211 um2, macros 300205 um2, allowed 45 to 53%)
+   PASS scan chain lengths: 311 to 312 flops, spread 0.3%
+
+The expected final cell area of 740,000 um2 that sized the core came out at 741,211 um2, so the partition is 0.1 point over its 53%. The outline is derived again from this measured area at RTL freeze.
