@@ -182,12 +182,12 @@ Flat timing
      - ``u_part_3`` ``rout_*``
    * - control requests and responses
      - ``ctl_*`` of all four
-   * - reset and test controls
-     - ``rst_n``, ``test_mode``, ``scan_en`` of all four
+   * - reset
+     - ``rst_n`` of all four
    * - scan chains
      - ``scan_in``, ``scan_out`` of all four
 
-A session fails if a file can't be read, if an instance is left without a Liberty cell or a module, if a SPEF belongs to another design or leaves a warning, if more than 10 drivers are not or only partly annotated, if the SDC leaves a warning or an error, or if any setup, hold, recovery, removal or maximum delay check is violated. Every mode and corner is run even after one fails, and the target then fails.
+``test_mode`` and ``scan_en`` are constant in every mode and carry no timed path, so they are not searched. A session fails if a file can't be read, if an instance is left without a Liberty cell or a module, if a SPEF belongs to another design or leaves a warning, if more than 10 drivers with a load on their net are not or only partly annotated, if the SDC leaves a warning or an error, or if any setup, hold, recovery, removal or maximum delay check is violated. Every mode and corner is run even after one fails, and the target then fails.
 
 Shift edge stagger
 ~~~~~~~~~~~~~~~~~~
