@@ -126,3 +126,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router); 6 antenna nets
      - 741,211
      - *Partition, clock tree and routing*
+   * - T7
+     - xtc_top
+     - global route (failed)
+     - -1.34 (flow constraints, after the tree)
+     - -204
+     - -0.01
+     - 17,103
+     - not routed
+     - not read
+     - *Top, second placement and clock trunks*

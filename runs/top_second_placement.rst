@@ -101,3 +101,26 @@ A trial tree on T6 with views written from the partition's clock-tree database (
      - 8.49
 
 Below group 4's mux the tree is 19 to 25 buffers deep over the whole L, and the gated branches, built as separate nets, are not balanced against the ungated ones. The top was not routed on this tree. Two changes are needed before it is: a shallower tree with the gated branches balanced, and about 2 ns more delay on the four partitions' trunks, so that both sides of every link see the edge together.
+
+Run T7: clock tree and global routing on T6
+-----------------------------------------
+
+The trunks to the partitions then got 12 more buffers, the tree's steps grew to 400 um (11 to 12 levels, 5.83 ns of mean latency at the top's registers, 6.50 ns at most), and the clocks are deleted before the constraints are read again after the tree: the clock groups written at placement no longer kept shift and capture apart once the shift clocks had been removed for the tree builder, which gave 16,000 false setup misses of up to 11.6 ns. The partition's routed views (P5) were used.
+
+::
+
+   [INFO FLW-0973] clock trunks of 25 buffers to the partitions and 13 to group 4
+   [INFO RSZ-0032] Inserted 1455 hold buffers.
+   wns max -1.34
+   worst slack min -0.01
+
+Global routing then failed:
+
+::
+
+   Metal2          805036        177374           22.03%             1 /  2 / 2726
+   Metal3         1408568        267032           18.96%             2 /  1 / 14050
+   Total          6957411        773054           11.11%             5 /  5 / 17103
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 12,812 congested cells in the report, almost all lie over the partitions' footprints, where the top has no signal layer below TopMetal1. Placement alone routed globally with no overflow, so the cause lies in what the tree stage and the routing stage add: 1,455 hold buffers and 1,761 antenna diodes, which legalization moved up to 930 um from the pins they serve. This is the next run's first question, read from the congestion map.
