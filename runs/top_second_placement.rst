@@ -103,7 +103,7 @@ A trial tree on T6 with views written from the partition's clock-tree database (
 Below group 4's mux the tree is 19 to 25 buffers deep over the whole L, and the gated branches, built as separate nets, are not balanced against the ungated ones. The top was not routed on this tree. Two changes are needed before it is: a shallower tree with the gated branches balanced, and about 2 ns more delay on the four partitions' trunks, so that both sides of every link see the edge together.
 
 Run T7: clock tree and global routing on T6
------------------------------------------
+-------------------------------------------
 
 The trunks to the partitions then got 12 more buffers, the tree's steps grew to 400 um (11 to 12 levels, 5.83 ns of mean latency at the top's registers, 6.50 ns at most), and the clocks are deleted before the constraints are read again after the tree: the clock groups written at placement no longer kept shift and capture apart once the shift clocks had been removed for the tree builder, which gave 16,000 false setup misses of up to 11.6 ns. The partition's routed views (P5) were used.
 
