@@ -23,7 +23,8 @@ The design is not signed off. The partition has been routed to GDS and run once 
 | scan chains | within 10% of each other | partition 311 to 312 flops, top 339 | P5, T6 at df90a65 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | signoff coverage at 72c4fa3 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at 78ed633 |
-| partition static IR drop, LVS, routing, grid | as specified | pass | P5 at df90a65, signoff |
+| partition static IR drop | at most 0.8% (its share of 2%) | 0.13% in the functional workload; shift workload not yet run | P5 at df90a65, signoff |
+| partition DRC, LVS, routing, grid | as specified | pass (DRC density not checked) | P5 at df90a65, signoff |
 | partition antennas | ratio at most 200 | 6 nets over (worst 379) | P5 at df90a65, signoff |
 | stagger | at most 25% in any 2 ns | 20.1% slow, 23.4% fast on the clock-tree databases (estimated parasitics) | stagger script on T6 and P5's clock-tree databases |
 | top routing, IR drop, DRC, LVS, flat timing | as specified | not yet measured: the top is not routed | |
