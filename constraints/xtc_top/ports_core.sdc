@@ -13,8 +13,8 @@ xtc_budget [list -clock clk] [expr {0.4 * 8.4918}] [get_ports rst_n] {}
 set_max_delay 8.4918 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# With test_mode and scan_en at 0 the chains do not shift: no scan flop takes its scan input and
-# the tester samples no scan output, so scan data have no functional path. They keep their budget
-# and are timed in shift and capture mode against the scan clocks.
-set_false_path -from [get_ports scan_in*]
+# With test_mode and scan_en at 0 the chains do not shift and the tester samples no scan output, so
+# scan_out has no functional path: a partition's last flop would otherwise drive it across the die
+# in 5 ns. It keeps its budget and is timed in shift and capture mode against the scan clocks.
+# scan_in stays timed, since a false path would leave each chain's first scan input unconstrained.
 set_false_path -to [get_ports scan_out*]

@@ -16,7 +16,7 @@ The design is not signed off. The partition has been routed to GDS and run once 
 | latency | at most 330 cycles | 315, and 315 at every one of 64 arrival phases | bench at 78ed633, workload and phases runs |
 | setup at the slow corner, partition | 8.4918 ns | -0.11 ns (6 endpoints) at sign-off on the routed partition | P5 at df90a65, signoff |
 | hold, partition | 0 at every corner | -0.15 ns slow, -0.08 ns fast (2 to 15 endpoints) | P5 at df90a65, signoff |
-| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -0.02 ns func, -0.00 ns shift after placement | T6 at df90a65 |
+| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -0.02 ns func, -0.00 ns shift after placement; -1.30 ns func once scan_in is timed against clk | T6 at df90a65; placement check at the last commit |
 | partition utilization | 53% | 53.1% after routing | P5 at df90a65 |
 | top utilization over the L | 52% | 52.1% after placement | runs T3 |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
