@@ -213,7 +213,9 @@ Clocks, resets and modes
 
 Each shift group has its own clock mux in the top, placed at the partition's clock pin (group 4 at the centroid of the top's own registers), selecting ``scan_clk`` g when ``test_mode`` is high. The scan clocks never run together with ``clk``.
 
-The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip: one sg13g2_buf_16 every 400 um, and every one of the ten trunks (``clk`` and ``scan_clk`` g to mux g) padded to the stage count of the longest, so that the five muxes see an edge together. The clock tree is built below group 4's mux and its clock gates only. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm.
+The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip, with one sg13g2_buf_16 every 400 um. Every stage drives 400 um of wire, because a stage without wire scales differently across corners (0.09 against 0.17 ns at the slow corner, 0.04 against 0.10 ns at the fast), so a trunk shorter than its stage count runs up and down beside its port for the stages that its path does not need. Group 4's two trunks have the stage count of the longest path. The partitions' trunks have six stages more, which stand for the depth of group 4's tree less the partition's own (about 3.3 against 1.6 ns at the slow corner, 1.7 against 0.7 ns at the fast), so that the registers on both sides of every link see the edge together.
+
+The clock tree is built below group 4's mux and its clock gates only. The tree builder gives each gate's output a tree of its own and joins the gate to the main tree early, so each gate then gets a chain of buffers ahead of its clock input that brings the mean arrival of its registers to that of the ungated ones. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm. Links between facing partitions cross a channel without rows: they get no repair buffer and no antenna diode, since both ends are registered at the partitions' pins and the wire is about 30 um long.
 
 In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one, so that placement puts these registers at their partitions. These links are never repaired for hold against the offset, since the offset itself gives them 4 ns.
 

@@ -1,14 +1,14 @@
-STA_CHECKS_BUILD ?= build/h3
+STA_CHECKS_BUILD ?= build/checks
 STA_CMD = sta -no_init -no_splash -threads 1 -exit
 
-FLAT_TOP_RESULTS = build/xtc_top/results/ihp-sg13g2/xtc_top/base
-FLAT_PART_RESULTS = build/xtc_part/results/ihp-sg13g2/xtc_part/base
-FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
-FLAT_PART_NETLIST ?= $(FLAT_PART_RESULTS)/6_final.v
-FLAT_PART_SPEF ?= $(FLAT_PART_RESULTS)/6_final.spef
-FLAT_INPUTS = XTC_TOP_NETLIST=$(FLAT_TOP_NETLIST) XTC_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  XTC_PART_NETLIST=$(FLAT_PART_NETLIST) XTC_PART_SPEF=$(FLAT_PART_SPEF)
+# Each level's netlist and extracted parasitics as its sign-off run wrote them, one SPEF a corner
+FLAT_TOP_OUT ?= build/signoff/xtc_top
+FLAT_PART_OUT ?= build/signoff/xtc_part
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_PART_NETLIST ?= $(FLAT_PART_OUT)/layout/final.v
+FLAT_INPUTS = XTC_TOP_NETLIST=$(FLAT_TOP_NETLIST) XTC_PART_NETLIST=$(FLAT_PART_NETLIST) \
+  XTC_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$spef.spef XTC_PART_SPEF=$(FLAT_PART_OUT)/parasitics/$$spef.spef
+FLAT_SPEF = case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; *) spef=none;; esac
 
 FLAT_MODES ?= func bist shift capture
 FLAT_CORNERS ?= slow fast
@@ -26,6 +26,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  jobs=""; \
 	  for corner in $(FLAT_CORNERS); do \
+	    $(FLAT_SPEF); \
 	    $(FLAT_INPUTS) XTC_MODE=$$mode XTC_CORNER=$$corner XTC_CLOCKS=$(FLAT_CLOCKS) XTC_OUT=$(FLAT_DIR) \
 	      $(STA_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
@@ -44,6 +45,7 @@ stagger:
 	jobs=""; \
 	for corner in $(FLAT_CORNERS); do \
 	  rm -f $(STAGGER_DIR)/$$corner.arrivals; \
+	  $(FLAT_SPEF); \
 	  $(FLAT_INPUTS) XTC_CORNER=$$corner XTC_ARRIVALS=$(STAGGER_DIR)/$$corner.arrivals \
 	    $(STA_CMD) scripts/stagger.tcl > $(STAGGER_DIR)/$$corner.log 2>&1 & \
 	  jobs="$$jobs $$!"; \

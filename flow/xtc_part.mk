@@ -39,10 +39,10 @@ $(eval $(call xtc_part_inputs,floorplan,scripts/floorplan_part.py flow/xtc_part/
   $(addprefix flow/xtc_part/,macro_place.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl post_floorplan.tcl),\
   $(XTC_PART_CELL_AREA)))
 $(eval $(call xtc_part_inputs,place,flow/xtc_part/place.mk flow/common/scan_stitch.tcl flow/xtc_part/check_place.tcl \
-  $(addprefix flow/xtc_part/,pins.tcl post_global_place_skip_io.tcl post_place.tcl repair_place.tcl),))
+  $(addprefix flow/xtc_part/,pins.tcl post_global_place_skip_io.tcl sram_capture.tcl post_place.tcl repair_place.tcl),))
 $(eval $(call xtc_part_inputs,abstract,flow/xtc_part/abstract.tcl $(wildcard constraints/xtc_part/*.sdc),))
 $(eval $(call xtc_part_inputs,cts,flow/xtc_part/route.mk flow/common/post_cts.tcl constraints/xtc_part/flow.sdc,))
-$(eval $(call xtc_part_inputs,route,flow/xtc_part/route.mk flow/common/pre_route.tcl,))
+$(eval $(call xtc_part_inputs,route,flow/xtc_part/route.mk flow/common/pre_route.tcl flow/common/antenna_margin.tcl,))
 
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which stops
 # the resizer (RSZ-0169). The flow reads a copy with the 0.064 pF that its load tables cover.

@@ -38,7 +38,7 @@ $(eval $(call xtc_top_inputs,floorplan,scripts/floorplan_top.py flow/xtc_top/con
   $(addprefix flow/xtc_top/,floorplan.tcl tapcell.tcl pdn.tcl supply.tcl tracks.tcl fastroute.tcl)))
 $(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stitch.tcl flow/xtc_top/detail_place.tcl))
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
-$(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
+$(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
 $(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))
 
 $(XTC_PART_VIEWS)/%:

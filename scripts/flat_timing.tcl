@@ -113,6 +113,17 @@ if {$part_spef ne ""} {
 # the mode's constraints, with at_mean_arrival taking its references from the propagated tree
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 add_failures sdc [logged sdc { read_sdc $sdc }]
+
+# The top's bist constraints hold only the capture SRAMs' BIST enables. The partitions' own
+# bist constraints hold their SRAMs' the same way, which the top's file cannot name.
+if {$mode eq "bist"} {
+  set part_srams [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+  if {[llength $part_srams] != 8} {
+    lappend failures "sdc: [llength $part_srams] partition SRAMs found for the bist case analysis, not 8"
+  } else {
+    set_case_analysis 1 [get_pins -of_objects $part_srams -filter "name == A_BIST_EN"]
+  }
+}
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 sta::redirect_string_begin

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Count the scan flops whose shift edge falls in the busiest window of the shift period.
 
-    scripts/stagger.py build/h3/stagger/slow.arrivals
+    scripts/stagger.py build/checks/stagger/slow.arrivals
 """
 
 import argparse

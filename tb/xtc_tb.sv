@@ -1128,6 +1128,16 @@ module xtc_tb;
     $display("FIGURE latency_cycles %0d", latency);
   endtask
 
+  // Scan inputs change on every clock in functional mode, where scan_en holds every chain still.
+  // The top's func and bist constraints bound scan_in by the scan clock's period, not clk's budget.
+  always @(negedge clk) begin
+    if (!test_mode && !scan_en) begin
+      for (int word = 0; word < SCAN_BUS / 32; word++) begin
+        scan_in[word * 32 +: 32] <= $urandom();
+      end
+    end
+  end
+
   // scan shift
   task automatic run_shift();
     logic [31:0] lfsr;

@@ -16,5 +16,10 @@ set_false_path -hold -from [get_ports rst_n]
 # With test_mode and scan_en at 0 the chains do not shift and the tester samples no scan output, so
 # scan_out has no functional path: a partition's last flop would otherwise drive it across the die
 # in 5 ns. It keeps its budget and is timed in shift and capture mode against the scan clocks.
-# scan_in stays timed, since a false path would leave each chain's first scan input unconstrained.
 set_false_path -to [get_ports scan_out*]
+
+# With scan_en at 0 a chain's first flop takes D, so scan_in reaches no register in these modes;
+# the functional runs of the bench change scan_in on every clock and still match the model.
+# scan_in keeps a bound of one scan clock period, as a false path would leave the chain heads
+# unconstrained, and the chain heads far from the south edge need more than clk's budget.
+set_max_delay 20.0 -from [get_ports scan_in*]

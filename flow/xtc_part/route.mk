@@ -9,6 +9,7 @@ export POST_CTS_TCL = $(XTC_ROOT)/flow/common/post_cts.tcl
 
 # global route and antennas
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(XTC_ROOT)/flow/common/antenna_margin.tcl
 # Decaps and fill take every free site before detailed routing, so a repair after it has no room
 # for a diode (DPL-0036). Antennas are repaired at global routing only, and checked after.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,3 +1,26 @@
+source $::env(XTC_ROOT)/flow/xtc_top/clock_gates.tcl
+
+# Links between facing partitions cross a plain channel with no rows, so a buffer on one lands at
+# the channel's mouth and drags the link across a partition (run T7). Both ends are registered at
+# the partitions' pins and clocked by equal trunks, so the links are left as they are.
+set links 0
+foreach net [[ord::get_db_block] getNets] {
+  set partitions 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "xtc_part"} {
+      incr partitions
+    } else {
+      incr others
+    }
+  }
+  if {$partitions == 2 && $others == 0} {
+    $net setDoNotTouch 1
+    incr links
+  }
+}
+utl::info FLW 983 "$links links between partitions left untouched"
+
 # The clock groups that the flow wrote at placement survive the shift clocks' removal before the tree
 # and no longer keep shift and capture apart (16,000 false setup misses of up to 11.6 ns), so every
 # clock goes before the constraints are read again.

@@ -54,42 +54,66 @@ $mux4 setPlacementStatus PLACED
 $mux4 setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
 utl::info FLW 972 "clock mux 4 moved to the centroid of its $sinks sinks"
 
-# trunk points every step along the path from a port to a mux pin, through the strip's corner
-proc xtc_trunk_points {port_x port_y pin_x pin_y} {
-  global corner_x corner_y step
+# trunk path from a port to a mux pin, through the strip's corner
+proc xtc_trunk_path {port_x port_y pin_x pin_y} {
+  global corner_x corner_y
   if {$pin_y > $corner_y + 50.0} {
-    set path [list $port_x $port_y $corner_x $port_y $corner_x $pin_y $pin_x $pin_y]
-  } else {
-    set path [list $port_x $port_y $port_x $corner_y $pin_x $corner_y $pin_x $pin_y]
+    return [list $port_x $port_y $corner_x $port_y $corner_x $pin_y $pin_x $pin_y]
   }
+  return [list $port_x $port_y $port_x $corner_y $pin_x $corner_y $pin_x $pin_y]
+}
+
+proc xtc_path_length {path} {
+  set length 0.0
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  return $length
+}
+
+# Stages that a trunk's path doesn't need run up and down beside its port in legs of one step,
+# so that nearly every stage drives one step of wire and the trunks stay equal at every corner.
+# Stacked buffers with no wire between them scale apart from the wired ones: 0.09 against 0.17 ns
+# a stage at the slow corner, 0.04 against 0.10 at the fast.
+proc xtc_trunk_points {path stages} {
+  global step
+  lassign $path port_x port_y
   set points {}
+  set spare [expr {$stages - int(ceil([xtc_path_length $path] / $step - 1e-6))}]
+  for {set leg 0} {$leg < $spare} {incr leg} {
+    # an odd spare stage stays at the port
+    set up [expr {$leg % 2 == 0 && $leg + 1 < $spare}]
+    lappend points [list $port_x [expr {$up ? $port_y + $step : $port_y}]]
+  }
   set travelled 0.0
   set next $step
   foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    while {$next <= $travelled + $length} {
+    while {$next < $travelled + $length - 1e-6} {
       set fraction [expr {($next - $travelled) / $length}]
       lappend points [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
       set next [expr {$next + $step}]
     }
     set travelled [expr {$travelled + $length}]
   }
+  # the last stage stands at the mux
+  lappend points [lrange $path end-1 end]
   return $points
+}
+
+proc xtc_port_xy {port_name} {
+  set box [[lindex [[$::block findBTerm $port_name] getBPins] 0] getBBox]
+  return [list [xtc_um [$box xMin]] [xtc_um [$box yMax]]]
 }
 
 # buffers are inserted from the mux back to the port, each driving the one before
 proc xtc_trunk {port_name mux pin_name stages} {
   global trunk_buffer
-  set port [lindex [[$::block findBTerm $port_name] getBPins] 0]
-  set port_box [$port getBBox]
   set pin [$mux findITerm $pin_name]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set points [xtc_trunk_points [xtc_um [$port_box xMin]] [xtc_um [$port_box yMax]] [xtc_um $pin_x] [xtc_um $pin_y]]
-  while {[llength $points] < $stages} {
-    set points [linsert $points 0 [lindex $points 0]]
-  }
+  lassign [xtc_port_xy $port_name] port_x port_y
+  set points [xtc_trunk_points [xtc_trunk_path $port_x $port_y [xtc_um $pin_x] [xtc_um $pin_y]] $stages]
   set load $pin
-  set index 0
   foreach point [lreverse $points] {
     set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
     insert_buffer -buffer_cell $trunk_buffer -load_pins $load_pin -location $point \
@@ -100,32 +124,33 @@ proc xtc_trunk {port_name mux pin_name stages} {
         set load [[$iterm getInst] findITerm A]
       }
     }
-    incr index
   }
-  return $index
+  return [llength $points]
 }
 
-# every trunk gets as many stages as the longest one, so the five muxes see the edge together
+# every trunk to group 4 gets as many stages as the longest path needs
 set stages 0
 foreach group {0 1 2 3 4} {
   set mux [xtc_mux $group]
   lassign [[$mux findITerm A0] getAvgXY] found x y
   foreach port [list clk scan_clk$group] {
-    set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set count [llength [xtc_trunk_points [xtc_um [$port_box xMin]] [xtc_um [$port_box yMax]] [xtc_um $x] [xtc_um $y]]]
-    set stages [expr {max($stages, $count)}]
+    lassign [xtc_port_xy $port] port_x port_y
+    set length [xtc_path_length [xtc_trunk_path $port_x $port_y [xtc_um $x] [xtc_um $y]]]
+    set stages [expr {max($stages, int(ceil($length / $step)))}]
   }
 }
-# A partition's registers sit 1.8 ns behind its clock pin, group 4's about 3 ns behind its mux, so the
-# partitions' trunks carry 12 more buffers, about 0.1 ns each where they stand together at the port.
-set partition_stages [expr {$stages + 12}]
+# A partition's registers sit 1.64 ns (slow) and 0.72 ns (fast) behind its mux, whose output drives
+# the partition's clock pin. Group 4's tree adds 3.3 and 1.7 ns behind its own, so the partitions'
+# trunks carry six more stages of 0.17 and 0.10 ns, which is 0.12 ns late at the slow corner and
+# 0.06 ns early at the fast.
+set partition_stages [expr {$stages + 6}]
 foreach group {0 1 2 3 4} {
   set mux [xtc_mux $group]
   set count [expr {$group < 4 ? $partition_stages : $stages}]
   xtc_trunk clk $mux A0 $count
   xtc_trunk scan_clk$group $mux A1 $count
 }
-utl::info FLW 973 "clock trunks of $partition_stages buffers to the partitions and $stages to group 4"
+utl::info FLW 973 "clock trunks of $partition_stages stages to the partitions and $stages to group 4"
 
 # the tree below group 4's mux and below each of its clock gates
 set tree_nets [[[$mux4 findITerm X] getNet] getName]
