@@ -44,7 +44,7 @@ ci:
 # every level to GDS from a clean checkout, then the sign-off command and the project's own checks;
 # the top is routed against the routed partition's views
 XTC_VIEWS = build/xtc_part/views
-signoff: xtc_part-final xtc_part-views
+signoff: xtc_part-eco xtc_part-views
 	$(MAKE) xtc_top-final XTC_PART_VIEWS=$(XTC_VIEWS)
 	-$(SIGNOFF) run signoff/xtc_part.toml -j 8 --out build/signoff/xtc_part
 	-$(SIGNOFF) run signoff/xtc_part-shift.toml -j 8 --out build/signoff/xtc_part-shift
@@ -58,7 +58,7 @@ signoff: xtc_part-final xtc_part-views
 
 # views for chip integration
 XTC_TOP_FINAL = build/xtc_top/results/ihp-sg13g2/xtc_top/base
-XTC_PART_FINAL = build/xtc_part/results/ihp-sg13g2/xtc_part/base
+XTC_PART_FINAL = build/xtc_part/results/ihp-sg13g2/xtc_part/eco
 handoff: xtc_top-final
 	mkdir -p build/handoff
 	cp $(XTC_TOP_FINAL)/6_final.gds build/handoff/xtc_top.gds

@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIM_BUILD ?= build/netlist_sim
 SIM_THREADS ?= 4
-SIM_PART_NETLIST ?= build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.v
+SIM_PART_NETLIST ?= build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.v
 SIM_TOP_NETLIST ?= build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.v
 SIM_PART_LOGS ?= build/xtc_part/logs/ihp-sg13g2/xtc_part/base
 SIM_TOP_LOGS ?= build/xtc_top/logs/ihp-sg13g2/xtc_top/base

@@ -1,5 +1,6 @@
 XTC_PART_BUILD = build/xtc_part
 XTC_PART_RESULTS = $(XTC_PART_BUILD)/results/ihp-sg13g2/xtc_part/base
+XTC_PART_ECO_RESULTS = $(XTC_PART_BUILD)/results/ihp-sg13g2/xtc_part/eco
 XTC_PART_STAMPS = $(XTC_PART_BUILD)/stamps
 XTC_PART_PLACED = $(XTC_PART_RESULTS)/3_6_place_repair_timing.odb
 XTC_PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/xtc_part.json"))["files"]))')
@@ -14,7 +15,7 @@ XTC_PART_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 XTC_PART_CELL_AREA = 740000
 
 .PHONY: xtc_part-synth xtc_part-floorplan xtc_part-place xtc_part-abstract xtc_part-early xtc_part-check \
-  xtc_part-cts xtc_part-route xtc_part-final xtc_part-views
+  xtc_part-cts xtc_part-route xtc_part-final xtc_part-eco xtc_part-views
 
 xtc_part-synth: $(XTC_PART_RESULTS)/1_synth.odb
 xtc_part-floorplan: $(XTC_PART_RESULTS)/2_floorplan.odb
@@ -23,6 +24,7 @@ xtc_part-abstract: $(XTC_PART_BUILD)/abstract/xtc_part.lef
 xtc_part-cts: $(XTC_PART_RESULTS)/4_cts.odb
 xtc_part-route: $(XTC_PART_RESULTS)/5_route.odb
 xtc_part-final: $(XTC_PART_RESULTS)/6_final.gds
+xtc_part-eco: $(XTC_PART_ECO_RESULTS)/6_final.gds
 xtc_part-views: $(XTC_PART_BUILD)/views/xtc_part.lef
 
 # each stage reruns only when the content of its inputs changes
@@ -42,6 +44,7 @@ $(eval $(call xtc_part_inputs,place,flow/xtc_part/place.mk flow/common/scan_stit
   $(addprefix flow/xtc_part/,pins.tcl post_global_place_skip_io.tcl sram_capture.tcl post_place.tcl repair_place.tcl),))
 $(eval $(call xtc_part_inputs,abstract,flow/xtc_part/abstract.tcl $(wildcard constraints/xtc_part/*.sdc),))
 $(eval $(call xtc_part_inputs,cts,flow/xtc_part/route.mk flow/common/post_cts.tcl constraints/xtc_part/flow.sdc,))
+$(eval $(call xtc_part_inputs,eco,flow/common/eco.tcl constraints/xtc_part/flow.sdc,))
 $(eval $(call xtc_part_inputs,route,flow/xtc_part/route.mk flow/common/pre_route.tcl flow/common/antenna_margin.tcl,))
 
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which stops
@@ -104,11 +107,28 @@ $(XTC_PART_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/5_route.odb
 	$(XTC_PART_ORFS) do-finish
 	$(XTC_PART_ORFS) do-gds
 
+# The last misses are repaired on the routed database against its extracted parasitics, in a flow
+# variant of its own, which then runs the flow's final report and GDS steps.
+# Its parasitics are those that sign-off extracts, one SPEF a corner, from a run of its own.
+XTC_PART_EXTRACT = build/signoff/xtc_part.extract
+XTC_PART_ECO_SPEF ?= $(XTC_PART_EXTRACT)/parasitics
+
+$(XTC_PART_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_PART_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/xtc_part.toml --only parasitics -D variant=base -j 8 --out $(XTC_PART_EXTRACT)
+
+$(XTC_PART_ECO_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/eco.inputs \
+    $(if $(filter $(XTC_PART_EXTRACT)/parasitics,$(XTC_PART_ECO_SPEF)),$(XTC_PART_EXTRACT)/parasitics/slow_1p08V_125C.spef)
+	mkdir -p $(XTC_PART_ECO_RESULTS)
+	XTC_ECO_ODB=$(abspath $(XTC_PART_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_PART_ECO_SPEF)) \
+	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
+	  $(XTC_PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+	$(XTC_PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # views of the routed partition for the top, one corner per session as for the placed abstract
-$(XTC_PART_BUILD)/views/xtc_part.lef: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/abstract.inputs
+$(XTC_PART_BUILD)/views/xtc_part.lef: $(XTC_PART_ECO_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/abstract.inputs
 	@mkdir -p $(@D)
 	for corner in slow typ fast; do \
-	  XTC_ODB=$(XTC_PART_RESULTS)/6_final.odb XTC_SPEF=$(XTC_PART_RESULTS)/6_final.spef XTC_CORNER=$$corner XTC_ABSTRACT=$(@D) \
+	  XTC_ODB=$(XTC_PART_ECO_RESULTS)/6_final.odb XTC_SPEF=$(XTC_PART_ECO_RESULTS)/6_final.spef XTC_CORNER=$$corner XTC_ABSTRACT=$(@D) \
 	    $(XTC_PART_OPENROAD) flow/xtc_part/abstract.tcl || exit 1; \
 	done
 

@@ -78,7 +78,7 @@ $(XTC_TOP_RESULTS)/5_route.odb: $(XTC_TOP_RESULTS)/4_cts.odb $(XTC_TOP_STAMPS)/r
 	$(XTC_TOP_ORFS) do-route
 
 # the partitions' GDS is merged in by the final stage
-$(XTC_TOP_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/5_route.odb $(XTC_PART_RESULTS)/6_final.gds
+$(XTC_TOP_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/5_route.odb $(XTC_PART_ECO_RESULTS)/6_final.gds
 	$(XTC_TOP_ORFS) do-finish
 	$(XTC_TOP_ORFS) do-gds
 

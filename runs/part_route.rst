@@ -50,3 +50,54 @@ The project's floorplan check on the routed database:
    PASS scan chain lengths: 311 to 312 flops, spread 0.3%
 
 The expected final cell area of 740,000 um2 that sized the core came out at 741,211 um2, so the partition is 0.1 point over its 53%. The outline is derived again from this measured area at RTL freeze.
+
+Run P6
+------
+
+P6 rebuilt the partition from the floorplan with five changes read from P5's sign-off run: each SRAM's capture registers are moved to its data pins after global placement (``FLW-0933 128 SRAM capture registers moved``), the ring and control outputs are sized for 0.1 pF, the SRAM outputs carry ``set_max_capacitance 0.064``, repair sees 0.25 ns of hold margin at the SRAM clock pins and a setup margin of 0.1 ns, and a second antenna repair at global routing works to 30% under the limit. Detailed routing ended with 0 violations. The whole sign-off run (all four modes, three corners) gave:
+
+::
+
+   OPEN  antenna      14 nets break an antenna rule: _00006_ on Metal4 ... (ratio 406.21, at most 200.00)
+   OPEN  electrical   u_out_beat.g_word[2].u_gate.u_cell/GATE 2.708 ns (at most 2.507)
+   OPEN  slack        setup/func/slow: -0.3377 ns, coef_pins[46]$_DFF_P_/Q to g_lane[1].u_lane.ir_high[23]$_DFF_P_/D
+                      hold/func/fast: -0.028832 ns, u_mbist.bist_addr[2] to u_sram_a A_BIST_ADDR[2]
+   SIGNOFF FAIL xtc_part (not signed off): 25 passed; failed: record; open: antenna, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P5
+     - P6
+   * - setup, slow corner (ns)
+     - -0.11
+     - -0.34
+   * - hold, slow / fast (ns)
+     - -0.15 / -0.08
+     - +0.19 / -0.03
+   * - SRAM output load, worst (fF)
+     - 81.8
+     - 16.9
+   * - clock-gate enable slew (ns)
+     - 2.78
+     - 2.71
+   * - antenna nets
+     - 6
+     - 14
+   * - utilization
+     - 53.1%
+     - 53.1% (cells 742,329 um2)
+   * - IR drop, functional workload
+     - 0.13%
+     - 0.13%
+   * - power (mW)
+     - 37.8
+     - 38.3
+
+Shift mode passes at every corner (setup +4.46 ns, hold +0.04 ns at the fast corner), as does capture apart from the one BIST address hold path. The capture registers at the SRAM pins fixed the load and moved the setup miss onto their long wires to the lanes. The run's figures are recorded in runs/signoff.csv (``--record``). The partition's own views of P6 give ``rout_data[80]`` 2.62 ns from ``clk`` into 0.13 pF at the slow corner, against 3.05 ns in P5.
+
+The ECO stage
+-------------
+
+``flow/common/eco.tcl`` repairs the routed database in a flow variant of its own (``make xtc_part-eco``): the fill and decaps leave the rows, repair_design, setup and hold repair run against extracted parasitics with only new cells free to move, the touched nets are routed again, antennas are repaired with every routed cell held, and the decaps return where they stood during routing. A first trial on P6 with the flow's own SPEF added 39 cells and 15 diodes and ended with 0 router violations and 0 antenna violations, then stopped on a script edit made while it ran. A second trial with the sign-off run's SPEF of each corner (setup -0.34 ns, hold -0.13 ns with the flow's SRAM margin) added 72 cells and was stopped with the session, in its antenna routing pass. Neither trial has a signed-off database.

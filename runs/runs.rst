@@ -136,3 +136,23 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - not routed
      - not read
      - *Top, second placement and clock trunks*
+   * - P6
+     - xtc_part
+     - GDS, sign-off
+     - -0.34 (sign-off)
+     - -1.89
+     - -0.03 (sign-off)
+     - 0
+     - 0 (router and deck); 14 antenna nets
+     - 742,329
+     - *Partition, clock tree and routing*
+   * - T8
+     - xtc_top
+     - detailed route (stopped)
+     - -1.34 (flow constraints, after the tree)
+     - -177.5
+     - +0.03
+     - 0
+     - 43 after 3 iterations
+     - 707,714 at global route
+     - *Top, clock tree and routing*

@@ -123,4 +123,4 @@ Global routing then failed:
    Total          6957411        773054           11.11%             5 /  5 / 17103
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Of the 12,812 congested cells in the report, almost all lie over the partitions' footprints, where the top has no signal layer below TopMetal1. Placement alone routed globally with no overflow, so the cause lies in what the tree stage and the routing stage add: 1,455 hold buffers and 1,761 antenna diodes, which legalization moved up to 930 um from the pins they serve. This is the next run's first question, read from the congestion map.
+Of the 12,812 congested cells in the report, almost all lie over the partitions' footprints, where the top has no signal layer below TopMetal1. Placement alone routed globally with no overflow, so the cause lies in what the tree stage and the routing stage add. The diagnosis and the runs that followed are in *Top, clock tree and routing*.

@@ -1,10 +1,14 @@
 include = "signoff/xtc_part.limits.toml"
 design = "designs/xtc_part.json"
 
+# the flow's last variant is the ECO on the routed database; base is the routed database before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/xtc_part/results/ihp-sg13g2/xtc_part/base/1_2_yosys.v"
-odb = "build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.odb"
-gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.gds"
+odb = "build/xtc_part/results/ihp-sg13g2/xtc_part/$variant/6_final.odb"
+gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -20,7 +20,7 @@ model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 [[macro]]
 name = "xtc_part"
 lef = "$part_views/xtc_part.lef"
-gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.gds"
+gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.gds"
 lib = { slow = "$part_views/xtc_part_slow.lib", typical = "$part_views/xtc_part_typ.lib", fast = "$part_views/xtc_part_fast.lib" }
 
 [[mode]]

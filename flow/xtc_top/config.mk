@@ -19,7 +19,7 @@ XTC_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 XTC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(XTC_SRAM_DIR)/lef/$(XTC_SRAM).lef $(XTC_PART_VIEWS)/xtc_part.lef
 export ADDITIONAL_GDS = $(XTC_SRAM_DIR)/gds/$(XTC_SRAM).gds \
-  $(XTC_ROOT)/build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.gds
+  $(XTC_ROOT)/build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.gds
 export ADDITIONAL_LIBS = $(XTC_SRAM_DIR)/lib/$(XTC_SRAM)_typ_1p20V_25C.lib $(XTC_PART_VIEWS)/xtc_part_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(XTC_SRAM_DIR)/lib/$(XTC_SRAM)_slow_1p08V_125C.lib $(XTC_PART_VIEWS)/xtc_part_slow.lib

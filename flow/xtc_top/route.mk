@@ -8,6 +8,10 @@ export XTC_FLOW_SDC = $(XTC_ROOT)/constraints/xtc_top/flow.sdc
 export POST_CTS_TCL = $(XTC_ROOT)/flow/xtc_top/post_cts.tcl
 
 # global route and antennas
+# The repair after global routing legalizes its buffers inside repair_timing, in the placer's default
+# window of about 240 um, and a buffer that it drops over a partition lies farther than that from any
+# row (DPL-0036, run T8). Timing is repaired after the tree and by ECO on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(XTC_ROOT)/flow/xtc_top/antenna_cells.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Decaps and fill take every free site before detailed routing, so a repair after it has no room

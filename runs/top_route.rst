@@ -1,0 +1,85 @@
+Top, clock tree and routing
+===========================
+
+Runs T8 and later took the top from the failed global routing of T7 to a routed database. Timing figures are the flow's own or read with OpenROAD on the flow's databases, at the slow corner with 5% OCV and estimated parasitics; hold is at the fast corner.
+
+Diagnosis of T7
+---------------
+
+The congestion report of T7 names 108 nets. 10,897 of its 12,812 cells belong to ring links between facing partitions (``rin_data`` and ``rin_head``), and the rest to 19 nets of the same links behind hold buffers. Every one of them carries a cell that the flow added and that the channel between the partitions cannot hold, since the channels are kept free of rows:
+
+::
+
+   net rin_data[306]
+     u_part_0 xtc_part rout_data[50]          3033.48  632.94
+     u_part_1 xtc_part rin_data[50]           3003.00  632.94
+     xtc_diode_559 sg13g2_antennanp A         3024.64 1305.82
+   net net24175
+     u_part_3 xtc_part rin_data[0]             463.68 3035.70
+     hold24188 sg13g2_dlygate4sd3_1 X         1302.26 3010.84
+     xtc_diode_1341 sg13g2_antennanp A        1319.20 3029.50
+
+A diode meant for the pin at (3003, 633) was legalized 670 um north, at the edge of the strip, and the net then has to cross partition 1, where the top has no horizontal layer below TopMetal1 (``capacity:0 usage:1``).
+
+The hold buffers had the same cause as many of the top's other hold repairs: the trunks were equal in stage count but not in delay. A trunk padded with stacked buffers (0.04 ns a stage at the fast corner) against one with wired stages (0.10 ns) put partition 3's clock pin 0.47 ns after partition 2's at the fast corner, and the link from 2 to 3 missed hold. Below group 4's mux the gated branches came 0.55 to 0.93 ns before the ungated registers at the slow corner.
+
+Run T8
+------
+
+T8 repeated the tree and routing on T6's netlist and floorplan, with the partition's views of P5, and four changes:
+
+- every trunk stage drives 400 um of wire, the spare stages of a short trunk running up and down beside its port, and the partitions' trunks carry six stages more than group 4's;
+- each clock gate gets a chain of buffers ahead of its clock input, sized from the mean arrival of its registers against the ungated ones;
+- nets between two partitions are marked do-not-touch and get no diode;
+- a diode that lands more than 50 um from its pin is removed again.
+
+::
+
+   [INFO FLW-0973] clock trunks of 20 stages to the partitions and 14 to group 4
+   [INFO FLW-0981] 4054 ungated registers of group 4 at 6.069 ns, 13 clock gates
+   [INFO FLW-0982] pass 1: u_decoder.u_row_gate.u_cell 512 registers 0.599 ns early, 4 buffers
+   [INFO FLW-0983] 290 links between partitions left untouched
+   [INFO RSZ-0032] Inserted 636 hold buffers.
+   [INFO FLW-0961] 1431 antenna diodes at the partitions' pins
+   [INFO FLW-0962] 2 antenna diodes removed, more than 50 um from their pins
+
+The four partitions' clock pins now see ``clk`` within 0.03 ns of each other at the fast corner (2.21 to 2.24 ns). Global routing ended without overflow:
+
+::
+
+   Metal2          805036        169009           20.99%             0 /  0 /  0
+   Metal3         1408568        239913           17.03%             0 /  0 /  0
+   Total          6957411        645300            9.28%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T7
+     - T8
+   * - hold buffers after the tree
+     - 1,455
+     - 636
+   * - antenna diodes
+     - 1,761
+     - 1,429
+   * - partition clock pins, spread at the fast corner (ns)
+     - 0.47
+     - 0.03
+   * - global routing overflow
+     - 17,103
+     - 0
+
+The repair after global routing then stopped the run on a buffer that it had dropped over a partition: the routing stage legalizes in the placer's default window (500 sites, 100 rows), which does not reach a row from the middle of a partition.
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  rebuffer23656
+   [ERROR DPL-0036] Detailed placement failed.
+
+A wider window for the stage's own ``detailed_placement`` calls changed nothing, because repair_timing legalizes inside itself, and a restart failed on the same buffer. The top now skips the repair after global routing (``SKIP_INCREMENTAL_REPAIR``): its timing is repaired after the tree and, for what is left, by ECO on the routed database. T8 was restarted a second time from its clock-tree database.
+
+Setup after the tree is still -1.34 ns, all of it in shift mode on links into the next shift group, which have 4 ns: partition 3 to the exit stage (-1.34 ns), partition 0 to 1 and 2 to 3 (-0.81 and -0.94 ns at ``rin_head[7]``), and the top to partition 0 (-0.13 ns). The views of P5 give a partition's ring outputs the drive of a small buffer (0.84 ns of slew into 0.13 pF at ``rout_data[80]``) and ``rin_head[7]`` 0.14 pF of input capacitance. Run P6 sizes the partition's link drivers for 0.1 pF.
+
+Detailed routing of T8 ran on 4 threads for 3.5 hours: 12,952 violations after the first iteration, 1,334 after the second, 43 in the third, and was then stopped with the session, so the top still has no routed database, GDS or sign-off run. Its next run should use 8 threads and the partition's views of P6.
