@@ -6,7 +6,7 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 The top after placement (run T3 in `runs/`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. The partition has been routed to GDS and run once through `signoff` (run P5: antennas, slew and SRAM output load, and small setup and hold misses remain open). The top has been placed and given its clock trunks and tree, but its global routing still overflows, so it has no routed database yet. See the table, `runs/` and `signoff/pending`.
+The design is not signed off. The partition has been routed to GDS and run twice through `signoff` (run P6: antennas, one slew pin and small setup and hold misses remain open, and the ECO stage that repairs them has not been signed off). The top routes globally without overflow (run T8), but its detailed routing has not finished, so it has no routed database yet. See the table, `runs/` and `signoff/pending`.
 
 ## Targets and results
 
@@ -14,20 +14,20 @@ The design is not signed off. The partition has been routed to GDS and run once 
 |---|---|---|---|
 | throughput | at most 64 cycles per tone | 64 | bench at 78ed633, workload run |
 | latency | at most 330 cycles | 315, and 315 at every one of 64 arrival phases | bench at 78ed633, workload and phases runs |
-| setup at the slow corner, partition | 8.4918 ns | -0.11 ns (6 endpoints) at sign-off on the routed partition | P5 at df90a65, signoff |
-| hold, partition | 0 at every corner | -0.15 ns slow, -0.08 ns fast (2 to 15 endpoints) | P5 at df90a65, signoff |
+| setup at the slow corner, partition | 8.4918 ns | -0.34 ns (16 endpoints) at sign-off on the routed partition | P6 at 141d770, signoff |
+| hold, partition | 0 at every corner | +0.19 ns slow, -0.03 ns fast (1 endpoint) | P6 at 141d770, signoff |
 | setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -0.02 ns func, -0.00 ns shift after placement; -1.30 ns func once scan_in is timed against clk | T6 at df90a65; placement check at the last commit |
-| partition utilization | 53% | 53.1% after routing | P5 at df90a65 |
+| partition utilization | 53% | 53.1% after routing | P6 at 141d770 |
 | top utilization over the L | 52% | 52.1% after placement | runs T3 |
 | channels between partitions | at most 40 um | 30 um | top floorplan |
 | scan chains | within 10% of each other | partition 311 to 312 flops, top 339 | P5, T6 at df90a65 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | signoff coverage at 72c4fa3 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at 78ed633 |
-| partition static IR drop | at most 0.8% (its share of 2%) | 0.13% in the functional workload; shift workload not yet run | P5 at df90a65, signoff |
-| partition DRC, LVS, routing, grid | as specified | pass (DRC density not checked) | P5 at df90a65, signoff |
-| partition antennas | ratio at most 200 | 6 nets over (worst 379) | P5 at df90a65, signoff |
+| partition static IR drop | at most 0.8% (its share of 2%) | 0.13% in the functional workload; shift workload not yet run | P6 at 141d770, signoff |
+| partition DRC, LVS, routing, grid | as specified | pass (DRC density not checked) | P6 at 141d770, signoff |
+| partition antennas | ratio at most 200 | 14 nets over (worst 406) | P6 at 141d770, signoff |
 | stagger | at most 25% in any 2 ns | 20.1% slow, 23.4% fast on the clock-tree databases (estimated parasitics) | stagger script on T6 and P5's clock-tree databases |
-| top routing, IR drop, DRC, LVS, flat timing | as specified | not yet measured: the top is not routed | |
+| top routing, IR drop, DRC, LVS, flat timing | as specified | global routing 0 overflow; detailed routing unfinished, the rest not yet measured | T8 at 141d770 |
 
 ## Layout of the repository
 
