@@ -166,7 +166,7 @@ The exit stage after partition 3 sends first-sweep beats into the return path an
 Link stages
 ~~~~~~~~~~~
 
-Every ring link is registered at both ends. A stage registers valid, data and header, and drives ready from a flip-flop. Its skid register takes the beat sent in the cycle in which ready falls, so a stage adds one cycle of latency and passes a beat every cycle. Partitions 0 and 1, and 2 and 3, face each other across a channel and are connected directly. The top places three stages between the input stage and partition 0, the corner stage between partitions 1 and 2, and the exit stage after partition 3.
+Every ring link is registered at both ends. A stage registers valid, data and header, and drives ready from a flip-flop. Its skid register takes the beat sent in the cycle in which ready falls, so a stage adds one cycle of latency and passes a beat every cycle. The skid data register loads in every cycle in which the skid is empty and the output is held, and only its flag depends on valid, so that valid drives two flip-flops rather than every data bit. Partitions 0 and 1, and 2 and 3, face each other across a channel and are connected directly. The top places three stages between the input stage and partition 0, the corner stage between partitions 1 and 2, and the exit stage after partition 3.
 
 Freedom from deadlock
 ~~~~~~~~~~~~~~~~~~~~~

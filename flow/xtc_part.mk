@@ -110,6 +110,7 @@ $(XTC_PART_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/5_route.odb
 # The last misses are repaired on the routed database against its extracted parasitics, in a flow
 # variant of its own, which then runs the flow's final report and GDS steps.
 # Its parasitics are those that sign-off extracts, one SPEF a corner, from a run of its own.
+# It runs on 4 threads, so that the top's routing can run beside it; a fixed count repeats exactly.
 XTC_PART_EXTRACT = build/signoff/xtc_part.extract
 XTC_PART_ECO_SPEF ?= $(XTC_PART_EXTRACT)/parasitics
 
@@ -121,8 +122,8 @@ $(XTC_PART_ECO_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_
 	mkdir -p $(XTC_PART_ECO_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_PART_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_PART_ECO_SPEF)) \
 	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
-	  $(XTC_PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
-	$(XTC_PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	  $(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+	$(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
 
 # views of the routed partition for the top, one corner per session as for the placed abstract
 $(XTC_PART_BUILD)/views/xtc_part.lef: $(XTC_PART_ECO_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/abstract.inputs

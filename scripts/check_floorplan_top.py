@@ -63,7 +63,7 @@ def overlaps(box, x1, y1, x2, y2):
 
 
 def behind_buffers(net, depth=0):
-    """The input pins on a net and behind the buffers that it drives, and the names of those nets."""
+    """The input pins on a net and behind the buffers and delay cells that it drives, and the names of those nets."""
     pins = []
     nets = {net.getName()}
     for iterm in net.getITerms():
@@ -71,7 +71,7 @@ def behind_buffers(net, depth=0):
             continue
         inst = iterm.getInst()
         output = inst.findITerm("X")
-        if inst.getMaster().getName().startswith("sg13g2_buf") and output is not None and output.getNet() is not None and depth < 20:
+        if inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")) and output is not None and output.getNet() is not None and depth < 20:
             more_pins, more_nets = behind_buffers(output.getNet(), depth + 1)
             pins += more_pins
             nets |= more_nets
@@ -244,12 +244,24 @@ def main():
             near.append(False)
             continue
         mx, my = mux[0].getLocation()
+        a0_net = mux[0].findITerm("A0").getNet()
+        if group == 4 and a0_net is not None and not a0_net.getBTerms():
+            # after the tree, group 4's mux stands among its sinks with each trunk's last stage beside it
+            drivers = []
+            for pin in ("A0", "A1"):
+                net = mux[0].findITerm(pin).getNet()
+                drivers += [t.getInst() for t in (net.getITerms() if net else []) if t.isOutputSignal()]
+            near.append(len(drivers) == 2 and all(
+                abs(d.getLocation()[0] - mx) + abs(d.getLocation()[1] - my) < 60 * dbu for d in drivers))
+            continue
         if group < 4 and group in partitions:
             pin = partitions[group].findITerm("clk").getBBox()
         else:
             pin = block.findBTerm("clk").getBPins()[0].getBBox()
         near.append(mux[0].getPlacementStatus() == "FIRM" and abs(mx - pin.xMin()) + abs(my - pin.yMin()) < 60 * dbu)
-    verdict("clock muxes", all(near), f"{sum(near)} of 5 fixed within 60 um of their clock pin")
+    far = [str(group) for group in range(5) if not near[group]]
+    verdict("clock muxes", all(near), f"{sum(near)} of 5 fixed within 60 um of their clock pin, or of their "
+            f"trunks' last stages once group 4's tree is built; not so: {', '.join(far) or 'none'}")
 
     # scan chains of the top's own flops
     partition_chains = sum(1 for m in partitions[0].getMaster().getMTerms() if m.getName().startswith("scan_in"))

@@ -4,7 +4,7 @@ export WORK_HOME = $(XTC_BUILD)
 
 export DESIGN_NAME = xtc_top
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # design
 ifeq ($(strip $(XTC_RTL)),)

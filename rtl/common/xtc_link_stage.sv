@@ -46,8 +46,10 @@ module xtc_link_stage #(
     end
   end
 
+  // The skid register loads whenever it is empty and the output is held, valid or not, so that
+  // in_valid drives only the two flags and not every data bit (shift-mode links, run T9).
   always_ff @(posedge clk) begin
-    if (take && !advance) begin
+    if (skid_empty && !advance) begin
       skid_data <= in_data;
     end
   end
