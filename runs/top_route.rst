@@ -83,3 +83,27 @@ A wider window for the stage's own ``detailed_placement`` calls changed nothing,
 Setup after the tree is still -1.34 ns, all of it in shift mode on links into the next shift group, which have 4 ns: partition 3 to the exit stage (-1.34 ns), partition 0 to 1 and 2 to 3 (-0.81 and -0.94 ns at ``rin_head[7]``), and the top to partition 0 (-0.13 ns). The views of P5 give a partition's ring outputs the drive of a small buffer (0.84 ns of slew into 0.13 pF at ``rout_data[80]``) and ``rin_head[7]`` 0.14 pF of input capacitance. Run P6 sizes the partition's link drivers for 0.1 pF.
 
 Detailed routing of T8 ran on 4 threads for 3.5 hours: 12,952 violations after the first iteration, 1,334 after the second, 43 in the third, and was then stopped with the session, so the top still has no routed database, GDS or sign-off run. Its next run should use 8 threads and the partition's views of P6.
+
+Runs T9 and T10
+---------------
+
+T9 repeated the top from synthesis with the partition's views of P6 and detailed routing on 8 threads. Global routing now took 3 minutes with 0 overflow and no placement failure, and after the tree the flow read setup -1.04 ns (TNS -144 ns), hold +0.03 ns. With P6's stronger link drivers the links from partition 0 to 1 and 2 to 3 now meet shift mode (+0.25 and +0.29 ns). Two shift-mode misses were left, both on links between the top and a partition:
+
+::
+
+   Startpoint: u_part_3 (rising edge-triggered flip-flop clocked by shift_clk3)
+   Endpoint: u_exit.u_exit_stage.skid_data[116]$_DFFE_PP_
+     1    0.134    0.850    3.061   19.653 ^ u_part_3/rout_valid (xtc_part)
+     ...  nand4, then a buffer tree to every data bit of the skid and output registers
+                                    -1.042   slack (VIOLATED)
+
+   Startpoint: u_control_bus.ctl_rsp_ready[0]$_DFF_PN0_
+   Endpoint: u_part_0 (rising edge-triggered flip-flop clocked by shift_clk0)
+                           -1.276   22.255   library setup time
+                                    -0.451   slack (VIOLATED)
+
+The link stage loaded its skid data only when a valid beat arrived, so ``rout_valid`` from partition 3, which already takes 3.06 ns from the partition's clock pin into 0.13 pF, fanned out through 1.3 ns of logic to all 144 data bits of the exit stage. In shift mode such a link has 4 ns less the 0.6 ns uncertainty. The link stage now loads its skid data in every cycle in which the skid is empty and the output is held, and only the skid flag depends on valid. T9 was stopped in its first routing iteration, and T10 started again from synthesis with that change.
+
+The second miss lies inside the partition: its output skid for control responses uses ``ctl_rsp_ready`` as the enable of every response data bit, which the view gives as 1.28 ns of setup. The top cannot repair it, and it stays open until the partition is built again.
+
+After the tree T10 reads setup -0.45 ns (TNS -20.9 ns, the control-response link only) and hold +0.04 ns.

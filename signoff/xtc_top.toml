@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 part_views = "build/xtc_part/abstract"
+part_gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.gds"
 
 [files]
 synth = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/1_2_yosys.v"
@@ -20,7 +21,7 @@ model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 [[macro]]
 name = "xtc_part"
 lef = "$part_views/xtc_part.lef"
-gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.gds"
+gds = "$part_gds"
 lib = { slow = "$part_views/xtc_part_slow.lib", typical = "$part_views/xtc_part_typ.lib", fast = "$part_views/xtc_part_fast.lib" }
 
 [[mode]]

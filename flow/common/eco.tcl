@@ -39,9 +39,15 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
+# A resized cell keeps its origin and can overlap its neighbour, so it moves with the new ones
+# (trial 3 on P6 left a Metal1 short to VSS that 64 router iterations did not clear).
 proc xtc_hold_cells {which} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {$which eq "all" || [dict exists $::status [$inst getName]]} {
+    set name [$inst getName]
+    if {$which eq "all"} {
+      $inst setPlacementStatus LOCKED
+    } elseif {[dict exists $::before $name]
+              && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -67,6 +73,7 @@ repair_timing -hold -hold_margin $::env(XTC_ECO_HOLD_MARGIN)
 xtc_hold_cells old
 detailed_placement
 xtc_release_cells
+check_placement -verbose
 
 # nets whose pins were added, moved or resized are routed again
 set changed 0
@@ -90,7 +97,8 @@ detailed_route {*}$route_args
 
 # antennas, with every routed cell held in place
 xtc_hold_cells all
-if {[repair_antennas -ratio_margin 10]} {
+# a rerouted long net can break the rule again, so up to three rounds
+for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 10]} {incr round} {
   global_connect
   detailed_route {*}$route_args
 }
@@ -133,7 +141,72 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 992 "[expr {$restored - $removed}] decaps and fill restored, $removed left out for new cells"
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+
+# The placer's filler_placement does not see the restored spacers and fills over them (DPL-0033 with
+# 236,530 overlaps), so the sites that were covered before the edits and are free now get plain fill here.
+set row_of {}
+foreach row [$block getRows] {
+  dict set row_of [[$row getBBox] yMin] $row
+}
+set sites_before {}
+proc xtc_mark {dict_name row_of master_name x y} {
+  upvar $dict_name marks
+  if {![dict exists $row_of $y]} return
+  set row [dict get $row_of $y]
+  set site_width [[$row getSite] getWidth]
+  if {![info exists ::xtc_width($master_name)]} {
+    set ::xtc_width($master_name) [[[ord::get_db] findMaster $master_name] getWidth]
+  }
+  set first [expr {($x - [[$row getBBox] xMin]) / $site_width}]
+  set last [expr {$first + $::xtc_width($master_name) / $site_width}]
+  for {set site $first} {$site < $last} {incr site} {
+    dict set marks $y $site 1
+  }
+}
+foreach spacer $spacers {
+  lassign $spacer master_name x y
+  xtc_mark sites_before $row_of $master_name $x $y
+}
+dict for {name entry} $before {
+  lassign $entry master_name x y
+  xtc_mark sites_before $row_of $master_name $x $y
+}
+set sites_now {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  xtc_mark sites_now $row_of [[$inst getMaster] getName] $x $y
+}
+set fill_2 [[ord::get_db] findMaster sg13g2_fill_2]
+set fill_1 [[ord::get_db] findMaster sg13g2_fill_1]
+set gaps 0
+dict for {y marks} $sites_before {
+  set row [dict get $row_of $y]
+  set site_width [[$row getSite] getWidth]
+  set x0 [[$row getBBox] xMin]
+  set free {}
+  foreach site [lsort -integer [dict keys $marks]] {
+    if {![dict exists $sites_now $y $site]} {
+      lappend free $site
+    }
+  }
+  set index 0
+  while {$index < [llength $free]} {
+    set site [lindex $free $index]
+    if {[lindex $free [expr {$index + 1}]] == $site + 1} {
+      set master $fill_2
+      incr index 2
+    } else {
+      set master $fill_1
+      incr index 1
+    }
+    set inst [odb::dbInst_create $block $master "ECO_GAP_$gaps"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$x0 + $site * $site_width}] $y
+    $inst setPlacementStatus PLACED
+    incr gaps
+  }
+}
+utl::info FLW 993 "$gaps fill cells in sites that the edits freed"
 global_connect
 check_placement
 

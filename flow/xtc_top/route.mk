@@ -23,3 +23,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(XTC_ROOT)/flow/common/pre_route.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(XTC_ROOT)/flow/xtc_top/final_report.tcl
