@@ -244,16 +244,21 @@ Partition
 
 The partition lies with its long side along x (R0). SRAM A sits against the south edge, mirrored so that its pin edge faces north, and SRAM B against the north edge with its pin edge facing south, so both face the middle band, which holds the lanes, the finalize stage and the estimate sets. The ring enters on the east short edge and leaves on the west one. The control, clock, reset, test and scan pins sit on the north edge beside SRAM B. Every pin lies on a 3.36 um pitch, a common multiple of the 0.48 um vertical and 0.42 um horizontal tracks, so that it stays on the top's tracks in R0 and in R270, and each ring bit sits at the same height on both short edges, so that a link crosses the channel straight. Signals route on Metal1 to Metal5. The grid runs on Metal5 and TopMetal1 with the supply pins on TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins.
 
-The core holds the SRAMs and the expected final cell area at 53%. The expected area comes from the first placed runs: 516,000 um2 synthesized (without the synthesis buffers) and 73,000 um2 for the scan twins grew to 703,000 um2 after placement and repair, and 5% is added for the clock tree and hold buffers, so 740,000 um2. With 300,205 um2 of SRAM the core is 1559.5 x 1258.7 um and the partition 1569.1 x 1273.9 um (``scripts/floorplan_part.py``).
+The core holds the SRAMs and the expected final cell area at 53%. The expected area comes from the first placed runs: 516,000 um2 synthesized (without the synthesis buffers) and 73,000 um2 for the scan twins grew to 703,000 um2 after placement and repair, and 5% is added for the clock tree and hold buffers, so 740,000 um2. With 300,205 um2 of SRAM the core is 1559.5 x 1258.7 um and the partition 1569.1 x 1273.9 um (``scripts/floorplan_part.py``). The routed partition of run P6 holds 742,329 um2 of cells, 53.1% of this core. A core sized for exactly 53% would be 1.4 um wider and 3.8 um taller, less than one row, so the outline is frozen as it is: the die is 1569.12 x 1273.86 um, 1,998,839 um2.
 
 Top
 ~~~
 
 The die is an L inside a square of 4762.6 x 4766.6 um whose northeast quarter (2332 x 2332 um of core) is the FFT block's. Partitions 1 and 0 lie along the south edge in R0, partition 0 at the east end, and partitions 2 and 3 along the west edge in R270, partition 3 at the north end; each pair faces across a plain channel of 30 um. The southwest corner square, 1424 um on a side, holds the corner stage, the decoder and the reset synchronizer, and opens to the inner strip through 150 um beyond the partitions' short sides. The four capture SRAMs sit mirrored in a row at the notch's inner corner, beside the tone input stage. Each arm is the corner square, two partitions, one channel and 150 um of end stage: 4742 um.
 
-The square's side follows from the arm length, and the notch from the area of the L: (4 partitions, 4 SRAMs and the expected final cells of the top) over 52% gives 17.06 mm2 (``scripts/floorplan_top.py``). The top's expected cells are 392,000 um2 synthesized and 81,000 um2 more for scan twins, times 1.175 for the tree and repair.
+The square's side follows from the arm length, and the notch from the area of the L: (4 partitions, 4 SRAMs and the expected final cells of the top) over 52% gives the L's core area (``scripts/floorplan_top.py``). The top's expected cells are its synthesized and scan-twin area, 513,776 um2, times 1.363 for the tree, the hold buffers, the antenna diodes and repair. The factor is the one measured on the routed top of run T10 (700,048 um2 of cells): the first plan's 1.175 left that run at 52.6% of the L. With it the frozen L keeps its 4762.56 x 4766.58 um bounding box, its arms grow to 2470.08 and 2468.34 um of core, and the notch shrinks to 2272.32 x 2275.56 um of core. The frozen die covers 17,530,323 um2, of which 17,326,671 um2 are core.
 
 Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from three taps a rail on the west edge, north-south straps over the west arm fed from two taps a rail on the north edge, joined to the partitions' TopMetal1 pins. These five taps a rail are the power sources of the IR-drop check.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 76ef80c, whose link-stage change was the last that the routed runs P6 and T10 called for. From then on an RTL change needs a reason from a report, a review or a failing test, and the runs record it. The outlines of the partition and the L given above are frozen with it.
 
 Size and latency
 ----------------

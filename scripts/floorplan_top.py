@@ -85,7 +85,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", required=True, help="synthesized database with the partition and SRAM masters")
     parser.add_argument("--utilization", type=float, default=0.52, help="final utilization over the L")
-    parser.add_argument("--growth", type=float, default=0.175, help="area added by tree and repair after scan")
+    parser.add_argument("--growth", type=float, default=0.363, help="area added by tree and repair after scan")
     parser.add_argument("--channel", type=float, default=30.0, help="plain channel between facing partitions, um")
     parser.add_argument("--end-stage", type=float, default=150.0, help="arm length beyond the outer partition, um")
     parser.add_argument("--corner-opening", type=float, default=150.0,

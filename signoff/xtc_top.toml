@@ -1,5 +1,9 @@
 include = "signoff/xtc_top.limits.toml"
 design = "design.json"
+# the whole L takes the router's rule check past its 10-minute default
+patience = 4
+# the five scan clocks come from one tester source, in phase in capture and 4 ns apart in shift
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3", "scan_clk4"]]
 
 [vars]
 part_views = "build/xtc_part/abstract"
@@ -40,6 +44,33 @@ sdc = ["constraints/xtc_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/xtc_top/capture.sdc"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part_*.rst_n"]
+modes = ["func", "bist"]
+reason = "each partition releases rst_n through its own synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part_*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data reach only the scan inputs of the chain heads, which scan_en, held at 0 here, leaves unselected"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and the tester drives the reset"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
@@ -50,3 +81,4 @@ reason = "the top's own chains are stitched to their scan_in and scan_out bits a
 [power]
 sources.VDD = [["TopMetal2", 1.000, 181.440], ["TopMetal2", 1.000, 635.040], ["TopMetal2", 1.000, 1088.640], ["TopMetal2", 326.080, 4765.580], ["TopMetal2", 930.880, 4765.580]]
 sources.VSS = [["TopMetal2", 1.000, 219.240], ["TopMetal2", 1.000, 672.840], ["TopMetal2", 1.000, 1126.440], ["TopMetal2", 363.880, 4765.580], ["TopMetal2", 968.680, 4765.580]]
+

@@ -1297,6 +1297,7 @@ module xtc_tb;
       #(6.1 * period - $realtime);
       release_reset(1'b0);
     end
+    $asserton;
     wait_cycles(2);
 
     if (test == "stall")
@@ -1367,7 +1368,10 @@ module xtc_tb;
     $finish;
   endtask
 
+  // The design's assertions hold from a reset on, and a random start leaves its flip-flops in any
+  // state, so they stay off until the first reset has been applied.
   initial begin
+    $assertoff;
     clock_on = 1'b0;
     judging = 1'b0;
     in_reset = 1'b0;

@@ -16,6 +16,9 @@ view.add_missing_layers()
 
 # cell and macro outlines, the notch and channel blockages, the TopMetal2 straps faint and the pins
 shown = ("OUTLINE", "TopMetal2.BLK", "PLACEMENT_BLK", "TopMetal2 ", "Metal2.PIN", "Metal3.PIN", "TopMetal2.PIN")
+# a routed database shows its signal layers instead, since fill outlines would cover everything
+if "routed" in globals() and routed == "1":
+    shown = ("Metal3 ", "Metal4 ", "Metal5 ", "TopMetal1 ", "TopMetal2.BLK")
 for layer in view.each_layer():
     layer.visible = layer.source.startswith(shown)
     if layer.source.startswith("TopMetal2 "):
