@@ -50,7 +50,7 @@ Runs
      - ``test_mode`` and ``scan_en`` high, LFSR patterns into every ``scan_in`` bit, five scan clocks at 50 MHz with group g's edge at 4g ns
      - shift power workload
 
-The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. They make every word random when ``rst_n`` is asserted. The macro has no reset pin, and the design is also elaborated without the testbench, so the testbench copies ``rst_n`` into ``bench_rst_n``, a variable of the compilation unit that the first model declares. The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start.
+The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. They make every word random when ``rst_n`` is asserted. The macro has no reset pin, and the design is also elaborated without the testbench, so the testbench copies ``rst_n`` into ``bench_rst_n``, a variable of the compilation unit that the first model declares. The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start. The design's own assertions, on the skid, pass-buffer, y-store and sequencer pointers, hold only from a reset on, so the testbench turns them off at time zero and on again once its first reset has been applied. Before that, the gate simulation of the top, whose partitions run as RTL from random flip-flop values, stopped every test at the first clock edge.
 
 Mutants
 -------

@@ -101,3 +101,29 @@ The ECO stage
 -------------
 
 ``flow/common/eco.tcl`` repairs the routed database in a flow variant of its own (``make xtc_part-eco``): the fill and decaps leave the rows, repair_design, setup and hold repair run against extracted parasitics with only new cells free to move, the touched nets are routed again, antennas are repaired with every routed cell held, and the decaps return where they stood during routing. A first trial on P6 with the flow's own SPEF added 39 cells and 15 diodes and ended with 0 router violations and 0 antenna violations, then stopped on a script edit made while it ran. A second trial with the sign-off run's SPEF of each corner (setup -0.34 ns, hold -0.13 ns with the flow's SRAM margin) added 72 cells and was stopped with the session, in its antenna routing pass. Neither trial has a signed-off database.
+
+Runs E1 to E3
+~~~~~~~~~~~~~
+
+E1 ran the stage on P6 with the sign-off SPEF of each corner. Repair added 9 buffers and resized 13 cells for slew and setup (worst setup +0.072 ns afterwards), and 50 hold buffers for the SRAM inputs (worst hold -0.127 ns before, at ``A_DIN[3]`` of SRAM B with the flow's 0.25 ns of SRAM margin). Detailed routing came down to one violation in four iterations and kept it for 60 more:
+
+::
+
+   violation type: Short
+   	srcs: net:net20686 net:VSS
+   	bbox = (936.4950, 492.0950) - (936.6950, 492.3850) on Layer Metal1
+
+The stage had held every cell that existed before it in place during legalization, the resized ones too, and a resized cell keeps its origin, so a larger one overlapped its neighbour's supply pins, which no router can clear. Resized cells now move with the new ones, and a placement check runs before routing.
+
+E2 then routed with 0 violations in four iterations, repaired antennas with 23 diodes and routed again to 0 violations, with one antenna net left. Its fill step stopped:
+
+::
+
+   [INFO FLW-0992] 88685 decaps and fill restored, 177 left out for new cells
+   [INFO DPL-0001] Placed 236722 filler instances.
+   [WARNING DPL-0005] Overlap check failed (236530).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The placer's ``filler_placement`` does not see the restored decaps and fill and filled every row a second time. The stage now restores the spacers and fills only the sites that were covered before the edits and are free after them; on P6 with one cell moved by 20 sites as a bad input, it restored all but the one spacer under the cell and filled the 5 freed sites, and the placement check passed. Antenna repair now runs up to three rounds.
+
+E3 is the stage with both fixes. Its first routing again ended with 0 violations, and its second antenna round was still routing (4 to 6 violations) when the session's results were collected, so the partition's signed-off figures below remain those of P6 and the top was built with P6's database.

@@ -156,3 +156,43 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 43 after 3 iterations
      - 707,714 at global route
      - *Top, clock tree and routing*
+   * - T9
+     - xtc_top
+     - detailed route (stopped)
+     - -1.04 (flow constraints, after the tree)
+     - -144.3
+     - +0.03
+     - 0
+     - not finished
+     - not read
+     - *Top, clock tree and routing*
+   * - T10
+     - xtc_top
+     - GDS, sign-off
+     - -1.145 (sign-off)
+     - -97.7 (sign-off)
+     - -0.157 (sign-off)
+     - 0
+     - 0 (router)
+     - 700,048
+     - *Top, clock tree and routing*
+   * - E1
+     - xtc_part
+     - ECO on P6 (stopped)
+     - -0.34 before, +0.072 after repair (flow)
+     - n/a
+     - +0.05 after repair (flow)
+     - n/a
+     - 1 Metal1 short after 60 iterations
+     - n/a
+     - *Partition, clock tree and routing*
+   * - E2
+     - xtc_part
+     - ECO on P6 (stopped in its fill step)
+     - +0.072 after repair (flow)
+     - n/a
+     - +0.05 after repair (flow)
+     - n/a
+     - 0 (router); 1 antenna net
+     - n/a
+     - *Partition, clock tree and routing*

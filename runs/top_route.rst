@@ -107,3 +107,96 @@ The link stage loaded its skid data only when a valid beat arrived, so ``rout_va
 The second miss lies inside the partition: its output skid for control responses uses ``ctl_rsp_ready`` as the enable of every response data bit, which the view gives as 1.28 ns of setup. The top cannot repair it, and it stays open until the partition is built again.
 
 After the tree T10 reads setup -0.45 ns (TNS -20.9 ns, the control-response link only) and hold +0.04 ns.
+
+Detailed routing of T10 on 8 threads took 88 minutes and ended with 0 violations (11,447 after the first iteration, 1,272, 772, 20, then 0). The flow's final step then stopped twice. It deletes every obstruction before it writes the DEF, and the database reserves the obstructions that hold the notch of the L:
+
+::
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+A hook before the final report (``flow/xtc_top/final_report.tcl``) now keeps the reserved ones. Sign-off's netlist reader then refused the final netlist, since the clock gates' delay buffers and the trunk buffers share their names with nets (``Cannot add cell `\gate_delay_22202' because a signal with the same name was already created``). The same hook gives those 70 nets a suffix; on T10 it was applied to the written database, and the GDS, which carries no net names, was kept.
+
+T10's GDS carries P6's partition, the database against whose views the top was routed. Its sign-off run, in all four modes with the partition's P6 views, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure, equivalence, RTL, SDC, clocks, exceptions, constraints, grid, macros, placement, power, corners, LVS
+     - pass
+   * - gate simulation, crossings
+     - pass in a second run (``--only gatesim,crossings``) once the bench kept the design's assertions off until the first reset and the crossings were listed
+   * - setup, func and bist, slow
+     - -1.145 ns, 223 endpoints (``u_entry.window_count`` to ``u_tone_input.read_pointer``)
+   * - hold, func and bist, fast
+     - -0.157 ns, 112 endpoints (control requests into partition 2)
+   * - setup, shift, slow
+     - -0.46 ns, 96 endpoints (partition 3's ``ctl_rsp_valid`` into the control bus)
+   * - hold, shift, slow
+     - -4.20 ns, 66 endpoints (``scan_in`` into the partitions' chain heads)
+   * - antennas
+     - 28 nets, up to a ratio of 403.7
+   * - static IR drop, func
+     - 1.92% VDD, 2.01% VSS (limit 0.8%)
+   * - routing rules
+     - not finished within 30 minutes
+
+In the gate simulation of the synthesized top every test stopped at its first clock edge on an assertion inside partition 0 (``xtc_part_input_skid.sv:84``). Gate simulation starts the flip-flops at random values and runs before the first reset, while the RTL runs start them at zero, so an assertion that holds only from a reset on failed on the random state. The bench now turns the design's assertions off until its first reset has been applied, and all 24 gate simulations of both netlists pass.
+
+The shift-mode hold miss on ``scan_in`` comes from the flow's constraints: the flow repairs the top against one SDC in which the five scan clocks stand in phase, so the staggered scan-in budgets of shift mode were never repaired. Flat timing of the same databases, in which the partitions' own clock trees replace the views, reads -0.13 ns there.
+
+Flat timing, stagger and netlist simulations on P6 and T10
+-----------------------------------------------------------
+
+``make flat-timing`` read both levels' final netlists and the sign-off runs' extracted parasitics in one OpenSTA session per mode and corner, 223,820 leaf instances with every driver annotated. It fails in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - func, bist
+     - -1.298 (573)
+     - -0.266 (38)
+     - +2.370
+     - -0.249 (326)
+   * - shift
+     - -1.048 (280)
+     - -0.130 (3)
+     - +1.635
+     - -0.143 (142)
+   * - capture
+     - +5.363
+     - -0.250 (24)
+     - +8.910
+     - -0.183 (298)
+
+The links of func mode at the slow corner, from the script's report:
+
+::
+
+   crossing                              setup     hold  worst setup path
+   entry to partition 0                  5.322   -0.226  u_entry_stages.g_stage[2].u_stage.out_data[141]$_DFFE_PP_/Q -> u_part_0/u_rin.capture_data[141]$_DFF_P_/D
+   partition 0 ready to entry            2.049    2.408  u_part_0/u_rin.in_ready$_DFF_PN0_/Q -> u_entry_stages.g_stage[2].u_stage.skid_data[25]$_DFFE_PP_/D
+   partition 0 to 1                      4.554    0.616  u_part_0/u_rout.out_data[31]$_DFFE_PP_/Q -> u_part_1/u_rin.capture_data[31]$_DFF_P_/D
+   partition 1 ready to 0                3.819    1.401  u_part_1/u_rin.in_ready$_DFF_PN0_/Q -> u_part_0/u_rout.out_data[59]$_DFFE_PP_/D
+   partition 1 to corner stage           4.397    1.097  u_part_1/u_rout.out_data[13]$_DFFE_PP_/Q -> u_corner_stage.out_data[13]$_DFFE_PP_/D
+   corner stage ready to partition 1     4.194    1.050  u_corner_stage.in_ready$_DFFE_PN1P_/Q -> u_part_1/u_rout.out_data[59]$_DFFE_PP_/D
+   corner stage to partition 2           4.522   -0.088  u_corner_stage.out_data[25]$_DFFE_PP_/Q -> u_part_2/u_rin.capture_data[25]$_DFF_P_/D
+   partition 2 ready to corner stage     1.770    2.029  u_part_2/u_rin.in_ready$_DFF_PN0_/Q -> u_corner_stage.out_data[17]$_DFFE_PP_/D
+   partition 2 to 3                      4.634    0.522  u_part_2/u_rout.out_data[31]$_DFFE_PP_/Q -> u_part_3/u_rin.capture_data[31]$_DFF_P_/D
+   partition 3 ready to 2                3.715    1.488  u_part_3/u_rin.in_ready$_DFF_PN0_/Q -> u_part_2/u_rout.out_data[59]$_DFFE_PP_/D
+   partition 3 to exit                   3.668    1.213  u_part_3/u_rout.out_data[112]$_DFFE_PP_/Q -> u_exit.u_exit_stage.out_data[112]$_DFFE_PP_/D
+   exit ready to partition 3             3.429    1.730  u_exit.u_exit_stage.in_ready$_DFFE_PN1P_/Q -> u_part_3/u_rout.out_data[59]$_DFFE_PP_/D
+   control requests                      4.294   -0.266  u_control_bus.ctl_req_data[250]$_DFFE_PP_/Q -> u_part_3/u_ctl_req.capture_data[19]$_DFF_P_/D
+   control responses                     1.644    1.144  u_part_1/u_ctl_rsp.out_valid$_DFFE_PN0P_/Q -> u_control_bus.response_word[86]$_DFFE_PP_/D
+   reset                                 1.223     none  rst_n -> u_part_3/u_reset_sync.first_stage$_DFF_PN0_/RESET_B
+   scan chains                           7.094    0.318  scan_in[6] -> u_part_0/ANTENNA_111/A
+
+The direct links between partitions meet setup and hold. Hold misses lie on the top's stages into partitions 0 and 2 and on the control requests, which the top's flow repaired against the partition's views rather than the partitions' own trees.
+
+``make stagger`` gives 23.4% at both corners (limit 25%): the busiest 2 ns window holds the top's 6,102 scan flops, clocked between 17.85 and 18.19 ns. ``make scan-shift-sim`` shifted a pattern through all 82 chains of the final netlists (partition chains of 311 to 312 flops, the top's of 339). ``make reset-sim`` found all 20 control outputs known through reset and 48 cycles after it. ``make bist-sim`` passed on all twelve SRAMs and found the injected stuck bit exactly in each of them.
