@@ -126,4 +126,27 @@ E2 then routed with 0 violations in four iterations, repaired antennas with 23 d
 
 The placer's ``filler_placement`` does not see the restored decaps and fill and filled every row a second time. The stage now restores the spacers and fills only the sites that were covered before the edits and are free after them; on P6 with one cell moved by 20 sites as a bad input, it restored all but the one spacer under the cell and filled the 5 freed sites, and the placement check passed. Antenna repair now runs up to three rounds.
 
-E3 is the stage with both fixes. Its first routing again ended with 0 violations, and its second antenna round was still routing (4 to 6 violations) when the session's results were collected, so the partition's signed-off figures below remain those of P6 and the top was built with P6's database.
+E3 is the stage with both fixes. Both routing passes ended with 0 violations, the second antenna round left 0 nets, 88,684 decaps and fill cells went back (178 left out for new cells) and 220 fill cells took the sites that the edits freed. The flow read setup +0.07 ns and hold +0.05 ns at the end. Its sign-off run is described below. The top of run T10 still carries P6, against whose views it was routed.
+
+The whole sign-off run of E3 (``--record``, into its own folder) passes lock, design, size, structure, placement, equivalence, bench, crossings, grid, parasitics, corners, LVS, routing, power, constraints, exceptions, clocks, SDC, macros, coverage, IR drop, RTL and all 24 gate simulations. Antennas, slew and load, and slack have no miss left, and the run marks them failed only because the pending rows of P6's misses still stood when it read them; those rows are gone. Slack at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - func, bist
+     - +0.019
+     - +0.206
+     - +2.003
+     - +0.050
+   * - shift, capture
+     - +4.432
+     - +0.206
+     - +6.256
+     - +0.050
+
+Its DRC decks and mutants had not finished when these results were collected. The shift workload was run on P6 (``xtc_part-shift``, ``--only power,ir``): 43.8 mW and 0.094% of static drop on VDD, 0.088% on VSS.

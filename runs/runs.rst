@@ -196,3 +196,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router); 1 antenna net
      - n/a
      - *Partition, clock tree and routing*
+   * - E3
+     - xtc_part
+     - ECO on P6, GDS, sign-off
+     - +0.07 (flow)
+     - n/a
+     - +0.05 (flow)
+     - n/a
+     - 0 (router); 0 antenna nets
+     - n/a
+     - *Partition, clock tree and routing*

@@ -2,32 +2,39 @@
 
 Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line card. For each tone it takes the 16 received samples from the FFT, removes the crosstalk between the lines with two Gauss-Seidel sweeps, applies the inverse diagonal and passes the tone to the demapper, one tone every 64 cycles at 117.76 MHz. It is built in IHP SG13G2 as a top level, `xtc_top`, shaped as an L around the FFT block, and one hardened partition, `xtc_part`, placed four times in a ring. Twelve SRAMs hold the coefficients and a capture buffer, and the design has full scan with staggered shift clocks and memory BIST.
 
-![Placed top level](doc/figures/xtc_top_placed.png)
+![Routed top level](doc/figures/xtc_top_routed.png)
 
-The top after placement (run T3 in `runs/`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+The routed top of run T10 (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. The partition has been routed to GDS and run twice through `signoff` (run P6: antennas, one slew pin and small setup and hold misses remain open, and the ECO stage that repairs them has not been signed off). The top routes globally without overflow (run T8), but its detailed routing has not finished, so it has no routed database yet. See the table, `runs/` and `signoff/pending`.
+The design is not signed off. Both levels have been routed to GDS and run through `signoff` in all four modes (func, bist, shift, capture): the partition as run P6 and the top as run T10, which carries P6's partition. The open items, with their figures, are in `signoff/pending`; the largest are setup and hold at the top and across the levels, the top's IR drop and its antennas. The partition's ECO stage (run E3) then closed P6's setup, hold, slew and antenna misses, and its sign-off run passes those checks; the top has not yet been built against it. See the table and `runs/`.
+
+The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 64 cycles per tone | 64 | bench at 78ed633, workload run |
-| latency | at most 330 cycles | 315, and 315 at every one of 64 arrival phases | bench at 78ed633, workload and phases runs |
-| setup at the slow corner, partition | 8.4918 ns | -0.34 ns (16 endpoints) at sign-off on the routed partition | P6 at 141d770, signoff |
-| hold, partition | 0 at every corner | +0.19 ns slow, -0.03 ns fast (1 endpoint) | P6 at 141d770, signoff |
-| setup at the slow corner, top | 8.4918 ns (within 0.42 ns at placement) | -0.02 ns func, -0.00 ns shift after placement; -1.30 ns func once scan_in is timed against clk | T6 at df90a65; placement check at the last commit |
+| throughput | at most 64 cycles per tone | 64 | bench at c4588e4, workload run |
+| latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
+| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture (P6 before the ECO: -0.34 ns) | E3 at e764e88, signoff |
+| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow (P6: -0.03 ns) | E3 at e764e88, signoff |
+| setup at the slow corner, top | 8.4918 ns | func and bist -1.145 ns (223 endpoints), shift -0.46 ns (96) | T10 at 76ef80c, signoff |
+| hold, top | 0 at every corner | func -0.157 ns fast (112 endpoints); shift -4.20 ns slow at the partitions' scan_in (66) | T10 at 76ef80c, signoff |
+| flat timing across the levels | as the levels' limits | func setup -1.298 ns slow, hold -0.266 ns slow and -0.249 ns fast | flat-timing on P6 and T10 |
 | partition utilization | 53% | 53.1% after routing | P6 at 141d770 |
-| top utilization over the L | 52% | 52.1% after placement | runs T3 |
-| channels between partitions | at most 40 um | 30 um | top floorplan |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339 | P5, T6 at df90a65 |
-| coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | signoff coverage at 72c4fa3 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at 78ed633 |
-| partition static IR drop | at most 0.8% (its share of 2%) | 0.13% in the functional workload; shift workload not yet run | P6 at 141d770, signoff |
-| partition DRC, LVS, routing, grid | as specified | pass (DRC density not checked) | P6 at 141d770, signoff |
-| partition antennas | ratio at most 200 | 14 nets over (worst 406) | P6 at 141d770, signoff |
-| stagger | at most 25% in any 2 ns | 20.1% slow, 23.4% fast on the clock-tree databases (estimated parasitics) | stagger script on T6 and P5's clock-tree databases |
-| top routing, IR drop, DRC, LVS, flat timing | as specified | global routing 0 overflow; detailed routing unfinished, the rest not yet measured | T8 at 141d770 |
+| top utilization over the L | 52% | 52.6% after routing; the frozen L is sized for 52.0% | T10 at 76ef80c |
+| channels between partitions | at most 40 um | 29.8 um | T10, floorplan check |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on P6 and T10 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops between 17.85 and 18.19 ns) | stagger on P6 and T10 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs) | bist-sim on P6 and T10 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on P6 and T10 |
+| coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | T10's sign-off run at 76ef80c, and in CI |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | T10's sign-off run at 76ef80c, and in CI |
+| static IR drop | at most 0.8% per level | partition 0.13% func, 0.094% shift; top 1.92% VDD and 2.01% VSS func, 2.07% VDD and 2.13% VSS shift | P6 and T10, signoff |
+| DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC not finished (one deck was killed for want of memory) | P6, E3 and T10, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.8 mW shift; top 201.5 mW func, 202.3 mW shift | P6 and T10, signoff |
+| antennas | ratio at most 200 | partition 0 nets (P6: 14), top 28 nets (up to 404) | E3 and T10, signoff |
+| router violations | 0 | partition 0, top 0 | P6, E3 and T10 |
 
 ## Layout of the repository
 
@@ -61,7 +68,7 @@ The test command is `.ci/run`, which calls `make ci`: the model's tests, the ben
 | `make xtc_top-place` | top: synthesis, floorplan, placement |
 | `make xtc_part-check xtc_top-check` | floorplan and scan checks |
 | `make xtc_part-early xtc_top-early` | early sign-off of constraints and taps |
-| `make xtc_part-final xtc_part-views` | partition: clock tree, routing, GDS, and its routed views for the top |
+| `make xtc_part-final xtc_part-eco xtc_part-views` | partition: clock tree, routing, GDS, the ECO on the routed database, and its routed views for the top |
 | `make xtc_top-final` | top: clock tree, routing, GDS with the partitions merged |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels and both workloads, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, in `build/handoff` |
