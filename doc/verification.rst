@@ -76,6 +76,23 @@ The three survivors cannot change any output port, which was confirmed by compar
    * - first stage of partition 2's reset synchronizer not reset
      - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
 
+The partition's own draw (run E3, signoff 1.6d, default seed) passes its limits but leaves four survivors, which have not yet been analyzed or given a better test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - place
+     - mutant
+   * - ``xtc_part_estimate_set.sv``, line 61
+     - ``complete`` of estimate set 0 set to 1 on allocation
+   * - ``xtc_part_sequencer.sv``, line 226
+     - bit 2 of the ``pending_age`` increment inverted
+   * - ``xtc_part_output_skid.sv``, line 42
+     - ``advance`` stuck at 1 in the response data register of ``u_ctl_rsp``
+   * - ``xtc_mbist.sv``, line 91
+     - bit 1 of the March element inverted
+
 Netlist simulations
 -------------------
 
