@@ -149,4 +149,4 @@ The whole sign-off run of E3 (``--record``, into its own folder) passes lock, de
      - +6.256
      - +0.050
 
-Its DRC decks and mutants had not finished when these results were collected. The shift workload was run on P6 (``xtc_part-shift``, ``--only power,ir``): 43.8 mW and 0.094% of static drop on VDD, 0.088% on VSS.
+Its DRC (862 rules) and mutants passed too, the mutants with four survivors that the verification document lists. The run's verdict is SIGNOFF FAIL on the three stale pending rows alone. Cells take 743,400 um2, 53.2% of the core with the SRAMs, and static drop is 0.126% on VDD in the functional workload. The shift workload was run on P6 (``xtc_part-shift``, ``--only power,ir``): 43.8 mW and 0.094% of static drop on VDD, 0.088% on VSS.

@@ -1,19 +1,19 @@
 name,figure,value
 xtc_part,bench_cycles_per_tone,64
 xtc_part,bench_latency_cycles,315
-xtc_part,cell_area_um2,742329
+xtc_part,cell_area_um2,743400
 xtc_part,core_area_um2,1.96303e+06
 xtc_part,die_area_um2,1.99884e+06
 xtc_part,excepted_endpoints,616
 xtc_part,exceptions,8
-xtc_part,hold_slack_ns,-0.028832
+xtc_part,hold_slack_ns,0.050174
 xtc_part,max_delays_ns,28.4918
 xtc_part,period_ns,8.4918
-xtc_part,power_mw,38.2969
-xtc_part,setup_slack_ns,-0.337705
+xtc_part,power_mw,38.3066
+xtc_part,setup_slack_ns,0.019114
 xtc_part,synth_cells,44853
 xtc_part,timed_endpoints,42462
-xtc_part,wire_length_um,2.83367e+06
+xtc_part,wire_length_um,2.83683e+06
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
 xtc_top,cell_area_um2,700048

@@ -6,7 +6,7 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 The routed top of run T10 (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. Both levels have been routed to GDS and run through `signoff` in all four modes (func, bist, shift, capture): the partition as run P6 and the top as run T10, which carries P6's partition. The open items, with their figures, are in `signoff/pending`; the largest are setup and hold at the top and across the levels, the top's IR drop and its antennas. The partition's ECO stage (run E3) then closed P6's setup, hold, slew and antenna misses, and its sign-off run passes those checks; the top has not yet been built against it. See the table and `runs/`.
+The design is not signed off. Both levels have been routed to GDS and run through `signoff` in all four modes (func, bist, shift, capture): the partition as run P6 and the top as run T10, which carries P6's partition. The open items, with their figures, are in `signoff/pending`; the largest are setup and hold at the top and across the levels, the top's IR drop and its antennas. The partition's ECO stage (run E3) then closed P6's setup, hold, slew and antenna misses, and its sign-off run passes 25 checks, DRC and LVS among them, and finds no miss in the other three, which it failed only on P6's pending rows, since removed; the top has not yet been built against it. See the table and `runs/`.
 
 The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -21,7 +21,7 @@ The RTL is frozen at commit 76ef80c, with the outlines of the partition and the 
 | setup at the slow corner, top | 8.4918 ns | func and bist -1.145 ns (223 endpoints), shift -0.46 ns (96) | T10 at 76ef80c, signoff |
 | hold, top | 0 at every corner | func -0.157 ns fast (112 endpoints); shift -4.20 ns slow at the partitions' scan_in (66) | T10 at 76ef80c, signoff |
 | flat timing across the levels | as the levels' limits | func setup -1.298 ns slow, hold -0.266 ns slow and -0.249 ns fast | flat-timing on P6 and T10 |
-| partition utilization | 53% | 53.1% after routing | P6 at 141d770 |
+| partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells), 53.1% in P6 | E3 at e764e88 |
 | top utilization over the L | 52% | 52.6% after routing; the frozen L is sized for 52.0% | T10 at 76ef80c |
 | channels between partitions | at most 40 um | 29.8 um | T10, floorplan check |
 | scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on P6 and T10 |
@@ -30,8 +30,8 @@ The RTL is frozen at commit 76ef80c, with the outlines of the partition and the 
 | reset, four-state | no control output unknown | 20 control outputs known | reset-sim on P6 and T10 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | T10's sign-off run at 76ef80c, and in CI |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | T10's sign-off run at 76ef80c, and in CI |
-| static IR drop | at most 0.8% per level | partition 0.13% func, 0.094% shift; top 1.92% VDD and 2.01% VSS func, 2.07% VDD and 2.13% VSS shift | P6 and T10, signoff |
-| DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC not finished (one deck was killed for want of memory) | P6, E3 and T10, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func (E3), 0.094% shift (P6); top 1.92% VDD and 2.01% VSS func, 2.07% VDD and 2.13% VSS shift | P6 and T10, signoff |
+| DRC, LVS | no error | partition 0 and pass (862 rules, density not checked); top LVS pass, DRC not finished (one deck was killed for want of memory) | E3 and T10, signoff |
 | power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.8 mW shift; top 201.5 mW func, 202.3 mW shift | P6 and T10, signoff |
 | antennas | ratio at most 200 | partition 0 nets (P6: 14), top 28 nets (up to 404) | E3 and T10, signoff |
 | router violations | 0 | partition 0, top 0 | P6, E3 and T10 |
