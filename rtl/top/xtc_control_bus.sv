@@ -64,10 +64,11 @@ module xtc_control_bus (
       response_valid <= ctl_rsp_valid & ctl_rsp_ready;
   end
 
+  // The word is taken in every cycle and used only in the cycle after a handshake, so that valid
+  // drives no data enable. In shift mode this link into the next group has 4 ns (run T10).
   for (genvar p = 0; p < 4; p++) begin : g_response
     always_ff @(posedge clk) begin
-      if (ctl_rsp_valid[p])
-        response_word[p] <= ctl_rsp_data[p];
+      response_word[p] <= ctl_rsp_data[p];
     end
   end
 
