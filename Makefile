@@ -41,11 +41,11 @@ ci:
 	$(MAKE) xtc_top-early
 	$(MAKE) xtc_top-check
 
-# every level to GDS from a clean checkout, then the sign-off command and the project's own checks;
-# the top is routed against the routed partition's views
+# every level to GDS from a clean checkout, ECOs included, then the sign-off command and the project's
+# own checks; the top is routed against the routed partition's views
 XTC_VIEWS = build/xtc_part/views
 signoff: xtc_part-eco xtc_part-views
-	$(MAKE) xtc_top-final XTC_PART_VIEWS=$(XTC_VIEWS)
+	$(MAKE) xtc_top-eco XTC_PART_VIEWS=$(XTC_VIEWS)
 	-$(SIGNOFF) run signoff/xtc_part.toml -j 8 --out build/signoff/xtc_part
 	-$(SIGNOFF) run signoff/xtc_part-shift.toml -j 8 --out build/signoff/xtc_part-shift
 	-$(SIGNOFF) run signoff/xtc_top.toml -j 8 -D part_views=$(XTC_VIEWS) --out build/signoff/xtc_top
@@ -57,9 +57,9 @@ signoff: xtc_part-eco xtc_part-views
 	done
 
 # views for chip integration
-XTC_TOP_FINAL = build/xtc_top/results/ihp-sg13g2/xtc_top/base
+XTC_TOP_FINAL = build/xtc_top/results/ihp-sg13g2/xtc_top/eco
 XTC_PART_FINAL = build/xtc_part/results/ihp-sg13g2/xtc_part/eco
-handoff: xtc_top-final
+handoff: xtc_top-eco
 	mkdir -p build/handoff
 	cp $(XTC_TOP_FINAL)/6_final.gds build/handoff/xtc_top.gds
 	cp $(XTC_TOP_FINAL)/6_final.v build/handoff/xtc_top.v

@@ -217,7 +217,7 @@ The top drives each mux input through a trunk of its own, from the clock port on
 
 The clock tree is built below group 4's mux and its clock gates only. The tree builder gives each gate's output a tree of its own and joins the gate to the main tree early, so each gate then gets a chain of buffers ahead of its clock input that brings the mean arrival of its registers to that of the ungated ones. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm. Links between facing partitions cross a channel without rows: they get no repair buffer and no antenna diode, since both ends are registered at the partitions' pins and the wire is about 30 um long.
 
-In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one, so that placement puts these registers at their partitions. These links are never repaired for hold against the offset, since the offset itself gives them 4 ns.
+In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one, so that placement puts these registers at their partitions. These links are never repaired for hold against the offset, since the offset itself gives them 4 ns. The response registers take the partition's response data in every cycle and are read only in the cycle after a handshake, so that ``ctl_rsp_valid`` drives no data enable.
 
 ``rst_n`` is timed as an asynchronous input at both levels: its paths are bounded to one period (``set_max_delay`` from the port, clock latency ignored, no hold check), so that a release reaches the top's and all four partitions' synchronizers in the same cycle. The partition's timing views are characterized in functional mode (``test_mode`` 0), because in test mode ``rst_n`` bypasses the synchronizer and fans out to every flop, a 3.6 ns arc that exists only at the scan clocks' 20 ns.
 
@@ -255,10 +255,24 @@ The square's side follows from the arm length, and the notch from the area of th
 
 Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from three taps a rail on the west edge, north-south straps over the west arm fed from two taps a rail on the north edge, joined to the partitions' TopMetal1 pins. These five taps a rail are the power sources of the IR-drop check.
 
+The grid is sized from the drop that it must carry. A partition draws about 32 mA at 38 mW, and the west taps feed partitions 0 and 1 over up to 3.8 mm of east-west straps, so the straps are 24 um wide at a pitch of 75.6 um a rail (0.60 ohm/mm a strap at 0.0145 ohm/sq, 64% of TopMetal2 where both rails run, under the kit's 70% density limit and below the 30 um width at which TopMetal2 needs slits). The taps are spread over the whole length of the edge that each arm's straps reach, the inner strips' included. Over the top's own rows TopMetal1 straps of 5 um under every TopMetal2 strap position carry the current between the two directions and up the inner strips, and the Metal1 rails join them. With the 12 um straps, taps over the partitions' width alone and 2.2 um TopMetal1 straps of run T10, the drop was 1.9% against 0.8%.
+
 RTL freeze
 ----------
 
 The RTL is frozen as it stands at commit 76ef80c, whose link-stage change was the last that the routed runs P6 and T10 called for. From then on an RTL change needs a reason from a report, a review or a failing test, and the runs record it. The outlines of the partition and the L given above are frozen with it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``xtc_control_bus``
+     - the response registers load in every cycle instead of on ``ctl_rsp_valid``
+     - sign-off of run T10, shift mode: setup -0.46 ns on 96 endpoints, partition 3's ``ctl_rsp_valid`` through the data enables of the response registers
 
 Size and latency
 ----------------

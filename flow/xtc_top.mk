@@ -1,6 +1,7 @@
 XTC_TOP_BUILD = build/xtc_top
 XTC_TOP_RESULTS = $(XTC_TOP_BUILD)/results/ihp-sg13g2/xtc_top/base
 XTC_TOP_STAMPS = $(XTC_TOP_BUILD)/stamps
+XTC_TOP_ECO_RESULTS = $(XTC_TOP_BUILD)/results/ihp-sg13g2/xtc_top/eco
 XTC_TOP_PLACED = $(XTC_TOP_RESULTS)/3_place.odb
 
 # the partitions are macros here: their RTL stays out of the top's synthesis
@@ -13,7 +14,7 @@ XTC_TOP_ORFS = XTC_RTL="$(abspath $(XTC_TOP_RTL))" XTC_PART_VIEWS=$(abspath $(XT
 XTC_TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pin-access xtc_top-image \
-  xtc_top-cts xtc_top-route xtc_top-final
+  xtc_top-cts xtc_top-route xtc_top-final xtc_top-eco
 
 xtc_top-synth: $(XTC_TOP_RESULTS)/1_synth.odb
 xtc_top-floorplan: $(XTC_TOP_RESULTS)/2_floorplan.odb
@@ -21,6 +22,7 @@ xtc_top-place: $(XTC_TOP_STAMPS)/place.checked
 xtc_top-cts: $(XTC_TOP_RESULTS)/4_cts.odb
 xtc_top-route: $(XTC_TOP_RESULTS)/5_route.odb
 xtc_top-final: $(XTC_TOP_RESULTS)/6_final.gds
+xtc_top-eco: $(XTC_TOP_ECO_RESULTS)/6_final.gds
 
 # a stage reruns when the content of its own inputs changes
 define xtc_top_inputs
@@ -38,8 +40,9 @@ $(eval $(call xtc_top_inputs,floorplan,scripts/floorplan_top.py flow/xtc_top/con
   $(addprefix flow/xtc_top/,floorplan.tcl tapcell.tcl pdn.tcl supply.tcl tracks.tcl fastroute.tcl)))
 $(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stitch.tcl flow/xtc_top/detail_place.tcl))
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
-$(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
+$(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_fanout.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
 $(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))
+$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl constraints/xtc_top/flow.sdc))
 
 $(XTC_PART_VIEWS)/%:
 	$(MAKE) --no-print-directory xtc_part-abstract
@@ -81,6 +84,22 @@ $(XTC_TOP_RESULTS)/5_route.odb: $(XTC_TOP_RESULTS)/4_cts.odb $(XTC_TOP_STAMPS)/r
 $(XTC_TOP_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/5_route.odb $(XTC_PART_ECO_RESULTS)/6_final.gds
 	$(XTC_TOP_ORFS) do-finish
 	$(XTC_TOP_ORFS) do-gds
+
+# The last misses are repaired on the routed database against the parasitics that sign-off extracts,
+# one SPEF a corner, in a flow variant of its own, as for the partition.
+XTC_TOP_EXTRACT = build/signoff/xtc_top.extract
+
+$(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
+	  --out $(XTC_TOP_EXTRACT)
+
+$(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STAMPS)/eco.inputs \
+    $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(XTC_TOP_ECO_RESULTS)
+	XTC_ECO_ODB=$(abspath $(XTC_TOP_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT))/parasitics \
+	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
+	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+	$(XTC_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 xtc_top-early: $(XTC_TOP_STAMPS)/place.checked
 	signoff run signoff/xtc_top.toml -j 4 -D part_views=$(XTC_PART_VIEWS) --early $(XTC_TOP_PLACED)

@@ -94,7 +94,7 @@ def main():
     parser.add_argument("--sram-gap", type=float, default=20.0, help="between capture SRAMs in their row, um")
     parser.add_argument("--sram-band", type=float, default=120.0,
                         help="from the notch's south edge down to the capture SRAMs' pin edge, um")
-    parser.add_argument("--supply-width", type=float, default=12.0, help="TopMetal2 strap width, um")
+    parser.add_argument("--supply-width", type=float, default=24.0, help="TopMetal2 strap width, um")
     parser.add_argument("--supply-pitch", type=float, default=75.6, help="TopMetal2 and TopMetal1 pitch per net, um")
     parser.add_argument("--taps-west", type=int, default=3)
     parser.add_argument("--taps-north", type=int, default=2)
@@ -197,11 +197,11 @@ def main():
         step = len(items) / count
         return [items[int(step * (k + 0.5))] for k in range(count)]
 
-    # taps over the partitions' own width and height only, so that they stay put when the notch moves
+    # taps spread over every strap that reaches the west or the north edge, the inner strips' included
     taps = []
     for rail in ("VDD", "VSS"):
-        west = [(0.0, yc) for yc, n, start in east_west if n == rail and start == 0.0 and yc + width / 2 < y0 + part_short]
-        north = [(xc, die_y) for xc, n in north_south if n == rail and xc + width / 2 < x0 + part_short]
+        west = [(0.0, yc) for yc, n, start in east_west if n == rail and start == 0.0]
+        north = [(xc, die_y) for xc, n in north_south if n == rail]
         if len(west) < args.taps_west or len(north) < args.taps_north:
             sys.exit(f"floorplan_top: too few {rail} straps reach the west and north edges")
         for xt, yt in spread(west, args.taps_west):

@@ -5,14 +5,16 @@ patience = 4
 # the five scan clocks come from one tester source, in phase in capture and 4 ns apart in shift
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3", "scan_clk4"]]
 
+# the flow's last variant is the ECO on the routed database; base is the routed database before it
 [vars]
+variant = "eco"
 part_views = "build/xtc_part/abstract"
 part_gds = "build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.gds"
 
 [files]
 synth = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/1_2_yosys.v"
-odb = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.odb"
-gds = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.gds"
+odb = "build/xtc_top/results/ihp-sg13g2/xtc_top/$variant/6_final.odb"
+gds = "build/xtc_top/results/ihp-sg13g2/xtc_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -79,6 +81,6 @@ reason = "the top's own chains are stitched to their scan_in and scan_out bits a
 
 # five taps per rail on TopMetal2, three on the west edge and two on the north edge, as scripts/floorplan_top.py places them
 [power]
-sources.VDD = [["TopMetal2", 1.000, 181.440], ["TopMetal2", 1.000, 635.040], ["TopMetal2", 1.000, 1088.640], ["TopMetal2", 326.080, 4765.580], ["TopMetal2", 930.880, 4765.580]]
-sources.VSS = [["TopMetal2", 1.000, 219.240], ["TopMetal2", 1.000, 672.840], ["TopMetal2", 1.000, 1126.440], ["TopMetal2", 363.880, 4765.580], ["TopMetal2", 968.680, 4765.580]]
+sources.VDD = [["TopMetal2", 1.000, 257.040], ["TopMetal2", 1.000, 710.640], ["TopMetal2", 1.000, 1164.240], ["TopMetal2", 628.480, 4765.580], ["TopMetal2", 1838.080, 4765.580]]
+sources.VSS = [["TopMetal2", 1.000, 294.840], ["TopMetal2", 1.000, 748.440], ["TopMetal2", 1.000, 1202.040], ["TopMetal2", 666.280, 4765.580], ["TopMetal2", 1875.880, 4765.580]]
 

@@ -33,6 +33,26 @@ set_false_path -hold -from [get_ports rst_n]
 # against clk, the free scan_en would ask for a 5,600-flop enable tree within 5 ns.
 xtc_budget [at_mean_arrival scan_clk4] 8.0 [get_ports {test_mode scan_en}] {}
 
-# scan data only matter while the chains shift, so they are budgeted against the scan clocks, which
-# stand in phase here. Against clk, a partition's last flop would drive scan_out across the die in 5 ns.
-xtc_budget [at_mean_arrival scan_clk4] 8.0 [get_ports scan_in*] [get_ports scan_out*]
+# Scan data only matter while the chains shift, so they are budgeted against the scan clocks: each
+# partition's chains against its own group's clock, in phase as in capture and staggered as in shift,
+# and the top's own chains against group 4. Against clk, a partition's last flop would drive scan_out
+# across the die in 5 ns. A partition's registers are inside its view, so its group's budget counts
+# from the clock's edge at the port, and repair sees the hold that shift and capture mode see.
+set partition_chains [llength [get_pins u_part_0/scan_in*]]
+set total_chains [llength [get_ports scan_in*]]
+for {set group 0} {$group < 5} {incr group} {
+  set first [expr {$group * $partition_chains}]
+  set last [expr {$group < 4 ? $first + $partition_chains : $total_chains}]
+  set inputs {}
+  set outputs {}
+  for {set index $first} {$index < $last} {incr index} {
+    lappend inputs [get_ports "scan_in\[$index\]"]
+    lappend outputs [get_ports "scan_out\[$index\]"]
+  }
+  xtc_budget [at_mean_arrival scan_clk$group] 8.0 $inputs $outputs
+  set shift [at_mean_arrival shift_clk$group]
+  set_input_delay {*}$shift -max 8.0 -add_delay $inputs
+  set_input_delay {*}$shift -min 0.0 -add_delay $inputs
+  set_output_delay {*}$shift -max 8.0 -add_delay $outputs
+  set_output_delay {*}$shift -min 0.0 -add_delay $outputs
+}

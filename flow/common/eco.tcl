@@ -71,7 +71,7 @@ repair_timing -setup -setup_margin $::env(XTC_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(XTC_ECO_HOLD_MARGIN)
 
 xtc_hold_cells old
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 xtc_release_cells
 check_placement -verbose
 

@@ -56,6 +56,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # repair can drop a buffer over a partition, up to half its width from the nearest row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 250}
+# routed nets came out up to 34% over the load limit that placement had met (run T10)
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 include $(XTC_ROOT)/flow/xtc_top/route.mk

@@ -10,12 +10,14 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and TopMetal1 straps over the top's own rows
+# Rails and TopMetal1 straps over the top's own rows. The straps also carry the current between
+# the two TopMetal2 directions and up the inner strips, where 2.2 um straps left 1.9% of drop (run T10).
 lassign $::floorplan(supply) strap_width strap_pitch strap_offset split_y
+set rail_strap_width 5.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset $strap_offset \
-  -spacing [expr {$strap_pitch / 2 - 2.2}] -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width -pitch $strap_pitch -offset $strap_offset \
+  -spacing [expr {$strap_pitch / 2 - $rail_strap_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # capture SRAM supply pins run upright on Metal4: cross them with Metal5 and lift to TopMetal1

@@ -1,3 +1,4 @@
+source $::env(XTC_ROOT)/flow/xtc_top/clock_fanout.tcl
 source $::env(XTC_ROOT)/flow/xtc_top/clock_gates.tcl
 
 # Links between facing partitions cross a plain channel with no rows, so a buffer on one lands at
