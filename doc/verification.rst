@@ -76,22 +76,61 @@ The three survivors cannot change any output port, which was confirmed by compar
    * - first stage of partition 2's reset synchronizer not reset
      - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
 
-The partition's own draw (run E3, signoff 1.6d, default seed) passes its limits but leaves four survivors, which have not yet been analyzed or given a better test:
+The partition's own draw (signoff 1.6d, default seed) catches 28 of 30 mutants drawn over all modules, with three more proved equivalent, and 17 of 20 in control logic. It leaves five survivors. Run E3 left the first four in the table below, and the fifth, lane 0's ``term_combine`` without reset, was not among its survivors. None of the five can change an output port of the top, so none was given a new test and the bench is unchanged. The proof of ``signoff`` sees the partition alone with free inputs and stops undecided at its limit of eight time frames, so it still counts all five as survivors.
+
+This was confirmed as for the top's survivors. The bench was built with the mutated partition that the mutation check writes, and every output port of ``xtc_top`` was compared at both edges of ``clk`` and of the five scan clocks in all twelve runs, with and without each mutant, once with every flip-flop starting at 0 and once at 1. All 120 comparisons were identical, and every run passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 26 52
 
    * - place
      - mutant
+     - why no port can see it
    * - ``xtc_part_estimate_set.sv``, line 61
-     - ``complete`` of estimate set 0 set to 1 on allocation
+     - ``complete`` of estimate set 0 held at 1 except in the cycle after allocation
+     - ``complete`` only holds a partition's own beats back until the tone's last beat has arrived, and on the first sweep and at partition 0 that beat is needed to forward the other beats anyway. On the second sweep the last beat is the upstream partition's output beat, which follows its estimate beat on the same link within a few cycles, while the visit that the own beats wait for cannot end until long after that estimate beat.
    * - ``xtc_part_sequencer.sv``, line 226
-     - bit 2 of the ``pending_age`` increment inverted
+     - bit 2 of the next ``pending_age`` inverted, after the increment and when it holds
+     - The age is only compared with 4. It then runs 0, 5, 2, 7, 4 and still first equals 4 four cycles after a last normalization becomes pending, and in that cycle the normalization is issued alone or taken by a starting visit, so later values are never used.
    * - ``xtc_part_output_skid.sv``, line 42
-     - ``advance`` stuck at 1 in the response data register of ``u_ctl_rsp``
+     - ``advance`` stuck at 1 for the data register of ``u_ctl_rsp``
+     - The register then also loads while ``ctl_rsp_valid`` is high and ``ctl_rsp_ready`` low, which never happens in the top. ``xtc_control_bus`` raises ``ctl_rsp_ready`` when it sends a request and lowers it only at the response's handshake, and a partition never has more than one request open.
+   * - ``xtc_part_lane.sv``, line 128
+     - ``term_combine`` of lane 0 without reset
+     - The partition's reset synchronizer holds its reset low over at least one rising edge of ``clk`` after ``rst_n`` rises, and at that edge ``term_combine`` takes the 0 of ``term_multiply``, while the stage after it is held in reset until then. In test mode ``rst_n`` reaches the flip-flops directly, and the interface requires it low for 4 scan clock cycles.
    * - ``xtc_mbist.sv``, line 91
-     - bit 1 of the March element inverted
+     - bit 1 of ``element`` inverted in every state but ``ENABLE`` and ``MARCH``
+     - Outside the March ``element`` then alternates between 0 and 2, or 4 and 6, and ``ENABLE`` clears it before the March starts. These values all give ``bist_din`` 0, and the expected read value is compared only for reads of the March, which take it in their own cycle.
+
+The same runs, from the start at 0, were repeated with each mutation written into a copy of the RTL and followed inside the partitions. Each mutant changes its own register, but nothing beyond it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mutant
+     - mutated register differs, each partition, of 405,457 cycles
+     - what it changes beyond the register
+   * - ``complete``, set 0
+     - 236,753 to 281,602 cycles
+     - nothing, since in the unchanged design no own beat ever waited for ``complete`` alone
+   * - ``pending_age``
+     - 202,679 to 202,784 cycles
+     - no output of the sequencer
+   * - ``advance``, ``u_ctl_rsp``
+     - never, since ``ctl_rsp_valid`` was never high with ``ctl_rsp_ready`` low
+     - no output of the skid
+   * - ``term_combine``, lane 0
+     - 4 clock edges, all in reset
+     - no output of the lane
+   * - ``element``
+     - 197,587 cycles
+     - no output of the BIST engine
+
+In all twelve runs a second-sweep tone in set 0 had its last beat at least 25 cycles before its partition's own beats could have left without it.
+
+The comparison was made in RTL simulation only, and the random starts of the gate-level runs were not compared. The arguments for ``complete`` and ``advance`` rest on the way the top drives the partition, and would not hold for another sender or receiver on its ring and control ports.
 
 Netlist simulations
 -------------------
