@@ -150,3 +150,16 @@ The whole sign-off run of E3 (``--record``, into its own folder) passes lock, de
      - +0.050
 
 Its DRC (862 rules) and mutants passed too, the mutants with four survivors that the verification document lists. The run's verdict is SIGNOFF FAIL on the three stale pending rows alone. Cells take 743,400 um2, 53.2% of the core with the SRAMs, and static drop is 0.126% on VDD in the functional workload. The shift workload was run on P6 (``xtc_part-shift``, ``--only power,ir``): 43.8 mW and 0.094% of static drop on VDD, 0.088% on VSS.
+
+Run E4: E3 rebuilt
+------------------
+
+E4 is E3 rebuilt on a new machine from a clean checkout (``make xtc_part-views``, 8 threads for the flow, 4 for the ECO). It repeats E3 exactly: 72 cells added, moved or resized, 88,684 decaps and fill restored with 178 left out, 220 fill cells in the freed sites, setup +0.07 ns and hold +0.05 ns in the flow, and the same slack at sign-off as the table above. Its whole sign-off run, with the pending list now free of partition rows, is the partition's first full pass:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2647 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xtc_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Power is 38.31 mW and the static drop 1.51 mV (0.126%). Of the mutants, 28 of 30 were caught over all modules and 17 of 20 in control logic, with five survivors that the verification document explains. The run took 44 minutes on 6 threads.

@@ -206,3 +206,23 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router); 0 antenna nets
      - n/a
      - *Partition, clock tree and routing*
+   * - E4
+     - xtc_part
+     - E3 rebuilt from synthesis, GDS, sign-off
+     - +0.019 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 743,400
+     - *Partition, clock tree and routing*
+   * - T11
+     - xtc_top
+     - GDS, ECO, sign-off without DRC
+     - -1.449 (sign-off, shift); func -0.123
+     - -40.7 (shift, sign-off)
+     - -0.086 (sign-off)
+     - 0
+     - 0 (router, after the ECO)
+     - 719,520
+     - *Top, clock tree and routing*

@@ -200,3 +200,123 @@ The links of func mode at the slow corner, from the script's report:
 The direct links between partitions meet setup and hold. Hold misses lie on the top's stages into partitions 0 and 2 and on the control requests, which the top's flow repaired against the partition's views rather than the partitions' own trees.
 
 ``make stagger`` gives 23.4% at both corners (limit 25%): the busiest 2 ns window holds the top's 6,102 scan flops, clocked between 17.85 and 18.19 ns. ``make scan-shift-sim`` shifted a pattern through all 82 chains of the final netlists (partition chains of 311 to 312 flops, the top's of 339). ``make reset-sim`` found all 20 control outputs known through reset and 48 cycles after it. ``make bist-sim`` passed on all twelve SRAMs and found the injected stuck bit exactly in each of them.
+
+Run T11
+-------
+
+T11 rebuilt both levels on a new machine. The partition came out of ``make xtc_part-eco`` identical to E3 (72 cells added by the ECO, 88,684 decaps and fill restored, setup +0.07 ns and hold +0.05 ns in the flow), and its full sign-off run, in all four modes, ends in ``SIGNOFF PASS xtc_part: 29 passed``. The top carries five changes read from T10's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - T10 miss
+     - change
+   * - hold -4.20 ns on the partitions' ``scan_in`` in shift and capture
+     - the flow's constraints budget each partition's chains against its own group's scan clock, in phase and staggered, so that repair sees the hold that the two test modes see
+   * - setup -0.46 ns in shift mode on partition 3's ``ctl_rsp_valid``
+     - the control bus takes the response word in every cycle (RTL change after the freeze, listed in the specification)
+   * - fanout 32 at five gated clock roots
+     - after the tree, ``flow/xtc_top/clock_fanout.tcl`` splits any clock buffer with more than 8 sinks by location
+   * - static drop 1.92% and 2.01% (limit 0.8%)
+     - TopMetal2 straps of 24 um instead of 12, taps spread over the whole edge that each arm's straps reach, TopMetal1 straps of 5 um instead of 2.2 over the top's rows
+   * - hold, slew and load misses after routing
+     - an ECO stage on the routed top against sign-off's extracted parasitics (``flow/common/eco.tcl``, as for the partition)
+
+The grid change was chosen on a placed trial against the partition's placed abstract, with the drop solved by OpenROAD on each variant of the grid, uniform activity and 38.3 mW for each partition. The largest drop over the inner strips, away from the clock muxes, went from 38 mV (the grid of T10) to 18 mV with the wider straps and spread taps, and to 14 mV with the wider TopMetal1 straps as well. Metal5 straps over the rows were tried too, but the grid generator cannot join Metal1 rails to a layer that runs beside them and stopped (``PDN-0179 Unable to repair all channels``). The trial's absolute figures do not compare with sign-off's, which takes each instance's power from the bench's workload.
+
+To start the top while the partition was still routing, T11 was placed, clocked and routed against views written from the partition's global-routing database (``build/xtc_part/views_grt``, estimated parasitics, the same LEF as E3's), and its ECO, final report and sign-off use E3's routed views. Global routing ended with no overflow (Metal2 20.6%, Metal3 15.8%), and detailed routing on 8 threads took 92 minutes (13,026 violations after the first iteration, 2,090, 1,730, 44, 7, 7, then 0). After the tree the flow read setup -0.64 ns in shift mode and hold +0.05 ns, with 1,043 hold buffers.
+
+The ECO read setup -1.42 ns and hold -2.41 ns against E3's views and the extracted parasitics. Hold repair added 589 buffers, most of them on the partitions' ``scan_in``, whose repair after the tree had placed one delay cell each, and left -0.06 ns. 973 cells were added, moved or resized, both routing passes ended with 0 violations, and three antenna rounds left 0 nets over the ratio.
+
+The setup miss that the ECO could not repair lies on the shift-mode links out of the partitions:
+
+::
+
+   Startpoint: u_part_3 (rising edge-triggered flip-flop clocked by shift_clk3)
+   Endpoint: u_control_bus.response_word[198]$_DFF_P_ (clocked by shift_clk4)
+                   1.018    0.000   16.138 ^ u_part_3/clk (xtc_part)
+     2    0.261    1.639    3.977   20.115 ^ u_part_3/ctl_rsp_data[6] (xtc_part)
+     1    0.065    0.122    0.602   20.717 ^ place19564/X (sg13g2_buf_8)
+                                    -1.421   slack (VIOLATED)
+
+Each partition's clock pin is driven by its clock mux, an sg13g2_mux2_1 placed 18 um from the pin, and the routed views give the pin 0.16 pF (the placed abstract's tree-less 8.4 pF and the global-routing views' 0.03 pF misled the trial and the flow). The mux then delivers a slew of 1.02 ns at the slow corner, which adds about 1.2 ns to every clock-to-output arc of the view. A stronger mux cell or a buffer behind it changes the partitions' latency, on which the trunks' six extra stages were calibrated, so it is left for the next run.
+
+T11's sign-off run (``-D part_views=build/xtc_part/views``, everything but DRC, with the router's rule check in a run of its own) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - T10
+     - T11 after its ECO
+   * - setup, func and bist, slow
+     - -1.145 ns, 223 endpoints
+     - -0.123 ns, 2 endpoints (``u_capture.state[0]`` to the address of capture SRAM 3)
+   * - hold, func and bist, fast
+     - -0.157 ns, 112 endpoints
+     - -0.086 ns, 24 endpoints (the entry stage into partition 0's ``rin_data``)
+   * - setup, shift, slow
+     - -0.46 ns, 96 endpoints
+     - -1.449 ns, 133 endpoints (links out of the partitions, clock-pin slew)
+   * - hold, shift
+     - -4.20 ns slow, 66 endpoints on ``scan_in``
+     - pass
+   * - hold, capture, fast
+     - as in shift
+     - -0.060 ns, 15 endpoints (the entry stage into partition 0)
+   * - fanout
+     - 32 at five gated clock roots
+     - pass
+   * - slew and load
+     - 4.99 ns, 401.6 fF
+     - 5.69 ns and 866.9 fF on the ECO's hold chains
+   * - antennas
+     - 28 nets
+     - 0 nets
+   * - routing rules
+     - not finished in 30 minutes
+     - pass, 33 minutes on 2 threads
+   * - LVS, gate simulation (24 runs), crossings, grid, macros
+     - pass
+     - pass
+   * - static drop, func
+     - 1.92% VDD, 2.01% VSS
+     - 1.007% VDD, 0.914% VSS (12.1 and 11.0 mV at partition 2)
+   * - DRC
+     - killed for want of memory
+     - not run
+
+The hold repair of the ECO met the partitions' ``scan_in`` in shift mode but overshot. It sized for slew and load first and then put chains of up to eleven delay cells on each ``scan_in``, timing the new nets, which the extracted parasitics do not cover, by wire-load models (``EST-0027 no estimated parasitics. Using wire load models``). Routed, such a chain takes up to 17 ns at the slow corner, with 1x buffers and delay cells driving long wires, which is the slew and load miss above. Flat timing shows the overshoot, which the top's own run cannot, since it stops at the partitions' pins: the chains reach the chain heads later than the 20 ns bound of shift mode. The ECO should repair hold in smaller steps, with the new nets estimated from their placement, and size for slew and load after it.
+
+Flat timing, stagger and netlist simulations on E4 and T11
+-----------------------------------------------------------
+
+``make flat-timing`` on the final netlists of E4 and T11 and the parasitics of their sign-off runs (224,964 leaf instances, every driver annotated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - func, bist
+     - -2.908 (193)
+     - -0.234 (24)
+     - +2.154
+     - -0.139 (92)
+   * - shift
+     - -4.430 (374)
+     - +0.115
+     - +1.388
+     - +0.017
+   * - capture
+     - -4.430 (25)
+     - -0.133 (8)
+     - +5.594
+     - -0.106 (67)
+
+The setup misses at the slow corner are the ``scan_in`` chains above (``scan_in[6] -> u_part_0/ANTENNA_111/A``, arriving at 22.9 ns against a bound of 20 ns in func mode), and in shift mode also the direct links from partition 0 to 1 (-0.248 ns) and from 2 to 3 (-0.126 ns), whose launch side suffers the clock-pin slew. Hold misses are on the entry stage into partition 0 (-0.234 ns) and the control requests into partition 3 (-0.112 ns). ``make stagger`` gives 23.4% at both corners (limit 25%). ``make scan-shift-sim`` shifted all 82 chains (partition chains of 311 to 312 flops, the top's of 339), ``make reset-sim`` found all 20 control outputs known through reset and 48 cycles after it, and ``make bist-sim`` passed on all twelve SRAMs with the injected stuck bit found exactly in each.

@@ -26,3 +26,7 @@ export SKIP_REPORT_METRICS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(XTC_ROOT)/flow/xtc_top/final_report.tcl
+# The final report's own drop analysis takes 25 minutes on the L and feeds the grid from its own
+# guess of the sources, so it is left to sign-off, which feeds it from the five taps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

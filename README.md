@@ -4,11 +4,11 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of run T10 (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+The routed top of run T11 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. Both levels have been routed to GDS and run through `signoff` in all four modes (func, bist, shift, capture): the partition as run P6 and the top as run T10, which carries P6's partition. The open items, with their figures, are in `signoff/pending`; the largest are setup and hold at the top and across the levels, the top's IR drop and its antennas. The partition's ECO stage (run E3) then closed P6's setup, hold, slew and antenna misses, and its sign-off run passes 25 checks, DRC and LVS among them, and finds no miss in the other three, which it failed only on P6's pending rows, since removed; the top has not yet been built against it. See the table and `runs/`.
+The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T11, is routed against it and repaired by its own ECO stage; its sign-off run passes 19 checks, LVS, the grid and all 24 gate simulations among them, finds no antenna over the ratio, and the router's rule check of the whole L passes in a run of its own. Setup and hold, slew and load, and the static drop (1.0% against 0.8%) are open, and its DRC has not been run. The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
 
-The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test; the one made since, in the top's control bus, is listed in the specification.
 
 ## Targets and results
 
@@ -16,25 +16,25 @@ The RTL is frozen at commit 76ef80c, with the outlines of the partition and the 
 |---|---|---|---|
 | throughput | at most 64 cycles per tone | 64 | bench at c4588e4, workload run |
 | latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
-| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture (P6 before the ECO: -0.34 ns) | E3 at e764e88, signoff |
-| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow (P6: -0.03 ns) | E3 at e764e88, signoff |
-| setup at the slow corner, top | 8.4918 ns | func and bist -1.145 ns (223 endpoints), shift -0.46 ns (96) | T10 at 76ef80c, signoff |
-| hold, top | 0 at every corner | func -0.157 ns fast (112 endpoints); shift -4.20 ns slow at the partitions' scan_in (66) | T10 at 76ef80c, signoff |
-| flat timing across the levels | as the levels' limits | func setup -1.298 ns slow, hold -0.266 ns slow and -0.249 ns fast | flat-timing on P6 and T10 |
-| partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells), 53.1% in P6 | E3 at e764e88 |
-| top utilization over the L | 52% | 52.6% after routing; the frozen L is sized for 52.0% | T10 at 76ef80c |
-| channels between partitions | at most 40 um | 29.8 um | T10, floorplan check |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on P6 and T10 |
-| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops between 17.85 and 18.19 ns) | stagger on P6 and T10 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs) | bist-sim on P6 and T10 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on P6 and T10 |
-| coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | T10's sign-off run at 76ef80c, and in CI |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | T10's sign-off run at 76ef80c, and in CI |
-| static IR drop | at most 0.8% per level | partition 0.126% func (E3), 0.094% shift (P6); top 1.92% VDD and 2.01% VSS func, 2.07% VDD and 2.13% VSS shift | P6 and T10, signoff |
-| DRC, LVS | no error | partition 0 and pass (862 rules, density not checked); top LVS pass, DRC not finished (one deck was killed for want of memory) | E3 and T10, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.8 mW shift; top 201.5 mW func, 202.3 mW shift | P6 and T10, signoff |
-| antennas | ratio at most 200 | partition 0 nets (P6: 14), top 28 nets (up to 404) | E3 and T10, signoff |
-| router violations | 0 | partition 0, top 0 | P6, E3 and T10 |
+| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture (P6 before the ECO: -0.34 ns) | E4 at 0edbacc, signoff (SIGNOFF PASS) |
+| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow (P6: -0.03 ns) | E4 at 0edbacc, signoff |
+| setup at the slow corner, top | 8.4918 ns | func and bist -0.123 ns (2 endpoints), shift -1.449 ns (133); T10: -1.145 and -0.46 ns | T11 at 0edbacc, signoff after the ECO |
+| hold, top | 0 at every corner | func -0.086 ns fast (24 endpoints), capture -0.060 ns fast (15), shift met; T10: -0.157 and -4.20 ns | T11 at 0edbacc, signoff after the ECO |
+| flat timing across the levels | as the levels' limits | func setup -2.908 ns slow, shift -4.430 ns slow (the ECO's scan_in chains), func hold -0.234 ns slow and -0.139 ns fast | flat-timing on E4 and T11 |
+| partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells), 53.1% in P6 | E4 at 0edbacc |
+| top utilization over the L | 52% | 51.5% placed, 51.9% expected final (floorplan check); 719,520 um2 of cells after the ECO | T11 at 0edbacc |
+| channels between partitions | at most 40 um | 29.8 um | T11, floorplan check |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on E4 and T11 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T11 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs) | bist-sim on E4 and T11 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T11 |
+| coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 1.007% VDD and 0.914% VSS func (T10: 1.92% and 2.01%), shift TOPSHIFT | E4 and T11, signoff |
+| DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC not run on T11 (T10's was killed for want of memory) | E4 and T11, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 203.3 mW func | E4 and T11, signoff |
+| antennas | ratio at most 200 | partition 0 nets, top 0 nets (T10: 28) | E4 and T11, signoff |
+| router violations | 0 | partition 0, top 0, and the router's rule check of the whole L passes | E4 and T11 |
 
 ## Layout of the repository
 
@@ -69,7 +69,7 @@ The test command is `.ci/run`, which calls `make ci`: the model's tests, the ben
 | `make xtc_part-check xtc_top-check` | floorplan and scan checks |
 | `make xtc_part-early xtc_top-early` | early sign-off of constraints and taps |
 | `make xtc_part-final xtc_part-eco xtc_part-views` | partition: clock tree, routing, GDS, the ECO on the routed database, and its routed views for the top |
-| `make xtc_top-final` | top: clock tree, routing, GDS with the partitions merged |
+| `make xtc_top-final xtc_top-eco` | top: clock tree, routing, GDS with the partitions merged, and the ECO on the routed database against sign-off's parasitics |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels and both workloads, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, in `build/handoff` |
 | `make scan-shift-sim reset-sim bist-sim` | netlist simulations: every scan chain, four-state reset, memory BIST on all twelve SRAMs |
