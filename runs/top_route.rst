@@ -284,6 +284,9 @@ T11's sign-off run (``-D part_views=build/xtc_part/views``, everything but DRC, 
    * - static drop, func
      - 1.92% VDD, 2.01% VSS
      - 1.007% VDD, 0.914% VSS (12.1 and 11.0 mV at partition 2)
+   * - static drop, shift workload
+     - 2.07% VDD, 2.13% VSS
+     - 1.004% VDD, read from the run's solved voltage file; the VSS solution had not finished when these results were collected
    * - DRC
      - killed for want of memory
      - not run

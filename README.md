@@ -30,7 +30,7 @@ The RTL is frozen at commit 76ef80c, with the outlines of the partition and the 
 | reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T11 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 1.007% VDD and 0.914% VSS func (T10: 1.92% and 2.01%), shift TOPSHIFT | E4 and T11, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 1.007% VDD and 0.914% VSS func (T10: 1.92% and 2.01%), shift 1.004% VDD (VSS not yet solved; T10: 2.07% and 2.13%) | E4 and T11, signoff |
 | DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC not run on T11 (T10's was killed for want of memory) | E4 and T11, signoff |
 | power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 203.3 mW func | E4 and T11, signoff |
 | antennas | ratio at most 200 | partition 0 nets, top 0 nets (T10: 28) | E4 and T11, signoff |
