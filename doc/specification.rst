@@ -211,13 +211,13 @@ Clocks, resets and modes
      - ``scan_clk0`` to ``scan_clk4``, 20 ns, in phase, same uncertainty
      - ``scan_en`` 0, ``test_mode`` 1
 
-Each shift group has its own clock mux in the top, placed at the partition's clock pin (group 4 at the centroid of the top's own registers), selecting ``scan_clk`` g when ``test_mode`` is high. The scan clocks never run together with ``clk``.
+Each shift group has its own clock mux in the top, an sg13g2_mux2_2 placed at the partition's clock pin (group 4's at the centroid of the top's own registers), selecting ``scan_clk`` g when ``test_mode`` is high. In groups 0 to 3 the mux drives an sg13g2_buf_16 at the pin, since the pin carries 0.17 pF of the partition's own wire and root buffers, which an sg13g2_mux2_1 alone drove with 1.02 ns of slew and 0.87 ns of delay at the slow corner (run T11). The scan clocks never run together with ``clk``.
 
-The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip, with one sg13g2_buf_16 every 400 um. Every stage drives 400 um of wire, because a stage without wire scales differently across corners (0.09 against 0.17 ns at the slow corner, 0.04 against 0.10 ns at the fast), so a trunk shorter than its stage count runs up and down beside its port for the stages that its path does not need. Group 4's two trunks have the stage count of the longest path. The partitions' trunks have six stages more, which stand for the depth of group 4's tree less the partition's own (about 3.3 against 1.6 ns at the slow corner, 1.7 against 0.7 ns at the fast), so that the registers on both sides of every link see the edge together.
+The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip, with one sg13g2_buf_16 every 400 um. Every stage drives 400 um of wire, because a stage without wire scales differently across corners (0.09 against 0.17 ns at the slow corner, 0.04 against 0.10 ns at the fast), so a trunk shorter than its stage count runs up and down beside its port for the stages that its path does not need. All ten trunks have the stage count of the longest path, so that the registers on both sides of every link see the edge together: behind its mux input, group 4's mux and tree take about as long as a partition's mux, pin buffer and own tree. In run T11, before the pin buffers, the partitions' registers sat 2.43 ns (slow) and 0.97 ns (fast) behind their mux inputs against group 4's 2.24 and 0.92 ns, and six extra trunk stages made them 1.3 and 0.6 ns late.
 
-The clock tree is built below group 4's mux and its clock gates only. The tree builder gives each gate's output a tree of its own and joins the gate to the main tree early, so each gate then gets a chain of buffers ahead of its clock input that brings the mean arrival of its registers to that of the ungated ones. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm. Links between facing partitions cross a channel without rows: they get no repair buffer and no antenna diode, since both ends are registered at the partitions' pins and the wire is about 30 um long.
+The clock tree is built below group 4's mux and its clock gates only. The tree builder gives each gate's output a tree of its own and joins the gate to the main tree early, so each gate then gets a chain of buffers ahead of its clock input that brings the mean arrival of its registers to that of the ungated ones. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm. Links between facing partitions cross a channel without rows: they get no repair buffer and no antenna diode, since both ends are registered at the partitions' pins and the wire is about 30 um long. Every other partition output gets an sg13g2_buf_4 at its pin at placement. The partition's port registers drive their pins directly, which in run T11 gave up to 263 fF of the top's wire, 1.65 ns of slew and 4.0 ns from the clock pin, and the resizer cannot rebuffer a net that a block drives (``RSZ-0075``).
 
-In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one, so that placement puts these registers at their partitions. These links are never repaired for hold against the offset, since the offset itself gives them 4 ns. The response registers take the partition's response data in every cycle and are read only in the cycle after a handshake, so that ``ctl_rsp_valid`` drives no data enable.
+In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one. Timing-driven placement still left the registers that feed partition 0 a mean 1.4 mm from its pins, so after global placement every top register that drives a partition input is moved to that pin, and the repair buffers between them are removed (run T12). These links are never repaired for hold against the offset, since the offset itself gives them 4 ns. The response registers take the partition's response data in every cycle and are read only in the cycle after a handshake, so that ``ctl_rsp_valid`` drives no data enable.
 
 ``rst_n`` is timed as an asynchronous input at both levels: its paths are bounded to one period (``set_max_delay`` from the port, clock latency ignored, no hold check), so that a release reaches the top's and all four partitions' synchronizers in the same cycle. The partition's timing views are characterized in functional mode (``test_mode`` 0), because in test mode ``rst_n`` bypasses the synchronizer and fans out to every flop, a 3.6 ns arc that exists only at the scan clocks' 20 ns.
 
@@ -253,9 +253,11 @@ The die is an L inside a square of 4762.6 x 4766.6 um whose northeast quarter (2
 
 The square's side follows from the arm length, and the notch from the area of the L: (4 partitions, 4 SRAMs and the expected final cells of the top) over 52% gives the L's core area (``scripts/floorplan_top.py``). The top's expected cells are its synthesized and scan-twin area, 513,776 um2, times 1.363 for the tree, the hold buffers, the antenna diodes and repair. The factor is the one measured on the routed top of run T10 (700,048 um2 of cells): the first plan's 1.175 left that run at 52.6% of the L. With it the frozen L keeps its 4762.56 x 4766.58 um bounding box, its arms grow to 2470.08 and 2468.34 um of core, and the notch shrinks to 2272.32 x 2275.56 um of core. The frozen die covers 17,530,323 um2, of which 17,326,671 um2 are core.
 
-Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from three taps a rail on the west edge, north-south straps over the west arm fed from two taps a rail on the north edge, joined to the partitions' TopMetal1 pins. These five taps a rail are the power sources of the IR-drop check.
+Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from three taps a rail on the west edge, north-south straps over the west arm fed from buses along the north edge with two taps a rail, joined to the partitions' TopMetal1 pins. These five taps a rail are the power sources of the IR-drop check.
 
 The grid is sized from the drop that it must carry. A partition draws about 32 mA at 38 mW, and the west taps feed partitions 0 and 1 over up to 3.8 mm of east-west straps, so the straps are 24 um wide at a pitch of 75.6 um a rail (0.60 ohm/mm a strap at 0.0145 ohm/sq, 64% of TopMetal2 where both rails run, under the kit's 70% density limit and below the 30 um width at which TopMetal2 needs slits). The taps are spread over the whole length of the edge that each arm's straps reach, the inner strips' included. Over the top's own rows TopMetal1 straps of 5 um under every TopMetal2 strap position carry the current between the two directions and up the inner strips, and the Metal1 rails join them. With the 12 um straps, taps over the partitions' width alone and 2.2 um TopMetal1 straps of run T10, the drop was 1.9% against 0.8%.
+
+Over the west arm the top's TopMetal1 straps run under its TopMetal2 straps, and the partitions' 2.2 um TopMetal1 straps are the only other path across, so each north-south strap is fed from its own end. With one tap on each of two straps (run T11) the cells beside the taps already saw 0.88% and partition 2 1.01%. Buses along the north edge therefore feed every strap: two 28 um bars of VDD on the edge and two of VSS inside them, 5 um apart, each bar below the 30 um at which TopMetal2 needs slits. The VDD straps end 5 um short of the VSS bars, and their TopMetal1 straps carry them under the bars to the VDD bars. VSS reaches the edge through a 24 um finger at each of its two north taps, one over the partitions' centre line and one at the strip's east end. The VDD bars are cut 5 um clear of the fingers, and VDD's two north taps sit at the middle of the two long pieces. In a trial on a copy of T11's routed database with its grid redrawn so, OpenROAD's drop analysis with T11's per-instance power and the new taps gave 0.61% on VDD and 0.57% on VSS, worst at partition 2, where T11's sign-off run read 1.007% and 0.914%.
 
 RTL freeze
 ----------

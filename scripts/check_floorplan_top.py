@@ -338,12 +338,17 @@ def main():
                     straps[name].append(box)
     split = numbers(plan["supply"])[3] * dbu
     inner_x = numbers(plan["core_notch"])[0] * dbu
+    # the west arm's only east-west TopMetal2 is its north buses, whose bars the plan lists
+    bars = re.findall(r"\{(?:VDD|VSS) [\d.]+ ([\d.]+) [\d.]+ [\d.]+\}", plan.get("north_bus", ""))
+    bus_y = min(float(y) for y in bars) * dbu if bars else float("inf")
     east_west = [b for n in straps for b in straps[n] if b.getDX() > b.getDY()]
     north_south = [b for n in straps for b in straps[n] if b.getDY() > b.getDX()]
-    directions = (all(b.yMax() <= split or b.xMin() >= inner_x for b in east_west)
+    buses = [b for b in east_west if b.yMin() >= bus_y and b.xMax() <= inner_x]
+    directions = (all(b.yMax() <= split or b.xMin() >= inner_x or b in buses for b in east_west)
                   and all(b.yMin() >= split and b.xMax() <= inner_x for b in north_south))
-    verdict("supply layer", bool(east_west) and bool(north_south) and directions,
-            f"TopMetal2: {len(east_west)} east-west straps over the south arm, {len(north_south)} north-south over the west arm")
+    verdict("supply layer", bool(east_west) and bool(north_south) and bool(buses) and directions,
+            f"TopMetal2: {len(east_west) - len(buses)} east-west straps over the south arm, {len(north_south)} "
+            f"north-south over the west arm, {len(buses)} bars of the north buses")
 
     joined = []
     for group, partition in sorted(partitions.items()):

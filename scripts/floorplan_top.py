@@ -96,8 +96,9 @@ def main():
                         help="from the notch's south edge down to the capture SRAMs' pin edge, um")
     parser.add_argument("--supply-width", type=float, default=24.0, help="TopMetal2 strap width, um")
     parser.add_argument("--supply-pitch", type=float, default=75.6, help="TopMetal2 and TopMetal1 pitch per net, um")
+    parser.add_argument("--bus-width", type=float, default=28.0,
+                        help="TopMetal2 bars of the north buses, um; TopMetal2 needs slits above 30 um")
     parser.add_argument("--taps-west", type=int, default=3)
-    parser.add_argument("--taps-north", type=int, default=2)
     parser.add_argument("--output-mk", required=True)
     parser.add_argument("--output-tcl", required=True)
     args = parser.parse_args()
@@ -193,21 +194,53 @@ def main():
     if not east_west or not north_south:
         sys.exit("floorplan_top: no room for TopMetal2 straps")
 
+    # A tap on one north-south strap fed half of the west arm through that strap alone (run T11: 0.88%
+    # beside the tap). Buses along the north edge feed every strap instead: two bars of VDD on the
+    # edge, two of VSS inside them, each below the width at which TopMetal2 needs slits. The VDD
+    # straps end short of the VSS bars and are carried under them by their TopMetal1 straps. VSS
+    # reaches the edge through a finger at each of its taps, one over the partitions' centre line
+    # and one at the strip's east end, and the VDD bars are cut around the fingers, with VDD's taps
+    # at the middle of the two long pieces.
+    bar = args.bus_width
+    gap = 5.0
+    bus_x2 = notch_x - 5.0
+
+    def bar_rows(top):
+        return [(top - k * (bar + gap) - bar, top - k * (bar + gap)) for k in range(2)]
+
+    vdd_rows = bar_rows(die_y)
+    vss_rows = bar_rows(vdd_rows[-1][0] - gap)
+    strap_end = {"VDD": vss_rows[-1][0] - gap, "VSS": vss_rows[0][1]}
+    if strap_end["VDD"] < partitions[3][1] + part_long + 10.0:
+        sys.exit("floorplan_top: the north buses reach partition 3")
+    vdd_north = [c for c, n in north_south if n == "VDD"]
+    vss_north = [c for c, n in north_south if n == "VSS"]
+    finger_x = sorted([min(vss_north, key=lambda c: abs(c - (x0 + part_short / 2))), vss_north[-1]])
+    finger_half = width / 2 + gap
+    cuts = [0.0] + [e for c in finger_x for e in (c - finger_half, c + finger_half)] + [bus_x2]
+    # a piece of VDD bar joins the grid only through the straps under it
+    pieces = [(cuts[k], cuts[k + 1]) for k in range(0, len(cuts), 2)
+              if any(cuts[k] < c - width / 2 and c + width / 2 < cuts[k + 1] for c in vdd_north)]
+    long_pieces = sorted(sorted(pieces, key=lambda p: p[1] - p[0])[-2:])
+    vdd_tap_x = [min(vdd_north, key=lambda c: abs(c - (a + b) / 2)) for a, b in long_pieces]
+    buses = [("VDD", a, y1, b, y2) for y1, y2 in vdd_rows for a, b in pieces]
+    buses += [("VSS", 0.0, y1, bus_x2, y2) for y1, y2 in vss_rows]
+    buses += [("VSS", c - width / 2, vss_rows[0][1], c + width / 2, die_y) for c in finger_x]
+
     def spread(items, count):
         step = len(items) / count
         return [items[int(step * (k + 0.5))] for k in range(count)]
 
-    # taps spread over every strap that reaches the west or the north edge, the inner strips' included
+    # west taps spread over every east-west strap that reaches the west edge, the inner strip's included
     taps = []
     for rail in ("VDD", "VSS"):
         west = [(0.0, yc) for yc, n, start in east_west if n == rail and start == 0.0]
-        north = [(xc, die_y) for xc, n in north_south if n == rail]
-        if len(west) < args.taps_west or len(north) < args.taps_north:
-            sys.exit(f"floorplan_top: too few {rail} straps reach the west and north edges")
+        if len(west) < args.taps_west:
+            sys.exit(f"floorplan_top: too few {rail} straps reach the west edge")
         for xt, yt in spread(west, args.taps_west):
             taps.append((rail, round(xt + 1.0, 3), yt))
-        for xt, yt in spread(north, args.taps_north):
-            taps.append((rail, xt, round(yt - 1.0, 3)))
+        for xt in (vdd_tap_x if rail == "VDD" else finger_x):
+            taps.append((rail, xt, round(die_y - 1.0, 3)))
 
     die = [(0, 0), (die_x, 0), (die_x, die_notch_y), (die_notch_x, die_notch_y), (die_notch_x, die_y), (0, die_y)]
     core = [(x0, y0), (x1, y0), (x1, notch_y), (notch_x, notch_y), (notch_x, y1), (x0, y1)]
@@ -248,8 +281,10 @@ def main():
     tcl.append(f"set ::floorplan(end,west) {{{partitions[3][1] + part_long:.3f} {y1:.3f}}}")
     tcl.append(f"set ::floorplan(supply) {{{width:g} {pitch:g} {tm1_offset:g} {split_y:.3f}}}")
     tcl.append("set ::floorplan(east_west) {" + " ".join(f"{{{yc} {n} {s:.3f} {die_x:.3f}}}" for yc, n, s in east_west) + "}")
-    tcl.append("set ::floorplan(north_south) {" + " ".join(f"{{{xc} {n} {split_y + 5.0:.3f} {die_y:.3f}}}"
+    tcl.append("set ::floorplan(north_south) {" + " ".join(f"{{{xc} {n} {split_y + 5.0:.3f} {strap_end[n]:.3f}}}"
                                                          for xc, n in north_south) + "}")
+    tcl.append("set ::floorplan(north_bus) {" + " ".join(f"{{{n} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}"
+                                                       for n, x1, y1, x2, y2 in buses) + "}")
     tcl.append("set ::floorplan(taps) {" + " ".join(f"{{{r} {xt:.3f} {yt:.3f}}}" for r, xt, yt in taps) + "}")
     with open(args.output_tcl, "w") as out:
         out.write("\n".join(tcl) + "\n")

@@ -30,3 +30,14 @@ delete_clock [all_clocks]
 # repair can drop a buffer over a partition, far from a row, and this stage has no DETAIL_PLACEMENT_ARGS
 set ::env(DETAIL_PLACEMENT_ARGS) "-max_displacement {1500 250}"
 source $::env(XTC_ROOT)/flow/common/post_cts.tcl
+
+# A hold buffer drives the wire that it was dropped on, and after routing some on the partitions'
+# scan inputs had up to 3.6 ns of slew (run T11). Slew and load are repaired once more, then hold.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators

@@ -139,10 +139,11 @@ foreach group {0 1 2 3 4} {
     set stages [expr {max($stages, int(ceil($length / $step)))}]
   }
 }
-# A partition's registers sit 1.64 ns (slow) and 0.72 ns (fast) behind its mux, whose output drives
-# the partition's clock pin. Group 4's tree adds 3.3 and 1.7 ns behind its own, so the partitions'
-# trunks carry six more stages of 0.17 and 0.10 ns, which is 0.12 ns late at the slow corner and
-# 0.06 ns early at the fast.
+# The partitions' trunks carry six stages more than group 4's, which stand for group 4's deeper tree.
+# In T11's extracted sign-off run the partitions' registers sat 0.73 ns after the top's on average at
+# the slow corner, and the buffer at each clock pin takes about as much off (the mux 0.87 ns down to
+# 0.3, the partition's own tree 0.2 ns faster on a sharp edge). With equal trunks, run T12's placed
+# estimate put the partitions' registers 1.4 ns (slow) and 0.9 ns (fast) ahead of the top's.
 set partition_stages [expr {$stages + 6}]
 foreach group {0 1 2 3 4} {
   set mux [xtc_mux $group]

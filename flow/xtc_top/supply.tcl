@@ -1,8 +1,9 @@
 source $::env(XTC_FLOORPLAN)
 
-# TopMetal2: east-west straps over the south arm, north-south straps over the west arm. pdngen lays
-# a layer only in its preferred direction and joins nothing that crosses it the other way, so the
-# straps, their vias down to TopMetal1 and the taps are drawn here.
+# TopMetal2: east-west straps over the south arm, north-south straps over the west arm and a bus of
+# each rail along the north edge. pdngen lays a layer only in its preferred direction and joins
+# nothing that crosses it the other way, so the straps, their vias down to TopMetal1 and the taps
+# are drawn here.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,6 +21,10 @@ foreach strap $::floorplan(east_west) {
   set y [expr {round($y * $dbu)}]
   odb::dbSBox_create [xtc_swire $net] $top_metal2 [expr {round($x1 * $dbu)}] [expr {$y - $half_width}] \
     [expr {round($x2 * $dbu)}] [expr {$y + $half_width}] STRIPE
+}
+foreach bus $::floorplan(north_bus) {
+  lassign $bus net x1 y1 x2 y2
+  odb::dbSBox_create [xtc_swire $net] $top_metal2 {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }] STRIPE
 }
 foreach strap $::floorplan(north_south) {
   lassign $strap x net y1 y2

@@ -43,8 +43,13 @@ proc xtc_fix_cell {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-# each group's clock mux sits outside its partition's clock pin, group 4's at the clock port
+# Each group's clock mux sits outside its partition's clock pin, group 4's at the clock port.
+# A partition's clock pin is 0.17 pF of its own wire and two root buffers, which an sg13g2_mux2_1
+# drove with 1.02 ns of slew and 0.87 ns of delay at the slow corner (run T11), 1.3 ns later than the
+# top's registers. The muxes are twice as strong, and each partition's pin gets a buffer of its own.
 set clearance [expr {round(14 * $dbu)}]
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_2]
+set pin_buffer sg13g2_buf_16
 for {set group 0} {$group < 5} {incr group} {
   set muxes {}
   foreach inst [$block getInsts] {
@@ -56,6 +61,7 @@ for {set group 0} {$group < 5} {incr group} {
     utl::error FLW 951 "[llength $muxes] cells for clock mux $group"
   }
   set mux [lindex $muxes 0]
+  $mux swapMaster $mux_master
 
   if {$group < 4} {
     set partition [$block findInst u_part_$group]
@@ -74,6 +80,24 @@ for {set group 0} {$group < 5} {incr group} {
     set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
     set x [$pin xMin]
     set y [expr {[$pin yMax] + $clearance}]
+  }
+  if {$group < 4} {
+    # the buffer takes the mux's place at the pin and the mux stands one clearance further out
+    set clock_net [get_nets -of_objects [get_pins [$mux getName]/X]]
+    insert_buffer -buffer_cell $pin_buffer -net $clock_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_pin_buffer_$group
+    set buffer ""
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $mux} {
+        set buffer [$iterm getInst]
+      }
+    }
+    xtc_fix_cell $buffer $x $y
+    if {$to_north <= $to_east} {
+      set y [expr {$y + $clearance}]
+    } else {
+      set x [expr {$x + $clearance}]
+    }
   }
   xtc_fix_cell $mux $x $y
   utl::info FLW 952 "clock mux $group at [expr {[lindex [$mux getLocation] 0] / double($dbu)}] [expr {[lindex [$mux getLocation] 1] / double($dbu)}]"
