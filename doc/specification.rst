@@ -213,7 +213,7 @@ Clocks, resets and modes
 
 Each shift group has its own clock mux in the top, an sg13g2_mux2_2 placed at the partition's clock pin (group 4's at the centroid of the top's own registers), selecting ``scan_clk`` g when ``test_mode`` is high. In groups 0 to 3 the mux drives an sg13g2_buf_16 at the pin, since the pin carries 0.17 pF of the partition's own wire and root buffers, which an sg13g2_mux2_1 alone drove with 1.02 ns of slew and 0.87 ns of delay at the slow corner (run T11). The scan clocks never run together with ``clk``.
 
-The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip, with one sg13g2_buf_16 every 400 um. Every stage drives 400 um of wire, because a stage without wire scales differently across corners (0.09 against 0.17 ns at the slow corner, 0.04 against 0.10 ns at the fast), so a trunk shorter than its stage count runs up and down beside its port for the stages that its path does not need. All ten trunks have the stage count of the longest path, so that the registers on both sides of every link see the edge together: behind its mux input, group 4's mux and tree take about as long as a partition's mux, pin buffer and own tree. In run T11, before the pin buffers, the partitions' registers sat 2.43 ns (slow) and 0.97 ns (fast) behind their mux inputs against group 4's 2.24 and 0.92 ns, and six extra trunk stages made them 1.3 and 0.6 ns late.
+The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip, with one sg13g2_buf_16 every 400 um. Every stage drives 400 um of wire, because a stage without wire scales differently across corners (0.09 against 0.17 ns at the slow corner, 0.04 against 0.10 ns at the fast), so a trunk shorter than its stage count runs up and down beside its port for the stages that its path does not need. Group 4's two trunks have the stage count of the longest path. The partitions' trunks have six stages more, which stand for the depth of group 4's tree less the partition's own, so that the registers on both sides of every link see the edge together. In run T11's extracted sign-off run, before the pin buffers, the partitions' registers sat 0.73 ns after the top's on average at the slow corner, and the pin buffer takes about as much off (the mux from 0.87 to 0.3 ns, the partition's own tree 0.2 ns faster on a sharp edge). With equal trunks, the placed estimate of run T12 put the partitions' registers 1.4 ns (slow) and 0.9 ns (fast) ahead of the top's.
 
 The clock tree is built below group 4's mux and its clock gates only. The tree builder gives each gate's output a tree of its own and joins the gate to the main tree early, so each gate then gets a chain of buffers ahead of its clock input that brings the mean arrival of its registers to that of the ungated ones. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm. Links between facing partitions cross a channel without rows: they get no repair buffer and no antenna diode, since both ends are registered at the partitions' pins and the wire is about 30 um long. Every other partition output gets an sg13g2_buf_4 at its pin at placement. The partition's port registers drive their pins directly, which in run T11 gave up to 263 fF of the top's wire, 1.65 ns of slew and 4.0 ns from the clock pin, and the resizer cannot rebuffer a net that a block drives (``RSZ-0075``).
 
