@@ -6,6 +6,7 @@
 # loads next. Partition outputs are captured next to their pins already.
 set block [ord::get_db_block]
 set moved 0
+set followed 0
 set unbuffered {}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "xtc_part"} continue
@@ -36,6 +37,17 @@ foreach partition [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     $register setLocation $x $y
     incr moved
+    # An enable register's data input comes from a mux that also takes its output. Left behind, the
+    # mux doubles the long wires per bit (T12: 11,363 global-route overflows beside partition 0).
+    set data [[$register findITerm D] getNet]
+    if {$data ne "NULL" && [llength [$data getITerms]] == 2} {
+      foreach other [$data getITerms] {
+        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isSequential]} {
+          [$other getInst] setLocation $x $y
+          incr followed
+        }
+      }
+    }
   }
 }
 # an empty list would strip every buffer of the design
@@ -43,4 +55,4 @@ set unbuffered [lsort -unique $unbuffered]
 if {[llength $unbuffered] > 0} {
   remove_buffers {*}$unbuffered
 }
-utl::info FLW 958 "$moved registers moved to the partition inputs that they drive, [llength $unbuffered] buffers between them removed"
+utl::info FLW 958 "$moved registers moved to the partition inputs that they drive with $followed cells at their data inputs, [llength $unbuffered] buffers between them removed"
