@@ -38,8 +38,7 @@ $(eval $(call xtc_top_inputs,floorplan,scripts/floorplan_top.py flow/xtc_top/con
   $(addprefix constraints/xtc_top/,flow.sdc clocks_core.sdc clocks_scan.sdc boundary.sdc ports_data.sdc) \
   flow/common/scan_replace.tcl \
   $(addprefix flow/xtc_top/,floorplan.tcl tapcell.tcl pdn.tcl supply.tcl tracks.tcl fastroute.tcl)))
-$(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk $(addprefix flow/xtc_top/,post_global_place.tcl pin_registers.tcl \
-  scan_stitch.tcl detail_place.tcl)))
+$(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stitch.tcl flow/xtc_top/detail_place.tcl))
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
 $(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_fanout.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
 $(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))

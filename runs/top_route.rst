@@ -323,3 +323,34 @@ Flat timing, stagger and netlist simulations on E4 and T11
      - -0.106 (67)
 
 The setup misses at the slow corner are the ``scan_in`` chains above (``scan_in[6] -> u_part_0/ANTENNA_111/A``, arriving at 22.9 ns against a bound of 20 ns in func mode), and in shift mode also the direct links from partition 0 to 1 (-0.248 ns) and from 2 to 3 (-0.126 ns), whose launch side suffers the clock-pin slew. Hold misses are on the entry stage into partition 0 (-0.234 ns) and the control requests into partition 3 (-0.112 ns). ``make stagger`` gives 23.4% at both corners (limit 25%). ``make scan-shift-sim`` shifted all 82 chains (partition chains of 311 to 312 flops, the top's of 339), ``make reset-sim`` found all 20 control outputs known through reset and 48 cycles after it, and ``make bist-sim`` passed on all twelve SRAMs with the injected stuck bit found exactly in each.
+
+Run T12
+-------
+
+T12 rebuilds the top from synthesis against the partition's routed views (``build/xtc_part/views``, run E4), as ``make signoff`` does, with the changes that T11's reports called for. The partition is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - T11 finding
+     - change
+   * - each partition's clock pin (0.17 pF) driven by an sg13g2_mux2_1: 1.02 ns of slew, 0.87 ns of delay at the slow corner
+     - the five muxes are sg13g2_mux2_2, and in groups 0 to 3 the mux drives an sg13g2_buf_16 at the pin (``flow/xtc_top/tapcell.tcl``)
+   * - the partitions' port registers drive the top's wires directly (up to 263 fF, a 4.0 ns arc), and the resizer cannot rebuffer them (``RSZ-0075 makeBufferedNet failed for driver u_part_3/ctl_rsp_data[6]``)
+     - an sg13g2_buf_4 at every partition output that leaves for the top, 619 in all (``flow/xtc_top/detail_place.tcl``)
+   * - hold buffers from the repair after the tree drove routed wires with up to 3.6 ns of slew
+     - slew and load repaired again after the tree's hold repair, then hold once more (``flow/xtc_top/post_cts.tcl``)
+   * - static drop 1.007% (VDD) and 0.914% (VSS) at partition 2; the cells beside the north taps already at 0.88%
+     - north supply buses with VSS fingers to the edge (specification, section Floorplan)
+
+The grid change was chosen on a copy of T11's routed database with its grid redrawn by a scratch script, solved by OpenROAD's ``analyze_power_grid`` with T11's per-instance power and the new taps. One 40 um bus of each rail read 0.57% on VDD, one of 28 um 0.56% on VDD and 0.54% on VSS with VSS's taps inside the edge, and the grid as built (two 28 um bars a rail, VSS reaching the edge through fingers) 0.61% on VDD and 0.57% on VSS. The 40 um bus was dropped because TopMetal2 needs slits above 30 um, and the inner taps because the chip grid can only reach a tap on the edge. These trial figures are not sign-off's.
+
+With the pin buffers the partitions' trunks were first given no extra stages. The tree's repair then stopped at -1.0 ns of setup on ``u_part_0/ctl_rsp_ready``, a shift-mode link from group 4 into partition 0 (4 ns), and its hold repair put 2,329 buffers in, with delay cells on the links out of partition 3. Two causes were read from that database:
+
+- The registers that feed partition 0 stood a mean 1.4 mm from its pins, behind the placer's own repair buffers, since timing-driven placement weighs their other loads as much. A hook after global placement moved every top register that drives a partition input to its pin and removed the buffers between them (605 registers, 476 buffers).
+- The partitions' registers were early. With equal trunks the placed estimate gave partition pins at 3.2 ns and the top's registers at a mean of 5.9 ns (slow; 1.8 and 3.3 ns fast). On T11's database the same estimate reads the top's registers 0.8 ns later than its extracted parasitics do and the partition pins 0.6 ns later, so the six extra trunk stages stay: the clock pin buffer takes off about what T11 was late.
+
+With six extra stages the estimate puts the partitions' registers about 0.3 ns (slow) and 0.2 ns (fast) ahead of the top's mean, and the tree's repair ended at -0.29 ns of setup and +0.05 ns of hold with 1,409 and 122 hold buffers. Global routing of that database then overflowed: 11,363 overflows (Metal3 6,859, Metal2 3,041), in the end strip east of partition 0 and along the partitions' north edges. Each moved register had left its enable mux behind, so every bit of the entry stage ran two long wires, data in and the register's output back to the mux. With the mux moved along, global routing still overflowed at the same place (20,000 markers at its 20th extra iteration): 601 of the 605 registers also feed other logic of their stage (``u_part_0/ctl_req_data[0] -> _17341_ B`` and so on), which stays behind, so every bit still runs two long wires. The hook was removed, and the links from group 4 into partition 0 keep their long wires until the RTL gives them registers of their own.
+
+T12 was then placed and clocked again without the hook.

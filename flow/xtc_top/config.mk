@@ -47,7 +47,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(XTC_ROOT)/flow/xtc_top/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(XTC_ROOT)/flow/xtc_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(XTC_ROOT)/flow/xtc_top/detail_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
