@@ -8,6 +8,8 @@ The routed top of run T11 after its ECO (signal routing on Metal3 to TopMetal1):
 
 The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T11, is routed against it and repaired by its own ECO stage; its sign-off run passes 19 checks, LVS, the grid and all 24 gate simulations among them, finds no antenna over the ratio, and the router's rule check of the whole L passes in a run of its own. Setup and hold, slew and load, and the static drop (1.0% against 0.8%) are open, and its DRC has not been run. The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
 
+The top's flow has changed since T11 (run T12, not yet routed): a buffer at each partition's clock pin behind a stronger clock mux, a buffer at every partition output that leaves for the top, a second slew and hold repair after the tree, and supply buses along the north edge, which brought the drop to 0.61% and 0.57% in a trial on T11's database. The figures below are still T11's.
+
 The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test; the one made since, in the top's control bus, is listed in the specification.
 
 ## Targets and results
