@@ -226,3 +226,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, after the ECO)
      - 719,520
      - *Top, clock tree and routing*
+   * - T12
+     - xtc_top
+     - global route (detailed route not finished)
+     - -0.35 (flow, all modes, after the tree)
+     - -2.31 (flow, after the tree)
+     - +0.05 (flow)
+     - 0
+     - not routed
+     - not read
+     - *Top, clock tree and routing*

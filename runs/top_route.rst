@@ -354,3 +354,29 @@ With the pin buffers the partitions' trunks were first given no extra stages. Th
 With six extra stages the estimate puts the partitions' registers about 0.3 ns (slow) and 0.2 ns (fast) ahead of the top's mean, and the tree's repair ended at -0.29 ns of setup and +0.05 ns of hold with 1,409 and 122 hold buffers. Global routing of that database then overflowed: 11,363 overflows (Metal3 6,859, Metal2 3,041), in the end strip east of partition 0 and along the partitions' north edges. Each moved register had left its enable mux behind, so every bit of the entry stage ran two long wires, data in and the register's output back to the mux. With the mux moved along, global routing still overflowed at the same place (20,000 markers at its 20th extra iteration): 601 of the 605 registers also feed other logic of their stage (``u_part_0/ctl_req_data[0] -> _17341_ B`` and so on), which stays behind, so every bit still runs two long wires. The hook was removed, and the links from group 4 into partition 0 keep their long wires until the RTL gives them registers of their own.
 
 T12 was then placed and clocked again without the hook.
+
+Placed and clocked again without the hook, T12 has 619 output buffers at the partitions' pins and 20-stage trunks to the partitions (14 to group 4). The tree's repair ended at -0.35 ns of setup and +0.05 ns of hold over all four modes' relations, with 1,046 and 53 hold buffers (T11: 1,043), and global routing ended with no overflow (Metal2 21.1%, Metal3 16.5%; T11: 20.6% and 15.8%). On the clocked database, with placement parasitics at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11 sign-off (extracted)
+     - T12 after the tree (estimated)
+   * - slew at the partitions' clock pins
+     - 1.02 ns
+     - 0.085 ns
+   * - shift setup, partition 3 into group 4 (exit stage, control responses)
+     - -1.449 ns
+     - -0.46 ns
+   * - shift setup, group 4 into partition 0 (``ctl_rsp_ready``, ``rin_data``)
+     - met
+     - -0.13 ns
+   * - func setup, ``clk``
+     - -0.123 ns
+     - +0.06 ns
+   * - partitions' clock pins against the top's registers (func, mean arrival)
+     - pins 4.1 ns, top 4.9 ns
+     - pins 4.3 ns, top 5.9 ns (fast: 2.4 and 3.3 ns)
+
+Each partition's own tree adds 1.15 to 1.52 ns behind its pin at the slow corner and 0.54 to 0.73 ns at the fast one (its routed netlist and parasitics, sharp edge at the pin), so on this estimate the partitions' registers lead the top's mean by about 0.3 and 0.2 ns. Detailed routing was started on 8 threads and did not finish before this record was written. Its ECO, the sign-off runs and the project's own checks on T12 are still to be run, so every sign-off figure in ``signoff/pending`` and the README is still T11's.
