@@ -379,4 +379,4 @@ Placed and clocked again without the hook, T12 has 619 output buffers at the par
      - pins 4.1 ns, top 4.9 ns
      - pins 4.3 ns, top 5.9 ns (fast: 2.4 and 3.3 ns)
 
-Each partition's own tree adds 1.15 to 1.52 ns behind its pin at the slow corner and 0.54 to 0.73 ns at the fast one (its routed netlist and parasitics, sharp edge at the pin), so on this estimate the partitions' registers lead the top's mean by about 0.3 and 0.2 ns. Detailed routing was started on 8 threads and did not finish before this record was written. Its ECO, the sign-off runs and the project's own checks on T12 are still to be run, so every sign-off figure in ``signoff/pending`` and the README is still T11's.
+Each partition's own tree adds 1.15 to 1.52 ns behind its pin at the slow corner and 0.54 to 0.73 ns at the fast one (its routed netlist and parasitics, sharp edge at the pin), so on this estimate the partitions' registers lead the top's mean by about 0.3 and 0.2 ns. Detailed routing was started on 8 threads and was stopped in its third iteration, with about 2,150 violations left (T11 had 2,090 at the same point and finished clean). Its ECO, the sign-off runs and the project's own checks on T12 are still to be run, so every sign-off figure in ``signoff/pending`` and the README is still T11's.
