@@ -257,7 +257,7 @@ Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the 
 
 The grid is sized from the drop that it must carry. A partition draws about 32 mA at 38 mW, and the west taps feed partitions 0 and 1 over up to 3.8 mm of east-west straps, so the straps are 24 um wide at a pitch of 75.6 um a rail (0.60 ohm/mm a strap at 0.0145 ohm/sq, 64% of TopMetal2 where both rails run, under the kit's 70% density limit and below the 30 um width at which TopMetal2 needs slits). The taps are spread over the whole length of the edge that each arm's straps reach, the inner strips' included. Over the top's own rows TopMetal1 straps of 5 um under every TopMetal2 strap position carry the current between the two directions and up the inner strips, and the Metal1 rails join them. With the 12 um straps, taps over the partitions' width alone and 2.2 um TopMetal1 straps of run T10, the drop was 1.9% against 0.8%.
 
-Over the west arm the top's TopMetal1 straps run under its TopMetal2 straps, and the partitions' 2.2 um TopMetal1 straps are the only other path across, so each north-south strap is fed from its own end. With one tap on each of two straps (run T11) the cells beside the taps already saw 0.88% and partition 2 1.01%. Buses along the north edge therefore feed every strap: two 28 um bars of VDD on the edge and two of VSS inside them, 5 um apart, each bar below the 30 um at which TopMetal2 needs slits. The VDD straps end 5 um short of the VSS bars, and their TopMetal1 straps carry them under the bars to the VDD bars. VSS reaches the edge through a 24 um finger at each of its two north taps, one over the partitions' centre line and one at the strip's east end. The VDD bars are cut 5 um clear of the fingers, and VDD's two north taps sit at the middle of the two long pieces. In a trial on a copy of T11's routed database with its grid redrawn so, OpenROAD's drop analysis with T11's per-instance power and the new taps gave 0.61% on VDD and 0.57% on VSS, worst at partition 2, where T11's sign-off run read 1.007% and 0.914%.
+Over the west arm the top's TopMetal1 straps run under its TopMetal2 straps, and the partitions' 2.2 um TopMetal1 straps are the only other path across, so each north-south strap is fed from its own end. With one tap on each of two straps (run T11) the cells beside the taps already saw 0.88% and partition 2 1.01%. Buses along the north edge therefore feed every strap: two 28 um bars of VDD on the edge and two of VSS inside them, 5 um apart, each bar below the 30 um at which TopMetal2 needs slits. The VDD straps end 5 um short of the VSS bars, and their TopMetal1 straps carry them under the bars to the VDD bars. VSS reaches the edge through a 24 um finger at each of its two north taps, one over the partitions' centre line and one at the strip's east end. The VDD bars are cut 5 um clear of the fingers, and VDD's two north taps sit at the middle of the two long pieces. In a trial on a copy of T11's routed database with its grid redrawn so, OpenROAD's drop analysis with T11's per-instance power and the new taps gave 0.61% on VDD and 0.57% on VSS, worst at partition 2, where T11's sign-off run read 1.007% and 0.914%. The sign-off run of the routed top of run T12, built so, reads 0.70% on VDD and 0.63% on VSS in the functional workload, worst at partition 2's supply pins.
 
 RTL freeze
 ----------

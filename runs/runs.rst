@@ -228,11 +228,21 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - *Top, clock tree and routing*
    * - T12
      - xtc_top
-     - global route (detailed route not finished)
-     - -0.35 (flow, all modes, after the tree)
+     - GDS, ECO, sign-off
+     - -0.444 (sign-off, shift); func +0.267
+     - -4.755 (shift, sign-off)
+     - -0.027 (sign-off)
+     - 0
+     - 0 (router, after the ECO)
+     - 716,759
+     - *Top, clock tree and routing*
+   * - T13
+     - xtc_top
+     - global route
+     - -0.52 (global-route estimate, flow SDC); -0.35 after the tree
      - -2.31 (flow, after the tree)
-     - +0.05 (flow)
+     - -0.02 (global-route estimate)
      - 0
      - not routed
-     - not read
+     - 626,166 (placed)
      - *Top, clock tree and routing*

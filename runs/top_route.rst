@@ -379,4 +379,133 @@ Placed and clocked again without the hook, T12 has 619 output buffers at the par
      - pins 4.1 ns, top 4.9 ns
      - pins 4.3 ns, top 5.9 ns (fast: 2.4 and 3.3 ns)
 
-Each partition's own tree adds 1.15 to 1.52 ns behind its pin at the slow corner and 0.54 to 0.73 ns at the fast one (its routed netlist and parasitics, sharp edge at the pin), so on this estimate the partitions' registers lead the top's mean by about 0.3 and 0.2 ns. Detailed routing was started on 8 threads and was stopped in its third iteration, with about 2,150 violations left (T11 had 2,090 at the same point and finished clean). Its ECO, the sign-off runs and the project's own checks on T12 are still to be run, so every sign-off figure in ``signoff/pending`` and the README is still T11's.
+Each partition's own tree adds 1.15 to 1.52 ns behind its pin at the slow corner and 0.54 to 0.73 ns at the fast one (its routed netlist and parasitics, sharp edge at the pin), so on this estimate the partitions' registers lead the top's mean by about 0.3 and 0.2 ns. A first detailed route was stopped in its third iteration to land the flow changes. The second ran to the end on 8 threads in 76 minutes (4,708 mm of wire, 238,940 vias) and left 30 nets over the antenna ratio, which the ECO cleared.
+
+ECO and sign-off
+~~~~~~~~~~~~~~~~
+
+The ECO read sign-off's extracted parasitics of the routed database:
+
+.. code-block:: text
+
+   worst slack max -0.48
+   worst slack min -1.53
+   xtc_diode_298/A                         2.51    3.22   -0.71 (VIOLATED)
+   [INFO RSZ-0038] Inserted 57 buffers in 82 nets.
+       final |       0 |     158 |        0 |      0 |    64 |    +0.0% |   -0.370 | ...
+   [INFO RSZ-0032] Inserted 198 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The sign-off run of the top after the ECO (``signoff run signoff/xtc_top.toml``, partition views of run E4) gives, per mode and corner, the worst slack in ns and the number of failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+     - T11 (worst miss)
+   * - func, bist
+     - +0.267
+     - +2.635
+     - +0.186
+     - +0.063
+     - -0.027 (5)
+     - setup -0.123, hold -0.086
+   * - shift
+     - -0.444 (32)
+     - +1.683
+     - +0.186
+     - +0.074
+     - +0.011
+     - setup -1.449
+   * - capture
+     - +3.892
+     - +8.849
+     - +0.186
+     - +0.074
+     - +0.011
+     - hold -0.060
+
+The clock-pin buffer took the partitions' clock-pin slew from 1.02 to 0.086 ns, and with it the func setup miss and the shift misses on the direct links 0 to 1 and 2 to 3 and on the control responses. What is left:
+
+- Shift setup, partition 3 into the exit stage (32 endpoints). ``u_part_3/rout_data[13]`` leaves the partition 2.81 ns after its clock pin, and the exit stage's enable and select logic (``_22261_`` sg13g2_o21ai_1, 0.55 ns, then a nand2 and another o21ai) takes 1.3 ns before the register within the 4 ns between the two groups' edges. The partition's output arc is its own and only a register of the top's with no logic before it can meet the window. The ECO's resizing took -0.477 ns to -0.370 ns.
+- Hold at the fast corner, the entry stage into partition 0's ``rin_data`` (5 endpoints, at most 0.027 ns), which the ECO left at -0.02 ns against its 0.05 ns margin.
+- Slew and load on 29 pins (6.31 ns at ``xtc_diode_310/A``, 939 fF at ``wire23745/X``), on the scan nets into partition 0 and on four pins of capture SRAMs 2 and 3. The scan ports stand on the south edge of the corner square and partition 0's scan pins face the strip 4 mm away, so the repair's buffers fall over partition 1, where no row is, and the legalizer moves them back to the corner square's edge (``wire23745`` sg13g2_buf_1 at (1422, 975) drives ``u_part_0/scan_in[9]`` at (4400, 1296)). The ECO's own repair made it worse, from 3.22 ns to 6.31 ns, because its new buffers were moved the same way (largest move 1,384 um).
+
+T12 after its ECO has 716,759 um2 of cells, 52.1% of the L placed and 52.5% expected final. The floorplan check on the routed database fails one target: group 4's two trunks end 181 um from its mux (``trunk_clk_22522`` at (1968.0, 2657.3), the mux at (2066.9, 2740.5)), since detailed placement after the tree's repair moved cells by up to 715 um in that dense area. Placed, the check passes.
+
+The project's own checks on T12 and E4: ``make scan-shift-sim`` shifted all 82 chains, ``make reset-sim`` found all 20 control outputs known, ``make bist-sim`` passed 13 runs with each injected bit found in its SRAM, and ``make stagger`` gives 23.4% at both corners. ``make flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+   * - func, bist
+     - -0.796 (95)
+     - +0.141
+     - +2.302
+     - -0.058 (50)
+   * - shift
+     - -2.186 (170)
+     - +0.141
+     - +1.652
+     - -0.020 (9)
+   * - capture
+     - -2.186 (7)
+     - +0.141
+     - +6.264
+     - -0.051 (26)
+
+The setup misses of func and capture are the slow scan nets above (``scan_in[9] -> u_part_0/...value[12]$_DFF_P_/SCD`` and, in func mode, the 20 ns bound on ``scan_in`` to a diode inside partition 0). In shift mode the flat session also reads the links with the partitions' netlists in place of their views: partition 3 to the exit stage -0.739 ns, control responses -0.352 ns, partitions 0 to 1 and 2 to 3 -0.133 ns each, control requests -0.130 ns and the entry stage -0.011 ns. The hold misses are on the entry stage into partition 0 and the control requests into partitions 1 and 3.
+
+The top's DRC ran for the first time. A first attempt on T11's GDS with the kit's extra rules was stopped after 20 minutes, when its six extra decks held 38 GB beside T12's detailed routing, and a second without them found nothing in the front-end and well decks before it was stopped for T12's own run. The sign-off configuration of the top now leaves the extra rules out (``decks.extra_rules = false``), as a release run of a block of over 10,000 cells does. On T12 the main decks took about 55 minutes and broke two rules, both of TopVia2:
+
+.. code-block:: text
+
+   fail rule/TV2.a: 1490 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 µm' at (2404.10, 4679.93) ...
+   fail rule/TV2.b: 1928 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (2404.10, 4686.30) ...
+
+Every marker lies under the two VSS bars of the north bus (y 4639.8 to 4699.1 um). The north-south VSS straps run up to the top of the upper bar, and ``flow/xtc_top/supply.tcl`` lays TopVia2 arrays over every overlap of a TopMetal1 shape with a TopMetal2 shape of its rail, so each TopMetal1 strap under a bar got one set of arrays for the strap and another for the bar, tiled from different origins. On the floorplan database 224 pairs of VSS arrays overlap, all in that band, and none of VDD's, whose straps end short of the VSS bars.
+
+Run T13, placement to global route
+----------------------------------
+
+T13 takes the two layout faults of T12 back to the stages that made them and was run as far as global routing, in a build of its own from T12's synthesis and floorplan inputs.
+
+- ``flow/xtc_top/supply.tcl``: a north-south strap that runs into a bus of its own rail gets no TopVia2 arrays where it overlaps the bus, so the bus's arrays are the only ones there. The floorplan database has 14,253 arrays against T12's 14,317, and no two arrays of a rail overlap (T12: 224 pairs of VSS, y 4639.8 to 4692.7 um).
+- ``flow/xtc_top/detail_place.tcl``: before the partitions' outputs are buffered, each of the 128 partition scan nets loses the repair buffers between its partition pin and its port (or the port's own buffer) and gets sg13g2_buf_4 every 500 um on a path through the strip's corner, the path that the clock trunks take (``FLW-0959 128 partition scan nets buffered through the strip, 293 repair buffers removed``).
+
+On the placed databases, the longest distance that one driver of a partition scan net spans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T12
+     - T13
+   * - longest span, all 128 nets
+     - 4,365 um (``u_part_0/scan_in[4]``)
+     - 1,276 um (``u_part_2/scan_in[15]``)
+   * - median of each net's longest span
+     - 2,440 um
+     - 509 um
+   * - worst hold at global route (flow SDC, global-routing parasitics, slow corner)
+     - -1.57 ns (``u_part_0/scan_in[5]``, scan_clk0)
+     - -0.02 ns
+   * - worst setup at global route
+     - -0.79 ns
+     - -0.52 ns
+   * - global-route overflow
+     - 0
+     - 0 (Metal2 20.6%, Metal3 16.6%)
+
+T12's scan nets into partition 0 were so slow at the tree's hold repair that they met hold there and missed it by 1.57 ns once the router's wires replaced the placement estimate, which is why its ECO put long delay chains on them. The tree's repair of T13 ended at -0.35 ns of setup, as T12's, on the shift-mode exit stage, and at +0.05 ns of hold with 1,130 hold buffers (T12: 1,099). T13 places 626,166 um2 of cells, 51.6% of the L, 52.0% expected final, and the floorplan check passes every target on its placed database, the clock muxes included; ``make xtc_top-early`` passes. The slew at the scan pins is not judged at global route: on T12 the same estimate showed no slew over the limit where the extracted sign-off run found 6.31 ns. T13's detailed routing, ECO and sign-off are still to be run; the shift-mode exit stage needs a register of the top's with no logic before it, which is an RTL change.

@@ -16,6 +16,11 @@ synth = "build/xtc_top/results/ihp-sg13g2/xtc_top/base/1_2_yosys.v"
 odb = "build/xtc_top/results/ihp-sg13g2/xtc_top/$variant/6_final.odb"
 gds = "build/xtc_top/results/ihp-sg13g2/xtc_top/$variant/6_final.gds"
 
+# The kit's extra rules on the whole L held 38 GB after 20 minutes and were stopped before they ended;
+# they are left out as a release run of a block over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]

@@ -4,11 +4,13 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of run T11 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+The routed top of run T12 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T11, is routed against it and repaired by its own ECO stage; its sign-off run passes 19 checks, LVS, the grid and all 24 gate simulations among them, finds no antenna over the ratio, and the router's rule check of the whole L passes in a run of its own. Setup and hold, slew and load, and the static drop (1.0% against 0.8%) are open, and its DRC has not been run. The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
+The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T12, is routed against it and repaired by its own ECO stage. Its sign-off run passes func, bist and capture setup and every hold check but one at every corner, LVS, the grid and all 24 gate simulations, and finds no antenna over the ratio; its router's rule check of the whole L had not ended when these results were collected. Open are shift setup into the exit stage (-0.444 ns), five hold endpoints at the fast corner (-0.027 ns), slew and load on the scan nets into partition 0, and DRC, whose 3,418 markers all lie under the VSS bars of the north supply bus, where two sets of TopVia2 arrays overlap. The static drop meets its 0.8% in the functional workload (0.70% on VDD, 0.63% on VSS). The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
 
-The top's flow has changed since T11 (run T12, not yet routed): a buffer at each partition's clock pin behind a stronger clock mux, a buffer at every partition output that leaves for the top, a second slew and hold repair after the tree, and supply buses along the north edge, which brought the drop to 0.61% and 0.57% in a trial on T11's database. The figures below are still T11's.
+The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
+
+The top's flow has changed since T12 (run T13, taken to global routing only): the partitions' scan nets are buffered along the strip instead of over the partitions, which took the worst hold at global route from -1.57 to -0.02 ns, and a strap that runs into the north supply bus no longer gets TopVia2 arrays of its own under the bus, which removes the overlapping arrays behind the DRC markers. The figures below are T12's.
 
 The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test; the one made since, in the top's control bus, is listed in the specification.
 
@@ -20,23 +22,23 @@ The RTL is frozen at commit 76ef80c, with the outlines of the partition and the 
 | latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
 | setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture (P6 before the ECO: -0.34 ns) | E4 at 0edbacc, signoff (SIGNOFF PASS) |
 | hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow (P6: -0.03 ns) | E4 at 0edbacc, signoff |
-| setup at the slow corner, top | 8.4918 ns | func and bist -0.123 ns (2 endpoints), shift -1.449 ns (133); T10: -1.145 and -0.46 ns | T11 at 0edbacc, signoff after the ECO |
-| hold, top | 0 at every corner | func -0.086 ns fast (24 endpoints), capture -0.060 ns fast (15), shift met; T10: -0.157 and -4.20 ns | T11 at 0edbacc, signoff after the ECO |
-| flat timing across the levels | as the levels' limits | func setup -2.908 ns slow, shift -4.430 ns slow (the ECO's scan_in chains), func hold -0.234 ns slow and -0.139 ns fast | flat-timing on E4 and T11 |
+| setup at the slow corner, top | 8.4918 ns | func and bist +0.267 ns, capture +3.892 ns, shift -0.444 ns (32 endpoints, partition 3 into the exit stage); T11: -0.123 and -1.449 ns | T12 at 86cd0a7, signoff after the ECO |
+| hold, top | 0 at every corner | func and bist -0.027 ns fast (5 endpoints, entry stage into partition 0), shift and capture +0.011 ns fast, +0.186 ns slow in every mode; T11: -0.086 and -0.060 ns | T12 at 86cd0a7, signoff after the ECO |
+| flat timing across the levels | as the levels' limits | setup -0.796 ns func and -2.186 ns shift and capture at the slow corner (the scan nets into partition 0), shift links down to -0.739 ns (partition 3 to the exit stage); hold met at the slow corner, -0.058 ns func, -0.020 ns shift and -0.051 ns capture at the fast one; T11: -2.908, -4.430 and -0.234 ns | flat-timing on E4 and T12 |
 | partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells), 53.1% in P6 | E4 at 0edbacc |
-| top utilization over the L | 52% | 51.5% placed, 51.9% expected final (floorplan check); 719,520 um2 of cells after the ECO | T11 at 0edbacc |
-| channels between partitions | at most 40 um | 29.8 um | T11, floorplan check |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on E4 and T11 |
-| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T11 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs) | bist-sim on E4 and T11 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T11 |
+| top utilization over the L | 52% | 52.1% after the ECO, 52.5% expected final (floorplan check on the routed database); 716,759 um2 of cells | T12 at 86cd0a7 |
+| channels between partitions | at most 40 um | 29.8 um | T12, floorplan check |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on E4 and T12 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T12 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs) | bist-sim on E4 and T12 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T12 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 1.007% VDD and 0.914% VSS func (T10: 1.92% and 2.01%), shift 1.004% VDD (VSS not yet solved; T10: 2.07% and 2.13%) | E4 and T11, signoff |
-| DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC not run on T11 (T10's was killed for want of memory) | E4 and T11, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 203.3 mW func | E4 and T11, signoff |
-| antennas | ratio at most 200 | partition 0 nets, top 0 nets (T10: 28) | E4 and T11, signoff |
-| router violations | 0 | partition 0, top 0, and the router's rule check of the whole L passes | E4 and T11 |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.63% VSS func (T11: 1.007% and 0.914%), shift 0.70% VDD, VSS not solved yet | E4 and T12, signoff |
+| DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC 3,418 markers of TopVia2 width and space (TV2.a, TV2.b) under the north VSS bars, the kit's extra rules left out | E4 and T12, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.2 mW shift (T12), 203.3 mW func (T11) | E4, T11 and T12, signoff |
+| antennas | ratio at most 200 | partition 0 nets, top 0 nets (T10: 28) | E4 and T12, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO, and the router's rule check of the whole L still running on T12 when these results were collected (T11: pass) | E4 and T12 |
 
 ## Layout of the repository
 
