@@ -34,6 +34,7 @@ foreach strap $::floorplan(north_south) {
 }
 
 # TopVia2 arrays, one per cut count, as large as an overlap of at most 20 um allows
+global tile
 set tile [expr {20 * $dbu}]
 proc xtc_via2 {columns rows {cut 900} {cut_pitch 1960} {enclosure 500}} {
   set block [ord::get_db_block]
@@ -66,7 +67,27 @@ proc xtc_cuts {length {cut 900} {cut_pitch 1960} {enclosure 500}} {
   expr {($length - 2 * $enclosure - $cut) / $cut_pitch + 1}
 }
 
+# arrays over an overlap of TopMetal1 and TopMetal2, in tiles of at most 20 um
+proc xtc_via_tiles {net x1 y1 x2 y2} {
+  global tile vias
+  for {set tx $x1} {$tx < $x2} {incr tx $tile} {
+    set tx2 [expr {min($tx + $tile, $x2)}]
+    set columns [xtc_cuts [expr {$tx2 - $tx}]]
+    if {$columns < 1} continue
+    for {set ty $y1} {$ty < $y2} {incr ty $tile} {
+      set ty2 [expr {min($ty + $tile, $y2)}]
+      set rows [xtc_cuts [expr {$ty2 - $ty}]]
+      if {$rows < 1} continue
+      set x [expr {($tx + $tx2) / 2 / 5 * 5}]
+      set y [expr {($ty + $ty2) / 2 / 5 * 5}]
+      odb::dbSBox_create [xtc_swire $net] [xtc_via2 $columns $rows] $x $y STRIPE
+      incr vias
+    }
+  }
+}
+
 # every TopMetal1 shape of a rail, the partitions' supply pins included, against its TopMetal2 straps
+global tile vias
 set vias 0
 foreach net {VDD VSS} {
   set lower {}
@@ -96,6 +117,17 @@ foreach net {VDD VSS} {
     }
   }
 
+  # A strap that runs into its rail's bus gets its vias from the bus alone. Two arrays over the same
+  # TopMetal1 shape, tiled from different origins, broke TopVia2's width and space rules 3,418 times
+  # in run T12.
+  set bars {}
+  foreach bus $::floorplan(north_bus) {
+    lassign $bus bus_net bx1 by1 bx2 by2
+    if {$bus_net eq $net} {
+      lappend bars [lmap value [list $bx1 $by1 $bx2 $by2] { expr {round($value * $dbu)} }]
+    }
+  }
+
   foreach a $lower {
     lassign $a ax1 ay1 ax2 ay2
     foreach b $upper {
@@ -105,19 +137,28 @@ foreach net {VDD VSS} {
       set y1 [expr {max($ay1, $by1)}]
       set y2 [expr {min($ay2, $by2)}]
       if {[xtc_cuts [expr {$x2 - $x1}]] < 1 || [xtc_cuts [expr {$y2 - $y1}]] < 1} continue
-      for {set tx $x1} {$tx < $x2} {incr tx $tile} {
-        set tx2 [expr {min($tx + $tile, $x2)}]
-        set columns [xtc_cuts [expr {$tx2 - $tx}]]
-        if {$columns < 1} continue
-        for {set ty $y1} {$ty < $y2} {incr ty $tile} {
-          set ty2 [expr {min($ty + $tile, $y2)}]
-          set rows [xtc_cuts [expr {$ty2 - $ty}]]
-          if {$rows < 1} continue
-          set x [expr {($tx + $tx2) / 2 / 5 * 5}]
-          set y [expr {($ty + $ty2) / 2 / 5 * 5}]
-          odb::dbSBox_create [xtc_swire $net] [xtc_via2 $columns $rows] $x $y STRIPE
-          incr vias
+      set spans [list [list $y1 $y2]]
+      if {$b ni $bars} {
+        foreach bar $bars {
+          lassign $bar cx1 cy1 cx2 cy2
+          if {$cx1 > $x1 || $cx2 < $x2} continue
+          set clipped {}
+          foreach span $spans {
+            lassign $span sy1 sy2
+            if {$cy2 <= $sy1 || $cy1 >= $sy2} {
+              lappend clipped $span
+              continue
+            }
+            if {$cy1 > $sy1} { lappend clipped [list $sy1 $cy1] }
+            if {$cy2 < $sy2} { lappend clipped [list $cy2 $sy2] }
+          }
+          set spans $clipped
         }
+      }
+      foreach span $spans {
+        lassign $span y1 y2
+        if {[xtc_cuts [expr {$y2 - $y1}]] < 1} continue
+        xtc_via_tiles $net $x1 $y1 $x2 $y2
       }
     }
   }
