@@ -17,16 +17,16 @@ xtc_part,wire_length_um,2.83683e+06
 xtc_part-shift,power_mw,43.8802
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
-xtc_top,cell_area_um2,719518
+xtc_top,cell_area_um2,716759
 xtc_top,core_area_um2,2.24975e+07
 xtc_top,die_area_um2,2.27011e+07
-xtc_top,excepted_endpoints,702
+xtc_top,excepted_endpoints,548
 xtc_top,exceptions,14
-xtc_top,hold_slack_ns,-0.086344
+xtc_top,hold_slack_ns,-0.026895
 xtc_top,max_delays_ns,28.4918
 xtc_top,period_ns,8.4918
-xtc_top,power_mw,201.537
-xtc_top,setup_slack_ns,-1.44899
+xtc_top,power_mw,224.961
+xtc_top,setup_slack_ns,-0.444002
 xtc_top,synth_cells,21861
-xtc_top,timed_endpoints,55350
-xtc_top,wire_length_um,4.67348e+06
+xtc_top,timed_endpoints,55384
+xtc_top,wire_length_um,4.70757e+06
