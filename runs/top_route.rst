@@ -467,7 +467,7 @@ The project's own checks on T12 and E4: ``make scan-shift-sim`` shifted all 82 c
 
 The setup misses of func and capture are the slow scan nets above (``scan_in[9] -> u_part_0/...value[12]$_DFF_P_/SCD`` and, in func mode, the 20 ns bound on ``scan_in`` to a diode inside partition 0). In shift mode the flat session also reads the links with the partitions' netlists in place of their views: partition 3 to the exit stage -0.739 ns, control responses -0.352 ns, partitions 0 to 1 and 2 to 3 -0.133 ns each, control requests -0.130 ns and the entry stage -0.011 ns. The hold misses are on the entry stage into partition 0 and the control requests into partitions 1 and 3.
 
-The static drop is 0.70% on VDD and 0.63% on VSS in the functional workload (T11: 1.007% and 0.914%) and the same in the shift workload (``signoff/xtc_top-shift.toml`` with ``--only parasitics,power,ir``, 225.2 mW), worst at partition 2's supply pins, against 0.8%. The shift run's first VSS solution was stopped by the machine running out of memory beside the top's DRC, and the figures are from a second run. LVS passes. The router's rule check of the whole L had not ended when these results were collected.
+The static drop is 0.70% on VDD and 0.63% on VSS in the functional workload (T11: 1.007% and 0.914%) and the same in the shift workload (``signoff/xtc_top-shift.toml`` with ``--only parasitics,power,ir``, 225.2 mW), worst at partition 2's supply pins, against 0.8%. The shift run's first VSS solution was stopped by the machine running out of memory beside the top's DRC, and the figures are from a second run. LVS passes, and the router's rule check of the whole L passes (6 of 6 items, 2 h 55 min into the run). The run's verdict is ``SIGNOFF FAIL xtc_top: 25 passed; failed: ir, levels; open: drc, slack, electrical``: ir failed only because its pending row from T11 had nothing left to cover, and levels because the partition's shift-workload run of E4 failed its record check (``runs/signoff.csv has no row for xtc_part-shift``).
 
 The top's DRC ran for the first time. A first attempt on T11's GDS with the kit's extra rules was stopped after 20 minutes, when its six extra decks held 38 GB beside T12's detailed routing, and a second without them found nothing in the front-end and well decks before it was stopped for T12's own run. The sign-off configuration of the top now leaves the extra rules out (``decks.extra_rules = false``), as a release run of a block of over 10,000 cells does. On T12 the main decks took about 55 minutes and broke two rules, both of TopVia2:
 

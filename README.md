@@ -6,7 +6,7 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 The routed top of run T12 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
-The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T12, is routed against it and repaired by its own ECO stage. Its sign-off run passes func, bist and capture setup and every hold check but one at every corner, LVS, the grid and all 24 gate simulations, and finds no antenna over the ratio; its router's rule check of the whole L had not ended when these results were collected. Open are shift setup into the exit stage (-0.444 ns), five hold endpoints at the fast corner (-0.027 ns), slew and load on the scan nets into partition 0, and DRC, whose 3,418 markers all lie under the VSS bars of the north supply bus, where two sets of TopVia2 arrays overlap. The static drop meets its 0.8% in both workloads (0.70% on VDD, 0.63% on VSS, functional and shift alike). The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
+The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T12, is routed against it and repaired by its own ECO stage. Its sign-off run passes func, bist and capture setup and every hold check but one at every corner, LVS, the grid, the router's rule check of the whole L and all 24 gate simulations, and finds no antenna over the ratio. Its level check fails because the partition's shift-workload run has no row in `runs/signoff.csv`. Open are shift setup into the exit stage (-0.444 ns), five hold endpoints at the fast corner (-0.027 ns), slew and load on the scan nets into partition 0, and DRC, whose 3,418 markers all lie under the VSS bars of the north supply bus, where two sets of TopVia2 arrays overlap. The static drop meets its 0.8% in both workloads (0.70% on VDD, 0.63% on VSS, functional and shift alike). The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
 
 The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
 
@@ -36,9 +36,9 @@ The RTL is frozen at commit 76ef80c, with the outlines of the partition and the 
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
 | static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.63% VSS func (T11: 1.007% and 0.914%), shift 0.70% VDD and 0.63% VSS (T11: 1.004% VDD) | E4 and T12, signoff |
 | DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC 3,418 markers of TopVia2 width and space (TV2.a, TV2.b) under the north VSS bars, the kit's extra rules left out | E4 and T12, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.2 mW shift (T12), 203.3 mW func (T11) | E4, T11 and T12, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.0 mW func, 225.2 mW shift | E4 and T12, signoff |
 | antennas | ratio at most 200 | partition 0 nets, top 0 nets (T10: 28) | E4 and T12, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO, and the router's rule check of the whole L still running on T12 when these results were collected (T11: pass) | E4 and T12 |
+| router violations | 0 | partition 0, top 0 after the ECO, and the router's rule check of the whole L passes | E4 and T12 |
 
 ## Layout of the repository
 
