@@ -49,10 +49,6 @@ modes = ["func", "bist"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
-[[timing.macro_pin]]
-name = ["u_sram_*.g_512x64.u_macro/A_DOUT*"]
-reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a value in farads written in picofarads; its load tables run to 0.064 pF"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
