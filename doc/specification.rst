@@ -217,7 +217,7 @@ The top drives each mux input through a trunk of its own, from the clock port on
 
 The clock tree is built below group 4's mux and its clock gates only. The tree builder gives each gate's output a tree of its own and joins the gate to the main tree early, so each gate then gets a chain of buffers ahead of its clock input that brings the mean arrival of its registers to that of the ungated ones. A trunk has a single sink, and left to the tree builder it ran unbuffered for up to 4 mm. Links between facing partitions cross a channel without rows: they get no repair buffer and no antenna diode, since both ends are registered at the partitions' pins and the wire is about 30 um long. Every other partition output gets an sg13g2_buf_4 at its pin at placement. The partition's port registers drive their pins directly, which in run T11 gave up to 263 fF of the top's wire, 1.65 ns of slew and 4.0 ns from the clock pin, and the resizer cannot rebuffer a net that a block drives (``RSZ-0075``).
 
-In shift mode a path between two shift groups is timed between offset clocks: a link into the next group (group g to g+1, and group 4 to group 0) has 4 ns less the 0.6 ns uncertainty. Every such link starts and ends at a register placed at the partition's pin, with no logic between. The top's control bus therefore keeps one set of request, ready and response registers for each partition, and the flow's constraints carry the shift relation beside the functional one. Timing-driven placement still leaves the registers that feed partition 0 a mean 1.4 mm from its pins, because each of them also feeds other logic of its stage. Moving them to the pins after placement doubled the long wires per bit and overflowed global routing (run T12), so these links need registers of their own, which is an RTL change that is still open. These links are never repaired for hold against the offset, since the offset itself gives them 4 ns. The response registers take the partition's response data in every cycle and are read only in the cycle after a handshake, so that ``ctl_rsp_valid`` drives no data enable.
+In shift mode every scan flop loads SCD, so a functional path from one shift group into a flop of another group carries nothing that is sampled. The kit's scan flops check D without a condition on SCE, so a timer still sees these paths between offset clocks, with 4 ns less the 0.6 ns uncertainty for a link into the next group (group g to g+1, and group 4 to group 0). In run T12's sign-off they were the only shift misses: partition 3 into the exit stage at -0.444 ns, and read flat, -0.739 ns there, -0.352 ns on the control responses and -0.133 ns on the links from partition 0 to 1 and 2 to 3. A plain register at partition 3's outputs would have met the first, but the links between facing partitions are registered at both pins already. The shift constraints therefore give exactly these paths, from another group's clock into a partition's ring and control inputs and into the D inputs of the top's flops, one scan period more for setup, and keep their hold check at the default edge. Chains stay inside their groups, so every scan path keeps its single-cycle checks. The scan shift simulation on the final netlists drives the partitions' ring and control ports with a pattern of their own, new every nanosecond, and every chain must still shift its own pattern (*Yenisei-XTC verification*, section Netlist simulations). In capture the clocks are in phase and these paths are timed as in func, over the 20 ns period. Each partition keeps its own request, ready and response registers in the top, and the response registers take the partition's response data in every cycle and are read only in the cycle after a handshake, so that ``ctl_rsp_valid`` drives no data enable.
 
 ``rst_n`` is timed as an asynchronous input at both levels: its paths are bounded to one period (``set_max_delay`` from the port, clock latency ignored, no hold check), so that a release reaches the top's and all four partitions' synchronizers in the same cycle. The partition's timing views are characterized in functional mode (``test_mode`` 0), because in test mode ``rst_n`` bypasses the synchronizer and fans out to every flop, a 3.6 ns arc that exists only at the scan clocks' 20 ns.
 

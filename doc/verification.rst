@@ -146,7 +146,7 @@ Three checks that ``signoff`` does not make run on the final netlists, with the 
      - check
    * - ``scan-shift-sim``
      - Verilator
-     - ``test_mode``, ``scan_en`` and ``rst_n`` high, ``clk`` stopped, the five scan clocks at 50 MHz with group g's edge at 4g ns. Each ``scan_in`` bit gets its own LFSR sequence for twice the longest chain plus 256 periods. Over the last 256 periods every ``scan_out`` bit must repeat its own ``scan_in`` sequence, not inverted, delayed by exactly the length that the flow logged when it stitched the chain (messages FLW-0912 and FLW-0962). The chains of each group must together hold every flip-flop of their level.
+     - ``test_mode``, ``scan_en`` and ``rst_n`` high, ``clk`` stopped, the five scan clocks at 50 MHz with group g's edge at 4g ns. Each ``scan_in`` bit gets its own LFSR sequence for twice the longest chain plus 256 periods. Over the last 256 periods every ``scan_out`` bit must repeat its own ``scan_in`` sequence, not inverted, delayed by exactly the length that the flow logged when it stitched the chain (messages FLW-0912 and FLW-0962). The chains of each group must together hold every flip-flop of their level. While the chains shift, the partitions' ring and control ports, which carry every functional path between two shift groups, are forced with a pattern of their own that changes every nanosecond, so a flop that sampled its D input would break its chain. The shift constraints relax exactly these paths, and this is the check behind them. With ``+sample_d``, which holds partition 0's ``scan_en`` low, the 16 chains of group 0 break and the other 66 pass (T12 netlists with E4).
    * - ``reset-sim``
      - Icarus Verilog, four-state
      - Functional mode, every flip-flop starting at X, ``rst_n`` low for the specification's minimum of 4 cycles. The top's ``tin_ready``, ``tout_valid``, ``cin_ready`` and ``cout_valid`` and each partition's ``rin_ready``, ``rout_valid``, ``ctl_req_ready`` and ``ctl_rsp_valid`` at its pins are sampled at every falling edge of ``clk`` in reset and for 48 cycles after it, and none may be X or Z. ``scan_out`` is counted but not judged, because in functional mode it shows the last flip-flop of each chain, which may hold data that no reset clears.
@@ -161,9 +161,9 @@ Three checks that ``signoff`` does not make run on the final netlists, with the 
    * - make variable
      - default
    * - ``SIM_TOP_NETLIST``
-     - ``build/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.v``
+     - ``build/xtc_top/results/ihp-sg13g2/xtc_top/eco/6_final.v``
    * - ``SIM_PART_NETLIST``
-     - ``build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.v``
+     - ``build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.v``
    * - ``SIM_TOP_LOGS``, ``SIM_PART_LOGS``
      - the flow's log folders of the two levels, read for the stitched chain lengths
    * - ``SIM_BUILD``
@@ -171,7 +171,7 @@ Three checks that ``signoff`` does not make run on the final netlists, with the 
    * - ``SIM_THREADS``
      - 4, the Verilator build jobs and the BIST runs in parallel
 
-Scan data reaches the SRAMs' BIST enable pins, so the SRAM models' guard on ``A_BIST_EN`` fires about 1,500 times in a shift run. ``scan-shift-sim`` counts these messages and does not judge them, because the guard's rule concerns functional and BIST operation. Icarus 13 crashes on the cast ``string'(path[start])`` in the SRAM models' fault matching, so ``reset-sim`` compiles copies in the build folder with a one-character substring in its place.
+``scan-shift-sim`` counts the SRAM models' guard messages on ``A_BIST_EN`` and does not judge them, because the guard's rule concerns functional and BIST operation. Before the SRAM wrapper held its enables low in shift, scan data fired the guard about 1,500 times a run; on the T12 netlists the count is 0. Icarus 13 crashes on the cast ``string'(path[start])`` in the SRAM models' fault matching, so ``reset-sim`` compiles copies in the build folder with a one-character substring in its place.
 
 The final netlists did not exist yet when the checks were first run. They ran on netlists written by ``write_verilog`` from the partition after clock tree synthesis (46,463 cells, 4,983 flip-flops) and from the placed top (30,289 cells, 5,608 flip-flops), with four threads on a shared machine:
 

@@ -89,6 +89,11 @@ $(XTC_TOP_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/5_route.odb $(XTC_PART_ECO_RE
 # one SPEF a corner, in a flow variant of its own, as for the partition.
 XTC_TOP_EXTRACT = build/signoff/xtc_top.extract
 
+# Hold into the partitions' ring and control inputs reads 0.03 ns worse in flat timing than
+# against the partition's view (run T12 at the fast corner, -0.058 against -0.027 ns), so the
+# top repairs hold to a margin that covers the difference.
+XTC_TOP_ECO_HOLD_MARGIN = 0.1
+
 $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
 	  --out $(XTC_TOP_EXTRACT)
@@ -97,7 +102,7 @@ $(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STA
     $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(XTC_TOP_ECO_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_TOP_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT))/parasitics \
-	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
+	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
 	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -208,6 +208,11 @@ def scan_check(args):
             faults.append(f"chain {chain}: {measured[chain]} flops shifted, the flow stitched {expected[chain]}")
     if reported != set(range(width)):
         faults.append(f"the bench reported {len(reported)} of {width} chains")
+    noise = re.search(r"^noise: (\d+) new patterns", text, re.M)
+    if not noise or int(noise.group(1)) == 0:
+        faults.append("the bench drove no pattern on the partitions' ring and control ports")
+    else:
+        print(f"scan: the partitions' ring and control ports took {noise.group(1)} patterns of their own")
 
     # every flop of each level lies on exactly one of its chains
     groups = [range(p * part_chains, (p + 1) * part_chains) for p in range(4)] + [range(4 * part_chains, width)]
@@ -218,7 +223,8 @@ def scan_check(args):
               f"{sum(lengths)} in all, {level_flops} flops in the netlist")
         if sum(lengths) != level_flops:
             faults.append(f"group {group}: chains hold {sum(lengths)} flops, the netlist {level_flops}")
-    return report("SCAN", faults, f"{width} chains shift their own scan_in pattern with the stitched lengths")
+    return report("SCAN", faults, f"{width} chains shift their own scan_in pattern with the stitched lengths, "
+                  "and no flop samples the D inputs that the shift constraints cut")
 
 
 def reset_check(args):

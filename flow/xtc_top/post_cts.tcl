@@ -1,6 +1,38 @@
 source $::env(XTC_ROOT)/flow/xtc_top/clock_fanout.tcl
 source $::env(XTC_ROOT)/flow/xtc_top/clock_gates.tcl
 
+# The legalizer after the tree puts the two trunks' last buffers 180 um from group 4's mux, where the
+# rows beside it are full (runs T12 and T13). The mux goes to the buffers instead, and all three
+# stay fixed from here on.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match "u_clock_mux_4*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set mux4 $inst
+  }
+}
+set trunk_ends {}
+foreach pin {A0 A1} {
+  foreach iterm [[[$mux4 findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend trunk_ends [$iterm getInst]
+    }
+  }
+}
+set end_x 0
+set end_y 0
+foreach inst $trunk_ends {
+  lassign [$inst getLocation] x y
+  incr end_x $x
+  incr end_y $y
+}
+$mux4 setLocation [expr {$end_x / [llength $trunk_ends]}] [expr {$end_y / [llength $trunk_ends]}]
+detailed_placement
+foreach inst [concat $mux4 $trunk_ends] {
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 996 "clock mux 4 fixed beside its [llength $trunk_ends] trunk ends"
+
+
 # Links between facing partitions cross a plain channel with no rows, so a buffer on one lands at
 # the channel's mouth and drags the link across a partition (run T7). Both ends are registered at
 # the partitions' pins and clocked by equal trunks, so the links are left as they are.

@@ -63,6 +63,47 @@ module xtc_scan_tb #(
   logic [CYCLES-1:0] seen [CHAINS];
   logic [31:0]       lfsr;
 
+  // Every path between two shift groups ends on a functional D input, which a shifting flop must
+  // not sample (the exceptions of the shift constraints). The partitions' ring and control ports
+  // carry those paths, so each is driven with a pattern of its own, new at every nanosecond. A link
+  // between facing partitions is one net, forced once at the input of the partition that it enters.
+  logic [511:0] noise [4];
+  int           noise_changes;
+
+`define XTC_FORCE_PORTS(p) \
+    force dut.u_part_``p``.rin_valid     = noise[p][0]; \
+    force dut.u_part_``p``.rin_data      = noise[p][128:1]; \
+    force dut.u_part_``p``.rin_head      = noise[p][144:129]; \
+    force dut.u_part_``p``.rout_ready    = noise[p][145]; \
+    force dut.u_part_``p``.ctl_req_valid = noise[p][146]; \
+    force dut.u_part_``p``.ctl_req_data  = noise[p][223:147]; \
+    force dut.u_part_``p``.ctl_rsp_ready = noise[p][224]; \
+    force dut.u_part_``p``.ctl_req_ready = noise[p][225]; \
+    force dut.u_part_``p``.ctl_rsp_valid = noise[p][226]; \
+    force dut.u_part_``p``.ctl_rsp_data  = noise[p][290:227];
+
+`define XTC_FORCE_RING_OUT(p) \
+    force dut.u_part_``p``.rout_valid    = noise[p][291]; \
+    force dut.u_part_``p``.rout_data     = noise[p][419:292]; \
+    force dut.u_part_``p``.rout_head     = noise[p][435:420];
+
+  initial begin
+    for (int p = 0; p < 4; p++)
+      noise[p] = '0;
+    `XTC_FORCE_PORTS(0)
+    `XTC_FORCE_PORTS(1)
+    `XTC_FORCE_PORTS(2)
+    `XTC_FORCE_PORTS(3)
+    // partition 1 feeds the corner stage, partition 3 the exit stage
+    `XTC_FORCE_RING_OUT(1)
+    `XTC_FORCE_RING_OUT(3)
+    force dut.u_part_0.rin_ready = noise[0][436];
+    force dut.u_part_2.rin_ready = noise[2][436];
+    // a bad input for the check itself: partition 0's flops load D while the others shift
+    if ($test$plusargs("sample_d"))
+      force dut.u_part_0.scan_en = 1'b0;
+  end
+
   function automatic int group_of(input int chain);
     return chain < 4 * PART_CHAINS ? chain / PART_CHAINS : 4;
   endfunction
@@ -99,6 +140,10 @@ module xtc_scan_tb #(
         for (int g = 0; g < 5; g++)
           scan_clk[g] = (step - 4 * g + 20) % 20 < 10;
         #0.5;
+        for (int p = 0; p < 4; p++)
+          for (int word = 0; word < 16; word++)
+            noise[p][32 * word +: 32] = $urandom;
+        noise_changes++;
         if (step == 0)
           for (int c = 0; c < CHAINS; c++) begin
             scan_in[c] = lfsr[0];
@@ -137,6 +182,7 @@ module xtc_scan_tb #(
     end
 
     $display("shift: %0d scan clock periods, %0d compared", CYCLES, COMPARED);
+    $display("noise: %0d new patterns on the partitions' ring and control ports", noise_changes);
     $finish;
   end
 
