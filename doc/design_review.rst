@@ -25,8 +25,8 @@ The architecture was reviewed against the requirements before design work starte
    * - R3
      - With 40% outside on every partition port, each side of a direct link can use 5.1 ns, 10.2 ns together against 8.24 ns, and the ready path likewise. Each level passes alone and only flat timing fails. The same links are timed between offset shift groups, because the scan flop's D check does not depend on scan enable.
      - serious
-     - Every ring and control port of the partition is registered at its pin, ready through a skid buffer, with 60% of the period outside in the partition's own configuration. Shift-mode links between groups keep the default relation and are not hold-repaired against the offset.
-     - Flat timing across the levels at every top run, in every mode at both corners (not yet run: the top has been placed, not routed).
+     - Every ring and control port of the partition is registered at its pin, ready through a skid buffer, with 60% of the period outside in the partition's own configuration. Shift-mode links between groups were first kept at the default relation and not hold-repaired against the offset; R17 gives them one scan period more for setup.
+     - Flat timing across the levels at every top run, in every mode at both corners, on the routed levels from run T12 (with E4) on.
    * - R4
      - At 2 lanes partition 0 is always busy, so one input stall delays every later tone of the symbol, and the largest latency over such a run exceeds 330 cycles.
      - serious
@@ -36,12 +36,12 @@ The architecture was reviewed against the requirements before design work starte
      - A BIST start while tones flow raises ``A_BIST_EN`` next to functional reads, against the SRAM data sheet; tones in flight read garbage and later tones use March patterns. Static timing cannot see this because the bist mode fixes ``A_BIST_EN``.
      - serious
      - BIST is an exclusive state: ``tin_ready`` drops at a tone boundary, requests are refused, the ring and output drain, and each SRAM has ``A_MEN`` and ``A_BIST_MEN`` low for a cycle before and after every change of ``A_BIST_EN``. Contents are declared lost.
-     - BIST run started during traffic; guard-cycle assertion in the bench's SRAM model at all twelve SRAMs, in RTL and netlist runs; memory BIST simulation on the final netlist (not yet run).
+     - BIST run started during traffic; guard-cycle assertion in the bench's SRAM model at all twelve SRAMs, in RTL and netlist runs; memory BIST simulation on the final netlists (T12 with E4: all twelve SRAMs pass, and a stuck bit in each is found).
    * - R6
      - Sized from synthesized area, the partition ends near 58 to 62% once the tree, repair and scan are added, and no longer fits the planned outline.
      - serious
      - The partition and the L are sized from the expected final area and corrected from the first placed run.
-     - Floorplan check scripts on the placed levels (utilization, channel widths); final utilization after routing (not yet run).
+     - Floorplan check scripts on the placed levels (utilization, channel widths); final utilization after routing (T12 with E4: partition 53.2%, L 52.1%).
    * - R7
      - A coefficient write in a free SRAM cycle can fall between a tone's two visits, so that tone uses old coefficients on one sweep and new ones on the other, and which tones are affected moves with every stall.
      - minor
@@ -56,7 +56,7 @@ The architecture was reviewed against the requirements before design work starte
      - The plan placed the clock muxes both at the partitions' clock pins and in the corner square; where they sit decides where the five trees split and the skew on the links between partitions.
      - minor
      - Each mux sits at its partition's clock pin, and the top's tree balances the five mux inputs.
-     - Flat timing of the links 0 to 1 and 2 to 3 at both corners and the skew script (not yet run: needs the routed levels).
+     - Flat timing of the links 0 to 1 and 2 to 3 at both corners and the stagger script, on the routed levels from run T12 (with E4) on.
    * - R10
      - With ``tout_ready`` low, a second-sweep tone blocks partition 3 while new-tone windows keep admitting first-sweep tones. After a short release and more admissions, a finished first-sweep tone of partition 3 needs the return path, the return path needs partition 0, partition 0 needs partition 1, and so on round the ring, and nothing moves again. The plan argued freedom from deadlock one partition at a time and could not see this loop.
      - serious
@@ -92,3 +92,8 @@ The architecture was reviewed against the requirements before design work starte
      - minor
      - ``rst_n`` is bounded to one period as an asynchronous input with no hold check, and the views are characterized in functional mode (specification, section Clocks, resets and modes).
      - Top placement (runs, T4 and T5); sign-off constraint and timing checks.
+   * - R17
+     - In shift mode the scan flop's D check has no condition on SCE, so functional paths between groups are timed between clocks 4 ns apart although a shifting flop never samples D. Run T12's sign-off missed by -0.444 ns from partition 3 into the exit stage, and flat timing by -0.739 ns there, -0.352 ns on the control responses and -0.133 ns on the links from partition 0 to 1 and 2 to 3. The last are registered at both pins already, so no register in the RTL meets them.
+     - minor
+     - The shift constraints give exactly the paths from another group's clock into a partition's ring and control inputs and into the top's D inputs one scan period more for setup, with hold kept at the default edge. Chains and scan paths keep their checks (specification, section Clocks, resets and modes).
+     - Scan shift simulation on the final netlists, with the partitions' ring and control ports forced to a pattern of their own while every chain must shift exactly (T12 with E4: 82 chains pass, and with partition 0's ``scan_en`` held low its 16 chains break); sign-off timing in shift mode and flat timing of run T14.

@@ -1,12 +1,24 @@
 Yenisei-XTC test description
 ============================
 
-This document is for the chip's test controller. It gives the scan structure, the scan clocks and the memory BIST sequence of ``xtc_top``.
+``xtc_top`` is tested by full scan in five shift groups and by a memory BIST of its twelve SRAMs, which the chip's test controller starts and reads back with configuration packets. The exact chains, mode settings and packet words are in the generated test description. It is written from the final netlists of both levels and the flow's logs, and the scan shift and BIST simulations take their chains and packets from it (*Yenisei-XTC verification*, section Netlist simulations).
 
-Scan structure
---------------
+.. list-table::
+   :header-rows: 1
 
-Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1 or its drive variants) on one of 82 chains. A chain never leaves its shift group, so each chain has one scan clock.
+   * - item
+     - place
+   * - generated test description (JSON)
+     - ``doc/test/xtc_test_description.json``
+   * - generator
+     - ``scripts/test_description.py``, make target ``test-description``
+
+The figures below are those of the T12 top netlist with the E4 partition.
+
+Scan chains
+-----------
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1 or a drive variant), which loads SCD while SCE is high. SCE of every scan flip-flop is driven from ``scan_en``. Chain c runs from ``scan_in`` bit c to ``scan_out`` bit c. The first flip-flop takes SCD from ``scan_in`` through input buffers, each further one takes SCD from the Q of the one before through buffers and delay cells, and the last drives ``scan_out``. No chain inverts its data or leaves its shift group, so the chains contain no lock-up latches.
 
 .. list-table::
    :header-rows: 1
@@ -14,48 +26,48 @@ Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1 or its drive variants) on 
    * - shift group
      - logic
      - scan clock
-     - chains
      - ``scan_in`` and ``scan_out`` bits
-     - flip-flops per chain (first synthesis)
+     - flip-flops
+     - flip-flops per chain
    * - 0
-     - partition 0
+     - ``u_part_0``
      - ``scan_clk0``
-     - 16
      - 0 to 15
-     - about 314
+     - 4,983
+     - 311 or 312
    * - 1
-     - partition 1
+     - ``u_part_1``
      - ``scan_clk1``
-     - 16
      - 16 to 31
-     - about 314
+     - 4,983
+     - 311 or 312
    * - 2
-     - partition 2
+     - ``u_part_2``
      - ``scan_clk2``
-     - 16
      - 32 to 47
-     - about 314
+     - 4,983
+     - 311 or 312
    * - 3
-     - partition 3
+     - ``u_part_3``
      - ``scan_clk3``
-     - 16
      - 48 to 63
-     - about 314
+     - 4,983
+     - 311 or 312
    * - 4
      - top
      - ``scan_clk4``
-     - 18
      - 64 to 81
-     - about 312
+     - 6,102
+     - 339
 
-The exact chain lengths and orders are written by the flow when it stitches the chains after placement, and are read from the final netlist.
+The four partitions are one netlist, so chain k of each partition has the same length and the same flip-flops. The generated test description gives, for every chain, its index, shift group, scan clock, length and its first and last flip-flop, a partition's flip-flops with the instance prefix (``u_part_2/...``). The generator traces each chain through the SCD pins and fails when a traced length differs from the one that the flow reported when it stitched the chain.
 
-Clock gates are sg13g2_slgcp_1 cells with their scan enable driven by ``scan_en``, so every gated register shifts. The reset synchronizers are bypassed while ``test_mode`` is high, so ``rst_n`` resets the design directly in test mode.
+Clock gates are sg13g2_slgcp_1 cells with their scan enable driven by ``scan_en``, so every gated register shifts. The reset synchronizers are bypassed while ``test_mode`` is high, so ``rst_n`` resets every flip-flop directly in test mode.
 
-Scan clocks and modes
----------------------
+Modes
+-----
 
-``test_mode`` high selects ``scan_clk0`` to ``scan_clk4`` in place of ``clk`` at each group's clock mux. ``clk`` must be stopped while ``test_mode`` is high, and the scan clocks stopped while it is low.
+Each group's clock mux selects its scan clock in place of ``clk`` while ``test_mode`` is high. ``clk`` must be stopped while ``test_mode`` is high, and the scan clocks must be stopped while it is low.
 
 .. list-table::
    :header-rows: 1
@@ -63,26 +75,91 @@ Scan clocks and modes
    * - mode
      - ``test_mode``
      - ``scan_en``
+     - ``rst_n``
+     - ``clk``
      - scan clocks
    * - shift
      - 1
      - 1
+     - 1
+     - stopped
      - 50 MHz, rising edge of group g at 4g ns in the 20 ns period
    * - capture
      - 1
      - 0
+     - 1
+     - stopped
      - 50 MHz, all in phase
+   * - functional
+     - 0
+     - 0
+     - 1
+     - 117.76 MHz
+     - stopped
 
-The shift edges are staggered so that at most a quarter of the scan flip-flops switch in any 2 ns window. Chains stay inside their groups, so no shift path runs between clocks that are offset. Functional paths between groups are timed in capture with the clocks in phase.
+Every scan clock is high for the first half of its period. The shift edges are staggered so that at most a quarter of the scan flip-flops switch in any 2 ns window. Since no chain leaves its group, no shift path runs between clocks that are offset. Functional paths between groups are timed in capture with the clocks in phase. In shift they are given one scan period more, because a shifting flip-flop loads SCD and never samples D. A chain's ``scan_in`` and ``scan_out`` bits are constrained against its group's scan clock with 8 ns outside the chip.
+
+``rst_n`` must be held low for at least 4 cycles of ``clk``, and in test mode for at least 4 cycles of every scan clock.
 
 Memory BIST
 -----------
 
-The twelve SRAMs are tested at the core clock by on-chip March C- engines, started and read back through the configuration packets (*Yenisei-XTC interface*, section Memory BIST):
+The BIST runs in functional mode at the core clock, with ``rst_n`` released. Every SRAM runs a March C- test through its BIST port once no tone is left inside (*Yenisei-XTC interface*, section Memory BIST). The controller sends one-word request packets on ``cin_`` and reads the replies on ``cout_``:
 
-1. Send a BIST start request (opcode 5). The reply has status 0.
-2. Poll with status reads (opcode 6) until ``bist_state`` in status word 2 is 3 (done). The test takes about 5,200 cycles once the ring has drained.
-3. Read ``bist_fail`` in status word 3: bits 2p and 2p+1 are partition p's SRAMs A and B, bits 8 to 11 the capture SRAMs 0 to 3. A set bit marks a failing SRAM.
-4. Write every coefficient row again before tones are sent, because the test overwrites the SRAMs.
+.. list-table::
+   :header-rows: 1
 
-During the test the canceller accepts no tone and answers every request but status read with status 4.
+   * - step
+     - request on ``cin_``
+     - reply on ``cout_``
+   * - start
+     - BIST start, ``50000000``
+     - ``50000000`` (status 0)
+   * - poll, every 256 cycles
+     - status read, ``60000000``
+     - ``60000000`` and status words 1 to 3
+   * - done
+     - none
+     - status word 2 bits 3:2 (``bist_state``) read 3
+
+``bist_state`` reads 1 while tones drain and 2 while the SRAMs are tested. In both states every request but a status read is answered with status 4, so a second BIST start gets ``54000000``. Once ``bist_state`` is 3, bits 11:0 of status word 3 (``bist_fail``) hold one bit for each SRAM, set if that SRAM failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_fail`` bit
+     - SRAM
+   * - 2p
+     - SRAM A of partition p
+   * - 2p+1
+     - SRAM B of partition p
+   * - 8 to 11
+     - capture SRAMs 0 to 3
+
+After a reset followed by this sequence alone, the final status read is answered with the words below. The controller compares them under the mask, because status word 1 counts earlier traffic and status word 2 carries the capture and ring state as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reply word
+     - pass
+     - SRAM with bit k failing
+     - mask
+   * - 0 (header)
+     - ``60000000``
+     - ``60000000``
+     - ``ffffffff``
+   * - 1
+     - ``00000000``
+     - ``00000000``
+     - ``00000000``
+   * - 2
+     - ``0000000c``
+     - ``0000000c``
+     - ``0000000c``
+   * - 3
+     - ``00000000``
+     - bit k set
+     - ``00000fff``
+
+In the BIST simulation of the T12 top netlist with the E4 partition, every one of its 13 runs read ``bist_state`` done at the status read 5,345 cycles after the start request was offered, which bounds the test at 5,345 cycles of ``clk`` (45 us) once no tone is inside. Tones still inside add the time they take to drain. The test overwrites every SRAM word, so the coefficients must be written again before tones are sent.

@@ -135,7 +135,7 @@ The comparison was made in RTL simulation only, and the random starts of the gat
 Netlist simulations
 -------------------
 
-Three checks that ``signoff`` does not make run on the final netlists, with the partition netlist instantiated four times by the top's: the scan chains, the four-state reset and the memory BIST. ``scripts/netlist_sim.py`` builds and judges them, and ``flow/checks_sim.mk`` holds their make targets. Cells are modelled without delays from the kit's typical Liberty by Yosys (``read_liberty``). The clock gate sg13g2_slgcp_1, which the Liberty describes by a state table, has its own model in ``tb/netlist``. Latch cells are left out of the generated library, because a flip-flop clocked on the edge that opens such a latch would take its new value. A netlist that gains a latch therefore stops at elaboration until the latch has a model. The SRAMs are the bench's SRAM models.
+Three checks that ``signoff`` does not make run on the final netlists, with the partition netlist instantiated four times by the top's: the scan chains, the four-state reset and the memory BIST. ``scripts/netlist_sim.py`` builds and judges them, and ``flow/checks_sim.mk`` holds their make targets. The scan and BIST checks take their chains, shift protocol and packets from the generated test description (see *Yenisei-XTC test description*), and fail when it is missing or malformed. Cells are modelled without delays from the kit's typical Liberty by Yosys (``read_liberty``). The clock gate sg13g2_slgcp_1, which the Liberty describes by a state table, has its own model in ``tb/netlist``. Latch cells are left out of the generated library, because a flip-flop clocked on the edge that opens such a latch would take its new value. A netlist that gains a latch therefore stops at elaboration until the latch has a model. The SRAMs are the bench's SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +146,15 @@ Three checks that ``signoff`` does not make run on the final netlists, with the 
      - check
    * - ``scan-shift-sim``
      - Verilator
-     - ``test_mode``, ``scan_en`` and ``rst_n`` high, ``clk`` stopped, the five scan clocks at 50 MHz with group g's edge at 4g ns. Each ``scan_in`` bit gets its own LFSR sequence for twice the longest chain plus 256 periods. Over the last 256 periods every ``scan_out`` bit must repeat its own ``scan_in`` sequence, not inverted, delayed by exactly the length that the flow logged when it stitched the chain (messages FLW-0912 and FLW-0962). The chains of each group must together hold every flip-flop of their level. While the chains shift, the partitions' ring and control ports, which carry every functional path between two shift groups, are forced with a pattern of their own that changes every nanosecond, so a flop that sampled its D input would break its chain. The shift constraints relax exactly these paths, and this is the check behind them. With ``+sample_d``, which holds partition 0's ``scan_en`` low, the 16 chains of group 0 break and the other 66 pass (T12 netlists with E4).
+     - ``test_mode``, ``scan_en`` and ``rst_n`` at their shift levels, ``clk`` stopped, the five scan clocks at the period and rising edges of shift mode (50 MHz, group g's edge at 4g ns), all taken from the description. Each ``scan_in`` bit gets its own LFSR sequence for twice the longest chain plus 256 periods, and each ``scan_out`` bit is sampled just before the edge of its chain's group. Over the last 256 periods every ``scan_out`` bit must repeat its own ``scan_in`` sequence, not inverted, delayed by exactly the chain's length in the description. The chain count and the chains per partition must match the netlists' ports, the description must name the simulated netlists by their SHA-256, and the chains of each group must together hold every flip-flop of their level. While the chains shift, the partitions' ring and control ports, which carry every functional path between two shift groups, are forced with a pattern of their own that changes every nanosecond, so a flop that sampled its D input would break its chain. The shift constraints relax exactly these paths, and this is the check behind them. With ``+sample_d``, which holds partition 0's ``scan_en`` low, the 16 chains of group 0 break and the other 66 pass (T12 netlists with E4).
    * - ``reset-sim``
      - Icarus Verilog, four-state
      - Functional mode, every flip-flop starting at X, ``rst_n`` low for the specification's minimum of 4 cycles. The top's ``tin_ready``, ``tout_valid``, ``cin_ready`` and ``cout_valid`` and each partition's ``rin_ready``, ``rout_valid``, ``ctl_req_ready`` and ``ctl_rsp_valid`` at its pins are sampled at every falling edge of ``clk`` in reset and for 48 cycles after it, and none may be X or Z. ``scan_out`` is counted but not judged, because in functional mode it shows the last flip-flop of each chain, which may hold data that no reset clears.
    * - ``bist-sim``
      - Verilator
-     - BIST start and status read packets on ``cin_`` and ``cout_``, with a status read every 256 cycles until ``bist_state`` is done. One run has no fault, and each of twelve more has data bit 0 stuck at 0 from word 448 in one SRAM alone (``+sram_fault``, ``+sram_fault_from``). ``bist_fail`` must be exactly the bit of that SRAM.
+     - The description's BIST start and status read packets on ``cin_`` and ``cout_``, with a status read at its poll interval (256 cycles) until ``bist_state`` is done. Each reply header must be the one described. One run has no fault, and each of twelve more has data bit 0 stuck at 0 from word 448 in the SRAM instance that the description gives for one ``bist_fail`` bit (``+sram_fault``, ``+sram_fault_from``). ``bist_fail`` must be exactly that bit, and the last status reply must match the described pass or fail reply under the reply mask. The check writes the run time it measured to ``bist_result.json`` in its build folder, with the SHA-256 of the netlists.
+
+``make test-description`` writes the generated test description from the netlists and log folders named by the same variables. It traces every chain from its ``scan_out`` bit back through the SCD pins to its ``scan_in`` bit, passing buffers, delay cells and lock-up latches only, and traces the clock of every scan flip-flop through its group's clock mux to a scan clock. It fails when a chain inverts its data, meets any other cell, runs on more than one clock or differs in length from the flow's report at stitching (messages FLW-0912 and FLW-0962), and when a scan flip-flop is on no chain or its SCE does not come from ``scan_en``. The BIST run time is read from the ``bist_result.json`` of ``SIM_BUILD`` and must belong to the same netlists. After new netlists, ``bist-sim`` is therefore run first, then ``test-description``, then ``scan-shift-sim``.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +167,9 @@ Three checks that ``signoff`` does not make run on the final netlists, with the 
    * - ``SIM_PART_NETLIST``
      - ``build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.v``
    * - ``SIM_TOP_LOGS``, ``SIM_PART_LOGS``
-     - the flow's log folders of the two levels, read for the stitched chain lengths
+     - the flow's log folders of the two levels, read by ``test-description`` for the stitched chain lengths
+   * - ``SIM_DESCRIPTION``
+     - ``doc/test/xtc_test_description.json``, the generated test description
    * - ``SIM_BUILD``
      - ``build/netlist_sim``
    * - ``SIM_THREADS``
@@ -193,6 +197,27 @@ The final netlists did not exist yet when the checks were first run. They ran on
      - pass, ``bist_fail`` as injected in all 13 runs, done at the status read 5,345 cycles after BIST start
 
 A later run reuses the Verilator build while the netlists and benches are unchanged. Each check was seen to fail on a bad netlist or expectation: a partition chain shortened by one flip-flop, a top chain through an inverter and another cut to a tie cell, the flip-flop of ``cin_ready`` without its reset, and an expected ``bist_fail`` bit other than the faulty SRAM's.
+
+With the checks reading the generated test description, the T12 top netlist with the E4 partition gave the results below, with two threads on a shared machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - target
+     - time
+     - result
+   * - ``test-description``
+     - 6 s
+     - 82 chains traced, 311 or 312 flip-flops in each partition chain and 339 in each top chain, all as logged
+   * - ``scan-shift-sim``
+     - build 13 min 33 s, shift 7 s
+     - pass, every chain as described, 18,680 patterns on the partitions' ports
+   * - ``bist-sim``
+     - build 6 min 23 s, 13 runs in 1 s
+     - pass, ``bist_fail`` and the last status reply as described in all 13 runs, done at the status read 5,345 cycles after BIST start
+
+Each was seen to fail on a bad input. ``test-description`` failed on partition logs that gave chain 5 one flip-flop less, naming chains 5, 21, 37 and 53, and on a partition netlist in which the last flip-flop of chain 0 took SCD from a tie cell. ``scan-shift-sim`` refused a description with chain 37 one flip-flop longer, because its group then no longer adds up to the netlist's flip-flops, and with the lengths of chains 37 and 38 swapped the shift found both chains one flip-flop off. It also refused a missing or truncated description and one naming another partition netlist, and a description with ``scan_en`` low in shift broke every chain. ``bist-sim`` refused a description giving two SRAMs the same ``bist_fail`` bit. With the bits of partition 1's SRAMs A and B swapped, both of their runs failed on ``bist_fail``, and a wrong fail reply or a status read with opcode 7 failed as well.
 
 Timing across the levels
 ------------------------

@@ -111,7 +111,13 @@ xtc_top-early: $(XTC_TOP_STAMPS)/place.checked
 
 xtc_top-check: $(XTC_TOP_STAMPS)/place.checked
 	$(XTC_TOP_OPENROAD) -python scripts/check_floorplan_top.py --odb $(XTC_TOP_PLACED) \
-	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.toml
+	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.toml \
+	  --pins doc/pins/xtc_top_pins.csv
+
+# pin order for the FFT block in the notch, committed under doc/pins
+.PHONY: pin-order
+pin-order: $(XTC_TOP_ECO_RESULTS)/6_final.gds
+	$(XTC_TOP_OPENROAD) -python scripts/pin_order.py --odb $(XTC_TOP_ECO_RESULTS)/6_final.odb --output doc/pins/xtc_top_pins.csv
 
 xtc_top-pin-access: $(XTC_TOP_STAMPS)/place.checked
 	XTC_ROOT=$(CURDIR) XTC_ODB=$(XTC_TOP_PLACED) XTC_PART_VIEWS=$(XTC_PART_VIEWS) XTC_REPORT=$(XTC_TOP_BUILD)/pin_access.rpt \

@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import shlex
@@ -10,6 +11,8 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+import test_description
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCHES = ROOT / "tb" / "netlist"
@@ -21,12 +24,6 @@ LIBERTY = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / \
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 FLOP = re.compile(r"sg13g2_s?df")
 LATCH = re.compile(r"sg13g2_dl[hl]")
-CHAIN_LOG = re.compile(r"\[INFO FLW-09(12|62)\] scan chain (\d+): (\d+) flops")
-
-BIST_RUNS = [("none", None, 0)] + \
-    [(f"part{p}_{side}", f"u_part_{p}.*u_sram_{side}", 1 << (2 * p + k))
-     for p in range(4) for k, side in enumerate("ab")] + \
-    [(f"capture{i}", f"u_capture.g_sram[{i}].", 1 << (8 + i)) for i in range(4)]
 
 
 class CheckError(Exception):
@@ -149,43 +146,52 @@ def bench_errors(text):
             if re.search(r"%Error|^ERROR|Assertion failed|Segmentation|BIST FAIL|RESET FAIL", line)]
 
 
-def expected_chains(args, width, part_chains):
-    lengths = {}
-    for level, folder in (("12", args.part_logs), ("62", args.top_logs)):
-        found = {}
-        for log in sorted(Path(folder).glob("*.log")):
-            for kind, chain, flops in CHAIN_LOG.findall(log.read_text(errors="replace")):
-                if kind != level:
-                    continue
-                if found.setdefault(int(chain), int(flops)) != int(flops):
-                    raise CheckError(f"the logs in {folder} give chain {chain} two lengths")
-        if not found:
-            raise CheckError(f"no chain lengths reported in {folder}")
-        if level == "12":
-            for p in range(4):
-                for chain, flops in found.items():
-                    lengths[p * part_chains + chain] = flops
-        else:
-            lengths.update(found)
-    missing = [c for c in range(width) if c not in lengths]
-    if missing:
-        raise CheckError(f"the flow logs give no length for chains {missing}")
-    return lengths
+def description_of(args, netlists=False):
+    description = test_description.load(args.description)
+    if netlists:
+        for module, path in (("xtc_top", args.top_netlist), ("xtc_part", args.part_netlist)):
+            if description["netlists"][module]["sha256"] != test_description.sha256(path):
+                raise CheckError(f"{args.description} describes {description['netlists'][module]['path']}, "
+                                 f"not {path}: generate it again with make test-description")
+    return description
+
+
+def shift_settings(description):
+    clocks = description["protocol"]["scan_clocks"]
+    shift = next(mode for mode in description["protocol"]["modes"] if mode["mode"] == "shift")
+    period, high, rise = clocks["period_ns"], clocks["high_ns"], shift["rise_ns"]
+    # the bench moves its clocks on whole nanoseconds
+    if not all(isinstance(value, int) for value in [period, high] + rise) or \
+            not (0 < high < period and all(0 <= value < period for value in rise)):
+        raise CheckError(f"shift clocks of {period} ns, high for {high} ns, rising at {rise} ns, "
+                         "are not whole nanoseconds inside the period")
+    settings = [f"+period={period}", f"+high={high}"] + [f"+rise{group}={value}" for group, value in enumerate(rise)]
+    return settings + [f"+{signal}={shift[signal]}" for signal in ("test_mode", "scan_en", "rst_n")]
 
 
 def scan_check(args):
+    description = description_of(args, netlists=True)
+    scan = description["scan"]
     library = cell_library(args.build)
     width, part_chains, flops = check_netlists(args, library)
-    expected = expected_chains(args, width, part_chains)
+    if (scan["chain_count"], scan["chains_per_partition"]) != (width, part_chains):
+        raise CheckError(f"the description gives {scan['chain_count']} chains, {scan['chains_per_partition']} a "
+                         f"partition, the netlists {width} and {part_chains}")
+    expected = {chain["index"]: chain["length"] for chain in scan["chains"]}
+    group_of = {chain["index"]: chain["group"] for chain in scan["chains"]}
+    settings = shift_settings(description)
 
     sources = [library] + SRAM_MODELS + HAND_MODELS + [BENCHES / "xtc_scan_tb.sv", args.part_netlist, args.top_netlist]
-    parameters = {"CHAINS": width, "PART_CHAINS": part_chains, "MAX_LENGTH": 2 * max(expected.values())}
+    parameters = {"CHAINS": width, "MAX_LENGTH": 2 * max(expected.values())}
     binary = verilate("scan", "xtc_scan_tb", sources, parameters, args.build, args.threads)
+    groups = args.build / "scan" / "chain_groups.hex"
+    groups.write_text("".join(f"{group_of[chain]:x}\n" for chain in range(width)))
 
     # scan data reaches the SRAMs' BIST enables, so the models' guard on A_BIST_EN fires while
     # shifting. It is counted, not judged, and must not stop the run.
     started = time.time()
-    status, text = run([binary, "+verilator+error+limit+1000000"], args.build / "scan.log")
+    command = [binary, "+verilator+error+limit+1000000", f"+groups={groups}"] + settings
+    status, text = run(command, args.build / "scan.log")
     print(f"scan: simulated in {time.time() - started:.0f} s")
     guard = [line for line in text.splitlines() if "A_BIST_EN changed to" in line]
     print(f"scan: {len(guard)} messages of the SRAM models' BIST enable guard while shifting, not judged")
@@ -200,12 +206,14 @@ def scan_check(args):
             continue
         chain, verdict = int(match.group(1)), match.group(3)
         reported.add(chain)
+        if int(match.group(2)) != group_of[chain]:
+            faults.append(f"chain {chain}: the bench shifted it in group {match.group(2)}, not {group_of[chain]}")
         if not verdict.startswith("length "):
             faults.append(f"chain {chain}: {verdict}")
             continue
         measured[chain] = int(verdict.split()[1])
         if measured[chain] != expected[chain]:
-            faults.append(f"chain {chain}: {measured[chain]} flops shifted, the flow stitched {expected[chain]}")
+            faults.append(f"chain {chain}: {measured[chain]} flops shifted, the description gives {expected[chain]}")
     if reported != set(range(width)):
         faults.append(f"the bench reported {len(reported)} of {width} chains")
     noise = re.search(r"^noise: (\d+) new patterns", text, re.M)
@@ -215,16 +223,16 @@ def scan_check(args):
         print(f"scan: the partitions' ring and control ports took {noise.group(1)} patterns of their own")
 
     # every flop of each level lies on exactly one of its chains
-    groups = [range(p * part_chains, (p + 1) * part_chains) for p in range(4)] + [range(4 * part_chains, width)]
-    for group, chains in enumerate(groups):
-        lengths = [measured.get(c, 0) for c in chains]
-        level_flops = flops[0] if group < 4 else flops[1]
+    for entry in scan["groups"]:
+        group = entry["group"]
+        lengths = [measured.get(c, 0) for c in range(width) if group_of[c] == group]
+        level_flops = flops[1] if entry["logic"] == "xtc_top" else flops[0]
         print(f"group {group}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
               f"{sum(lengths)} in all, {level_flops} flops in the netlist")
         if sum(lengths) != level_flops:
             faults.append(f"group {group}: chains hold {sum(lengths)} flops, the netlist {level_flops}")
-    return report("SCAN", faults, f"{width} chains shift their own scan_in pattern with the stitched lengths, "
-                  "and no flop samples the D inputs that the shift constraints cut")
+    return report("SCAN", faults, f"{width} chains shift their own scan_in pattern with the lengths of the test "
+                  "description, and no flop samples the D inputs that the shift constraints cut")
 
 
 def reset_check(args):
@@ -256,15 +264,48 @@ def reset_check(args):
                                          if line.startswith("RESET PASS")), ""))
 
 
+def bist_runs(bist):
+    words = {name: test_description.hex_words(bist[name], name) for name in ("reply_mask", "pass_reply")}
+    runs = [("none", None, 0, words["pass_reply"])]
+    for sram in bist["srams"]:
+        name = re.sub(r"\W+", "_", sram["sram"].lower())
+        runs.append((name, sram["instance"].replace("/", "."), 1 << sram["bist_fail_bit"],
+                     test_description.hex_words(sram["fail_reply"], "fail_reply")))
+    return runs, words["reply_mask"]
+
+
+def bist_settings(bist):
+    def field(name):
+        entry = bist[name]
+        return entry["word"], entry["lsb"], (1 << (entry["msb"] - entry["lsb"] + 1)) - 1
+
+    state_word, state_lsb, state_mask = field("bist_state")
+    fail_word, fail_lsb, fail_mask = field("bist_fail")
+    first = {name: test_description.hex_words(bist[name], name, 1)[0]
+             for name in ("start_request", "start_reply", "status_request")}
+    return [f"+bist_start={first['start_request']:08x}", f"+start_reply={first['start_reply']:08x}",
+            f"+status_read={first['status_request']:08x}",
+            f"+status_reply={test_description.hex_words(bist['pass_reply'], 'pass_reply')[0]:08x}",
+            f"+status_words={bist['status_reply_words']}", f"+poll={bist['poll_interval_cycles']}",
+            f"+state_word={state_word}", f"+state_lsb={state_lsb}", f"+state_mask={state_mask:x}",
+            f"+state_done={bist['bist_state']['done']:x}",
+            f"+fail_word={fail_word}", f"+fail_lsb={fail_lsb}", f"+fail_mask={fail_mask:x}"]
+
+
 def bist_check(args):
+    result = args.build / "bist_result.json"
+    result.unlink(missing_ok=True)
+    bist = description_of(args)["memory_bist"]
+    runs, mask = bist_runs(bist)
+    settings = bist_settings(bist)
     library = cell_library(args.build)
     width, _, _ = check_netlists(args, library)
     sources = [library] + SRAM_MODELS + HAND_MODELS + [BENCHES / "xtc_bist_tb.sv", args.part_netlist, args.top_netlist]
     binary = verilate("bist", "xtc_bist_tb", sources, {"CHAINS": width}, args.build, args.threads)
 
     def one(entry):
-        name, pattern, expected = entry
-        command = [binary, f"+expect_fail={expected:03x}"]
+        name, pattern, expected, reply = entry
+        command = [binary, f"+expect_fail={expected:03x}"] + settings
         if pattern:
             command += [f"+sram_fault={pattern}", "+sram_fault_from=448"]
         started = time.time()
@@ -276,18 +317,39 @@ def bist_check(args):
         if not faults and "BIST PASS" not in text:
             faults.append("no BIST PASS line")
         done = re.search(r"done within (\d+) cycles of bist start, bist_fail (\w+)", text)
+        words = re.search(r"^bist: status reply((?: [0-9a-f]{8})+)$", text, re.M)
+        if words:
+            got = [int(word, 16) for word in words.group(1).split()]
+            if len(got) != len(reply) or any((a ^ b) & m for a, b, m in zip(got, reply, mask)):
+                faults.append("status reply " + " ".join(f"{word:08x}" for word in got) + ", expected " +
+                              " ".join(f"{word:08x}" for word in reply) + " under the reply mask")
+        elif not faults:
+            faults.append("no status reply line")
         return name, expected, done, time.time() - started, faults
 
     started = time.time()
     faults = []
+    cycles = {}
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
-        for name, expected, done, seconds, run_faults in pool.map(one, BIST_RUNS):
-            cycles, got = (done.group(1), done.group(2)) if done else ("-", "-")
-            print(f"bist {name:9} expected {expected:03x} got {got:>3} in {cycles:>5} cycles, {seconds:5.1f} s  "
+        for name, expected, done, seconds, run_faults in pool.map(one, runs):
+            got_cycles, got = (done.group(1), done.group(2)) if done else ("-", "-")
+            print(f"bist {name:18} expected {expected:03x} got {got:>3} in {got_cycles:>5} cycles, {seconds:5.1f} s  "
                   + ("pass" if not run_faults else "FAIL: " + "; ".join(run_faults)))
             faults += [f"{name}: {fault}" for fault in run_faults]
-    print(f"bist: {len(BIST_RUNS)} runs in {time.time() - started:.0f} s on {args.threads} threads")
-    return report("BIST", faults, f"{len(BIST_RUNS)} runs, bist_fail exactly the injected SRAM's bit in each")
+            if done:
+                cycles[name] = int(got_cycles)
+    print(f"bist: {len(runs)} runs in {time.time() - started:.0f} s on {args.threads} threads")
+
+    # the measured run time goes into the test description
+    result.write_text(json.dumps({
+        "top_sha256": test_description.sha256(args.top_netlist),
+        "part_sha256": test_description.sha256(args.part_netlist),
+        "poll": bist["poll_interval_cycles"],
+        "passed": not faults,
+        "cycles": cycles,
+    }, indent=1) + "\n")
+    return report("BIST", faults, f"{len(runs)} runs, bist_fail exactly the injected SRAM's bit and the status "
+                  "reply as described in each")
 
 
 def report(check, faults, summary):
@@ -302,8 +364,8 @@ def main():
     parser.add_argument("check", choices=["scan", "reset", "bist"])
     parser.add_argument("--top-netlist", type=Path, required=True)
     parser.add_argument("--part-netlist", type=Path, required=True)
-    parser.add_argument("--part-logs", type=Path, help="flow log folder of xtc_part, for the stitched chain lengths")
-    parser.add_argument("--top-logs", type=Path, help="flow log folder of xtc_top, for the stitched chain lengths")
+    parser.add_argument("--description", type=Path, default=test_description.DEFAULT,
+                        help="test description to take the chains and the BIST packets from")
     parser.add_argument("--build", type=Path, default=Path("build/netlist_sim"))
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -311,12 +373,10 @@ def main():
     args.top_netlist = args.top_netlist.absolute()
     args.part_netlist = args.part_netlist.absolute()
     args.build.mkdir(parents=True, exist_ok=True)
-    if args.check == "scan" and not (args.part_logs and args.top_logs):
-        parser.error("scan needs --part-logs and --top-logs")
 
     try:
         return {"scan": scan_check, "reset": reset_check, "bist": bist_check}[args.check](args)
-    except CheckError as error:
+    except (CheckError, test_description.DescriptionError) as error:
         print(f"{args.check.upper()} FAIL {error}")
         return 1
 

@@ -2,13 +2,9 @@
 
 module xtc_bist_tb #(
   parameter int  CHAINS   = 82,
-  parameter int  POLL     = 256,
   parameter int  WATCHDOG = 40000,
   parameter real PERIOD   = 8.4918
 );
-
-  localparam logic [31:0] BIST_START  = 32'h5000_0000;
-  localparam logic [31:0] STATUS_READ = 32'h6000_0000;
 
   logic              clk;
   logic              rst_n;
@@ -61,10 +57,39 @@ module xtc_bist_tb #(
 
   int          cycle;
   int          errors;
-  logic [11:0] expected_fail;
   logic [31:0] reply [$];
   logic [31:0] status [$];
   bit          reply_done;
+
+  // packets and status fields, from the test description
+  logic [31:0] bist_start;
+  logic [31:0] start_reply;
+  logic [31:0] status_read;
+  logic [31:0] status_reply;
+  int          status_words;
+  int          poll;
+  int          state_word;
+  int          state_lsb;
+  logic [31:0] state_mask;
+  logic [31:0] state_done;
+  int          fail_word;
+  int          fail_lsb;
+  logic [31:0] fail_mask;
+  logic [31:0] expected_fail;
+
+  task automatic word_setting(input string name, output logic [31:0] value);
+    if (!$value$plusargs({name, "=%h"}, value)) begin
+      $display("BIST FAIL no +%s", name);
+      $finish;
+    end
+  endtask
+
+  task automatic count_setting(input string name, output int value);
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      $display("BIST FAIL no +%s", name);
+      $finish;
+    end
+  endtask
 
   task automatic fail(input string message);
     $display("BIST FAIL %s", message);
@@ -98,7 +123,7 @@ module xtc_bist_tb #(
         reply_done = 1'b1;
     end
 
-  task automatic request(input logic [31:0] header, input int words);
+  task automatic request(input logic [31:0] header, input logic [31:0] expected, input int words);
     reply.delete();
     reply_done = 1'b0;
     cin_valid = 1'b1;
@@ -111,15 +136,16 @@ module xtc_bist_tb #(
     cin_last = 1'b0;
     while (!reply_done)
       @(negedge clk);
-    if (reply.size() != words || reply[0] != header)
+    if (reply.size() != words || reply[0] != expected)
       fail($sformatf("reply to %08h: %0d words, header %08h, expected %0d words and header %08h",
-                     header, reply.size(), reply[0], words, header));
+                     header, reply.size(), reply[0], words, expected));
   endtask
 
   initial begin
     realtime fall;
-    logic [1:0] bist_state;
-    int         started;
+    logic [31:0] bist_state;
+    logic [31:0] bist_fail;
+    int          started;
 
     errors = 0;
     cycle = 0;
@@ -127,8 +153,20 @@ module xtc_bist_tb #(
     cin_valid = 1'b0;
     cin_data = '0;
     cin_last = 1'b0;
-    if (!$value$plusargs("expect_fail=%h", expected_fail))
-      expected_fail = '0;
+    word_setting("bist_start", bist_start);
+    word_setting("start_reply", start_reply);
+    word_setting("status_read", status_read);
+    word_setting("status_reply", status_reply);
+    count_setting("status_words", status_words);
+    count_setting("poll", poll);
+    count_setting("state_word", state_word);
+    count_setting("state_lsb", state_lsb);
+    word_setting("state_mask", state_mask);
+    word_setting("state_done", state_done);
+    count_setting("fail_word", fail_word);
+    count_setting("fail_lsb", fail_lsb);
+    word_setting("fail_mask", fail_mask);
+    word_setting("expect_fail", expected_fail);
 
     // reset
     @(posedge clk);
@@ -141,20 +179,25 @@ module xtc_bist_tb #(
 
     // start, then poll the status until bist_state is done
     started = cycle;
-    request(BIST_START, 1);
-    bist_state = 2'd0;
-    while (bist_state != 2'd3 && errors == 0) begin
-      repeat (POLL) @(negedge clk);
-      request(STATUS_READ, 4);
+    request(bist_start, start_reply, 1);
+    bist_state = ~state_done;
+    while (bist_state != state_done && errors == 0) begin
+      repeat (poll) @(negedge clk);
+      request(status_read, status_reply, status_words);
       status = reply;
-      bist_state = status[2][3:2];
+      bist_state = (status[state_word] >> state_lsb) & state_mask;
     end
 
     if (errors == 0) begin
+      bist_fail = (status[fail_word] >> fail_lsb) & fail_mask;
       $display("bist: done within %0d cycles of bist start, bist_fail %03h, expected %03h",
-               cycle - started, status[3][11:0], expected_fail);
-      if (status[3][11:0] !== expected_fail)
-        fail($sformatf("bist_fail %03h expected %03h", status[3][11:0], expected_fail));
+               cycle - started, bist_fail, expected_fail);
+      $write("bist: status reply");
+      foreach (status[i])
+        $write(" %08h", status[i]);
+      $write("\n");
+      if (bist_fail !== expected_fail)
+        fail($sformatf("bist_fail %03h expected %03h", bist_fail, expected_fail));
     end
     if (errors == 0)
       $display("BIST PASS");

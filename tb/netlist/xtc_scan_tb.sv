@@ -1,10 +1,9 @@
 `timescale 1ns/1ps
 
 module xtc_scan_tb #(
-  parameter int CHAINS      = 82,
-  parameter int PART_CHAINS = 16,
-  parameter int MAX_LENGTH  = 640,
-  parameter int COMPARED    = 256
+  parameter int CHAINS     = 82,
+  parameter int MAX_LENGTH = 640,
+  parameter int COMPARED   = 256
 );
 
   localparam int CYCLES = MAX_LENGTH + COMPARED;
@@ -63,6 +62,43 @@ module xtc_scan_tb #(
   logic [CYCLES-1:0] seen [CHAINS];
   logic [31:0]       lfsr;
 
+  // shift protocol and chain groups, from the test description
+  logic [3:0]        chain_group [CHAINS];
+  int                period;
+  int                high;
+  int                rise [5];
+  int                shift_level [3];
+  string             groups_file;
+
+  task automatic setting(input string name, output int value);
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      $display("ERROR no +%s", name);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    setting("period", period);
+    setting("high", high);
+    for (int g = 0; g < 5; g++)
+      setting($sformatf("rise%0d", g), rise[g]);
+    setting("test_mode", shift_level[0]);
+    setting("scan_en", shift_level[1]);
+    setting("rst_n", shift_level[2]);
+    for (int c = 0; c < CHAINS; c++)
+      chain_group[c] = 4'hf;
+    if (!$value$plusargs("groups=%s", groups_file)) begin
+      $display("ERROR no +groups");
+      $finish;
+    end
+    $readmemh(groups_file, chain_group);
+    for (int c = 0; c < CHAINS; c++)
+      if (chain_group[c] > 4'd4) begin
+        $display("ERROR chain %0d has no group in %s", c, groups_file);
+        $finish;
+      end
+  end
+
   // Every path between two shift groups ends on a functional D input, which a shifting flop must
   // not sample (the exceptions of the shift constraints). The partitions' ring and control ports
   // carry those paths, so each is driven with a pattern of its own, new at every nanosecond. A link
@@ -105,7 +141,7 @@ module xtc_scan_tb #(
   end
 
   function automatic int group_of(input int chain);
-    return chain < 4 * PART_CHAINS ? chain / PART_CHAINS : 4;
+    return int'(chain_group[chain]);
   endfunction
 
   function automatic bit delayed_by(input int chain, input int length, input bit inverted);
@@ -132,13 +168,17 @@ module xtc_scan_tb #(
     scan_clk = '0;
     scan_in = '0;
     lfsr = 32'h5eed_c0de;
-    #20.0;
+    #1.0;
+    test_mode = shift_level[0][0];
+    scan_en = shift_level[1][0];
+    rst_n = shift_level[2][0];
+    #19.0;
 
     // clocks change on whole nanoseconds, the bench acts half a nanosecond later
     for (int cycle = 0; cycle < CYCLES; cycle++)
-      for (int step = 0; step < 20; step++) begin
+      for (int step = 0; step < period; step++) begin
         for (int g = 0; g < 5; g++)
-          scan_clk[g] = (step - 4 * g + 20) % 20 < 10;
+          scan_clk[g] = (step - rise[g] + period) % period < high;
         #0.5;
         for (int p = 0; p < 4; p++)
           for (int word = 0; word < 16; word++)
@@ -149,11 +189,10 @@ module xtc_scan_tb #(
             scan_in[c] = lfsr[0];
             lfsr = lfsr[0] ? (lfsr >> 1) ^ 32'h8020_0003 : lfsr >> 1;
           end
-        for (int g = 1; g < 5; g++)
-          if (step == 4 * g - 1)
+        // each group just before its own rising edge
+        for (int g = 0; g < 5; g++)
+          if (step == (rise[g] - 1 + period) % period)
             sample_group(g, cycle);
-        if (step == 19)
-          sample_group(0, cycle);
         #0.5;
       end
 
