@@ -6,7 +6,7 @@ Yenisei-XTC integration
 Views
 -----
 
-``make handoff`` builds the views for chip integration into ``build/handoff``. They are generated from the routed levels and are not committed. Each level is taken from its ECO database, the last variant of its flow, and the parasitics come from the extraction of the level's sign-off run. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' views at -55 C).
+``make handoff`` builds the views for chip integration into ``build/handoff``, after ``make signoff``. They are generated from the routed levels and are not committed, and the target refuses a database, layout or partition view that the sign-off run did not read. Each level is taken from its ECO database, the last variant of its flow, and the parasitics come from the extraction of the level's sign-off run. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' views at -55 C).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Views
      - ``build/xtc_part/results/ihp-sg13g2/xtc_part/eco``
    * - top abstract
      - ``xtc_top.lef``
-     - ``write_abstract_lef``
+     - ``write_abstract_lef``, with each layer's cover cut to the L and the L given as the OVERLAP outline, so that the notch is free for the FFT block
      - ``build/xtc_top/results/ihp-sg13g2/xtc_top/eco``
    * - top timing
      - ``xtc_top_slow.lib``, ``xtc_top_typ.lib``, ``xtc_top_fast.lib``
@@ -38,7 +38,7 @@ Views
      - ``build/xtc_top/results/ihp-sg13g2/xtc_top/eco``
    * - gate netlists
      - ``xtc_top.v``, ``xtc_part.v``
-     - the flow's final netlist of each level
+     - the netlist that each level's sign-off run wrote from its database, antenna diodes included (the flow's own netlist leaves them out)
      - the ECO databases of both levels
    * - parasitics
      - ``xtc_top_slow.spef``, ``xtc_top_typ.spef``, ``xtc_top_fast.spef`` and the same three of ``xtc_part``
@@ -46,11 +46,11 @@ Views
      - ``build/signoff/xtc_top/parasitics``, ``build/signoff/xtc_part/parasitics``
    * - constraints
      - ``xtc_top_func.sdc``, ``xtc_top_bist.sdc``, ``xtc_top_shift.sdc``, ``xtc_top_capture.sdc`` and the same four of ``xtc_part``
-     - the mode's constraints read on the routed database and written out as plain SDC, with the reference pin of every port budget named, so that no other file is read
+     - the mode's constraints read on the routed database and written out as plain SDC by ``write_sdc``, with the reference pin of every port budget named, so that no other file is read. Each file starts with ``set_units``, because ``write_sdc`` states none
      - the ECO databases of both levels
    * - manifest
      - ``MANIFEST``
-     - the list of the files in the folder with their checksums
+     - each view with how it was made, and the checksums of both databases and of every file
      -
 
 The Liberty views are characterized in functional mode (``test_mode`` 0), so they cover func and bist. Shift and capture are timed on the netlists and SPEF with the mode's SDC. The top's netlist instantiates the partition as ``u_part_0`` to ``u_part_3``. Timing across both levels links the partition's netlist under each of the four instances and reads its SPEF under each, as the project's flat timing does (*Yenisei-XTC verification*, section Timing across the levels). The top's SDC names only its ports and leaf pins, so it applies to the flat hierarchy unchanged.
