@@ -14,7 +14,21 @@ xtc_part,setup_slack_ns,0.019114
 xtc_part,synth_cells,44853
 xtc_part,timed_endpoints,42462
 xtc_part,wire_length_um,2.83683e+06
+xtc_part-shift,bench_cycles_per_tone,64
+xtc_part-shift,bench_latency_cycles,315
+xtc_part-shift,cell_area_um2,743400
+xtc_part-shift,core_area_um2,1.96303e+06
+xtc_part-shift,die_area_um2,1.99884e+06
+xtc_part-shift,excepted_endpoints,616
+xtc_part-shift,exceptions,8
+xtc_part-shift,hold_slack_ns,0.050174
+xtc_part-shift,max_delays_ns,28.4918
+xtc_part-shift,period_ns,8.4918
 xtc_part-shift,power_mw,43.8802
+xtc_part-shift,setup_slack_ns,0.019114
+xtc_part-shift,synth_cells,44853
+xtc_part-shift,timed_endpoints,42462
+xtc_part-shift,wire_length_um,2.83683e+06
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
 xtc_top,cell_area_um2,716759
