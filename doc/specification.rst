@@ -211,7 +211,7 @@ Clocks, resets and modes
      - ``scan_clk0`` to ``scan_clk4``, 20 ns, in phase, same uncertainty
      - ``scan_en`` 0, ``test_mode`` 1
 
-Each shift group has its own clock mux in the top, an sg13g2_mux2_2 placed at the partition's clock pin (group 4's at the centroid of the top's own registers), selecting ``scan_clk`` g when ``test_mode`` is high. In groups 0 to 3 the mux drives an sg13g2_buf_16 at the pin, since the pin carries 0.17 pF of the partition's own wire and root buffers, which an sg13g2_mux2_1 alone drove with 1.02 ns of slew and 0.87 ns of delay at the slow corner (run T11). The scan clocks never run together with ``clk``.
+Each shift group has its own clock mux in the top, an sg13g2_mux2_2 placed at the partition's clock pin (group 4's moved beside its two trunks' last buffers after the tree is built, about 180 um from the centroid of the top's own registers, and fixed there), selecting ``scan_clk`` g when ``test_mode`` is high. In groups 0 to 3 the mux drives an sg13g2_buf_16 at the pin, since the pin carries 0.17 pF of the partition's own wire and root buffers, which an sg13g2_mux2_1 alone drove with 1.02 ns of slew and 0.87 ns of delay at the slow corner (run T11). The scan clocks never run together with ``clk``.
 
 The top drives each mux input through a trunk of its own, from the clock port on the south edge through the inner corner of the strip, with one sg13g2_buf_16 every 400 um. Every stage drives 400 um of wire, because a stage without wire scales differently across corners (0.09 against 0.17 ns at the slow corner, 0.04 against 0.10 ns at the fast), so a trunk shorter than its stage count runs up and down beside its port for the stages that its path does not need. Group 4's two trunks have the stage count of the longest path. The partitions' trunks have six stages more, which stand for the depth of group 4's tree less the partition's own, so that the registers on both sides of every link see the edge together. In run T11's extracted sign-off run, before the pin buffers, the partitions' registers sat 0.73 ns after the top's on average at the slow corner, and the pin buffer takes about as much off (the mux from 0.87 to 0.3 ns, the partition's own tree 0.2 ns faster on a sharp edge). With equal trunks, the placed estimate of run T12 put the partitions' registers 1.4 ns (slow) and 0.9 ns (fast) ahead of the top's.
 

@@ -222,7 +222,7 @@ Each was seen to fail on a bad input. ``test-description`` failed on partition l
 Timing across the levels
 ------------------------
 
-Sign-off times each level on its own, and the top sees a partition only through its Liberty view. Paths that cross a partition's edge, and the clock arrival at the partitions' registers, are therefore checked again on the whole chip by two OpenSTA runs of the project's own, ``scripts/flat_timing.tcl`` and ``scripts/stagger.tcl`` (with ``scripts/stagger.py``), whose make targets are in ``flow/checks_sta.mk``. Both read the same design: the top's netlist and SPEF, the partition's netlist linked under ``u_part_0`` to ``u_part_3``, the partition's SPEF read under each of the four instances, and the kit's Liberty of the corner for the standard cells and both SRAMs.
+Sign-off times each level on its own, and the top sees a partition only through its Liberty view. Paths that cross a partition's edge, and the clock arrival at the partitions' registers, are therefore checked again on the whole chip by two OpenSTA runs of the project's own, ``scripts/flat_timing.tcl`` and ``scripts/stagger.tcl`` (with ``scripts/stagger.py``), whose make targets are in ``flow/checks_sta.mk``. Both read the same design: the top's netlist and SPEF, the partition's netlist linked under ``u_part_0`` to ``u_part_3``, the partition's SPEF read under each of the four instances, and the Liberty of the corner: for the standard cells the flow platform's copy (revision 0.1.3), which the flow and both levels' sign-off runs use, and for both SRAMs the kit's. The kit's own standard-cell copy in ``libs.ref`` (revision 0.1.4) reads about 4% slower on the partition's lane paths. Read with it, the routed levels of runs E4 and T14 give -0.312 ns of flat setup in func at the slow corner on 96 endpoints (``g_lane[1].u_lane.half_multiply`` to ``ir_high[23]`` in each partition), where the partition's sign-off gives +0.019 ns, so the flat figures would not add up to the levels' own.
 
 .. list-table::
    :header-rows: 1

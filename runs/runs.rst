@@ -246,3 +246,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - not routed
      - 626,166 (placed)
      - *Top, clock tree and routing*
+   * - T14
+     - xtc_top
+     - GDS, ECO, sign-off
+     - -0.096 (sign-off, func and bist, 1 endpoint); shift +0.608
+     - -0.096 (func, sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router, after the ECO); DRC not finished
+     - 728,291
+     - *Top, closure*

@@ -44,14 +44,18 @@ foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
 }
 if {$clocks ni {propagated ideal}} { stop "XTC_CLOCKS is $clocks, not propagated or ideal" }
 
-# kit views of the corner
+# views of the corner
+# The cells are read from the flow platform's Liberty (revision 0.1.3), which the flow and both
+# levels' sign-off runs use. The kit's own copy in libs.ref (0.1.4) reads about 4% slower on the
+# partition's lane paths, so the two would not add up to the levels' figures.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 switch $corner {
   slow { set cells slow_1p08V_125C; set srams slow_1p08V_125C }
   fast { set cells fast_1p32V_m40C; set srams fast_1p32V_m55C }
   default { stop "no corner $corner" }
 }
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+set libraries [list $platform/sg13g2_stdcell_$cells.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$srams.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib]
 foreach library $libraries {

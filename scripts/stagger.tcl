@@ -15,14 +15,15 @@ foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
   if {$file ne "" && ![file readable $file]} { stop "$file can't be read" }
 }
 
-# kit views of the corner
+# views of the corner, the cells from the flow platform's Liberty as in sign-off
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 switch $corner {
   slow { set cells slow_1p08V_125C; set srams slow_1p08V_125C }
   fast { set cells fast_1p32V_m40C; set srams fast_1p32V_m55C }
   default { stop "no corner $corner" }
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $platform/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$srams.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib
 

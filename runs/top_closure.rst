@@ -1,0 +1,133 @@
+Top, closure
+============
+
+Run T14 takes the top flow of T13 (scan nets buffered through the strip, no TopVia2 arrays of a strap under its rail's north bus) through detailed routing, its ECO and sign-off, with four changes that run T12's sign-off and flat timing called for. The partition is run E4, unchanged, timed through its routed views. The flow is at commit a2e5f6a.
+
+SRAM read-data load in the partition
+------------------------------------
+
+The partition's configuration held ``A_DOUT`` of both SRAMs to the SDC's 64 fF instead of the Liberty's limit, on the reading that the Liberty wrote a value in farads. The kit's copy of the Liberty, which sign-off reads, writes the limit in picofarads, and the timer takes it as 64 fF. The flow platform's copy writes ``"6.4e-14"``, which the flow's timer takes as no load at all:
+
+.. code-block:: text
+
+   kit (libs.ref), all three corners:       max_capacitance  : 0.064 ;
+   flow platform, all three corners:        max_capacitance  : "6.4e-14" ;
+
+   flow platform copy, report_check_types -max_capacitance -violators:
+   Pin u_sram_a.g_512x64.u_macro/A_DOUT[52] ^
+   max capacitance    0.00
+   capacitance        0.02
+   Slack             -0.02 (VIOLATED)
+
+The entry was removed, so sign-off holds the pins to the Liberty's 64 fF. The SDC's 64 fF stays, because the flow's repair would otherwise work to a limit of 0. On E4 with sign-off's slow parasitics the worst loads are 18.4 fF (``u_sram_a``, ``A_DOUT[52]``) and 17.7 fF (``u_sram_b``, ``A_DOUT[4]``). Both partition configurations were run again with ``--record``, and both pass (29 checks each). The comment above the SDC line in the partition's boundary constraints still gives the old reading. It is left until the next change that rebuilds the partition, because any edit of those constraints restarts the partition's flow from its floorplan.
+
+Functional paths between shift groups
+-------------------------------------
+
+In T12's sign-off the only shift misses were functional paths from one group's clock into another group's flop, 4 ns apart: -0.444 ns from partition 3 into the exit stage, and read flat, -0.739 ns there, -0.352 ns on the control responses and -0.133 ns on the links from partition 0 to 1 and 2 to 3. The last are registered at both pins already, so no RTL register could meet them. In shift every scan flop loads SCD, so these D inputs are never sampled. The shift constraints now give exactly these paths one scan period more for setup and keep their hold check at the default edge (specification, section Clocks, resets and modes). The scan shift simulation forces the partitions' ring and control ports with a pattern of their own while every chain must shift exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - T12 database, sign-off timing script, shift, slow corner
+     - setup -0.444 ns
+     - setup +0.791 ns, hold +0.718 ns
+   * - T12 with E4, flat timing, shift, slow corner, links
+     - down to -0.739 ns
+     - every link met (+19.3 ns and more); the scan chain heads still at -2.186 ns
+   * - scan shift simulation, T12 with E4
+     - 82 chains
+     - 82 chains with the ports forced; with ``+sample_d`` (partition 0's ``scan_en`` held low) its 16 chains break and 66 pass
+
+The flow's own constraints still carry the default relation on these paths, so T14's ECO spent its setup repair on them (``-0.444`` at ``u_exit.u_exit_stage.out_data[13]``). The same exception belongs in the flow's constraints. That file is read at the floorplan, so the change waits for the next top run.
+
+Group 4's clock mux
+-------------------
+
+On T12's and T13's databases the legalizer after the tree put both trunks' last buffers 180 um from group 4's mux, at (1968.0, 2657.3) against (2066.9, 2740.5), and the floorplan check failed on the routed database. The hook after the tree now moves the mux to its trunk ends, legalizes it, and fixes all three (``FLW-0996 clock mux 4 fixed beside its 2 trunk ends``).
+
+Hold margin of the top's ECO
+----------------------------
+
+T12's fast hold was -0.027 ns at the top and -0.058 ns flat on the same paths (entry stage into partition 0, control requests), since the partition's view gives its inputs a slightly easier hold requirement than its netlist does. The top's ECO now repairs hold to 0.1 ns instead of 0.05 ns.
+
+Place, tree and routing
+-----------------------
+
+The placed database is T13's. The tree's repair ended at -0.29 ns of setup and +0.05 ns of hold (flow constraints, T13 -0.35 ns), and global routing had no overflow (Metal2 20.7%, Metal3 16.5%). Detailed routing took 1 h 44 min on 8 threads beside the partition's sign-off runs (T12: 76 min) and ended with 0 violations (11,490 after the first pass, T12 12,435).
+
+.. code-block:: text
+
+   ECO, with sign-off's extracted parasitics of the routed database
+   worst slack max -0.44
+   worst slack min -0.12
+   [INFO RSZ-0038] Inserted 44 buffers in 87 nets.
+   [INFO RSZ-0046] Found 508 endpoints with hold violations.
+       final |       0 |     310 |            0 |    +0.1% |   0.065 |   0.000 | u_part_0/rin_data[110]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0991] 443 cells added, moved or resized
+   worst slack max -0.37
+   worst slack min 0.07
+
+Sign-off
+--------
+
+``signoff run signoff/xtc_top.toml --record`` on T14 after its ECO, with the partition's views of E4. Worst slack in ns over every endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - func, bist
+     - -0.096 (1 endpoint)
+     - +2.492
+     - +0.197
+     - +0.050
+   * - shift, capture
+     - +0.608
+     - +6.880
+     - +0.197
+     - +0.050
+
+T12 read -0.444 ns in shift and -0.027 ns of fast hold. The one setup miss is ``u_bist.state[1]`` into capture SRAM 3's ``A_ADDR[2]``, behind two sg13g2_buf_1 wire buffers. The electrical check fails on 9 input pins of capture SRAMs 1 to 3, with up to 1.018 ns of slew against the Liberty's 0.5952 ns, and on 5 ``scan_out`` ports that the last flop of their chain drives with no buffer between. The scan nets into partition 0 that failed in T12 (6.31 ns and 939 fF) are clean.
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst u_capture.g_sram[3].u_sram.g_512x32.u_macro/A_BIST_ADDR[3] 1.018 ns (at most 0.5952)
+   fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[68], scan_out[69], scan_out[71], scan_out[72], scan_out[73]
+
+Before the ECO, the same SRAM pins were driven by sg13g2_buf_2 placement buffers and read 0.60 ns. The ECO's slew repair put sg13g2_buf_1 wire buffers at the worst of them. The scan ports were left on their flop's net by the placement's repair, which put the functional loads behind a buffer instead (``load_slew21703`` on ``scan_out[72]``). Both need a flow change and a new top run.
+
+Project checks on E4 and T14
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check, routed database
+     - every item passes, the clock muxes included; L utilization 52.2% (52.6% expected final), 728,291 um2 of cells, channels 29.8 um
+   * - flat timing, slow corner
+     - func and bist setup -0.096 ns on 6 endpoints (capture SRAM 3's address, ``tout_ready`` into the tone output's port stage); shift +1.336 ns, capture +1.336 ns; hold +0.150 ns in every mode
+   * - flat timing, fast corner
+     - setup met in every mode; hold +0.050 ns func and bist, +0.019 ns shift and capture; every link met
+   * - stagger
+     - 23.4% at both corners (limit 25%)
+   * - scan shift simulation
+     - 82 chains, 311 to 312 flops in the partitions and 339 in the top, with the partitions' ring and control ports forced
+   * - memory BIST simulation
+     - 13 runs pass, 5,345 cycles each
+   * - reset simulation
+     - 20 control outputs known
+
+The flat runs were first made with the kit's standard-cell Liberty (revision 0.1.4 in ``libs.ref``), while the flow and both sign-off runs use the flow platform's copy (0.1.3). With the kit's copy the partition's lane paths read about 4% slower, and flat func setup was -0.312 ns on 96 endpoints (``g_lane[1].u_lane.half_multiply`` to ``ir_high[23]`` in each partition, +0.019 ns in the partition's sign-off). The flat and stagger scripts now read the platform's copy, as sign-off does. The difference between the two revisions is not resolved by this project and is listed as a weakness in the README.
+
+Not finished at this landing: the top's DRC, LVS, routing check, static drop, mutants and level check of the same sign-off run, and the shift-workload configuration of the top.
