@@ -56,3 +56,31 @@ for {set group 0} {$group < 5} {incr group} {
   set_output_delay {*}$shift -max 8.0 -add_delay $outputs
   set_output_delay {*}$shift -min 0.0 -add_delay $outputs
 }
+
+# functional paths between shift groups, as the shift constraints give them
+# A shifting flop loads SCD, so a path from one group's edge into another group's D input is never
+# sampled in shift. The shift relation gives these paths one scan period more for setup and keeps
+# their hold check, as in the shift constraints, so that repair does not chase the 4 ns between
+# the groups' edges (run T14's ECO). The flops are matched before and after scan replacement.
+set partition_inputs {rin_valid rin_data[*] rin_head[*] rout_ready ctl_req_valid ctl_req_data[*] ctl_rsp_ready}
+set shift_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk4}
+for {set group 0} {$group < 4} {incr group} {
+  set others [get_clocks [lsearch -all -inline -not $shift_clocks shift_clk$group]]
+  set inputs [get_pins [lmap pin $partition_inputs { string cat u_part_$group/ $pin }]]
+  # the partition registers these inputs at its pins, each pin stands for one flop's D
+  set_multicycle_path -setup 2 -from $others -through $inputs
+  set_multicycle_path -hold 1 -from $others -through $inputs
+}
+
+set partition_shift_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+set top_d [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df* && full_name !~ u_part_*"] -filter "lib_pin_name == D"]
+# partition outputs into the top's flops: the exit stage, the corner stage and the control responses
+set_multicycle_path -setup 2 -from $partition_shift_clocks -to $top_d
+set_multicycle_path -hold 1 -from $partition_shift_clocks -to $top_d
+
+# capture SRAM inputs
+# The nets into the capture SRAMs reached the Liberty's 0.5952 ns of slew before run T14's ECO and
+# up to 1.018 ns after it, behind the ECO's own wire buffers. The flow keeps them to 0.4 ns, so that
+# they are buffered strongly from placement on and the ECO leaves them alone.
+set capture_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+set_max_transition 0.4 [get_pins -of_objects $capture_srams -filter "direction == input"]

@@ -168,8 +168,19 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set tied [expr {$input eq "" ? $port_net : [$input getNet]}]
   set tie [xtc_driver $tied]
   if {$input eq ""} {
+    # A tied port keeps no output buffer through synthesis, and the repair after placement then
+    # leaves the port on the last flop's net and buffers the flop's functional loads instead
+    # (five ports of run T14). The chain's tail gets a buffer of its own at the port.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $buffered
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect $buffered
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
   } else {
     $input disconnect
     $input connect $previous
