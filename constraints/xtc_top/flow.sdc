@@ -78,9 +78,3 @@ set top_d [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg
 set_multicycle_path -setup 2 -from $partition_shift_clocks -to $top_d
 set_multicycle_path -hold 1 -from $partition_shift_clocks -to $top_d
 
-# capture SRAM inputs
-# The nets into the capture SRAMs reached the Liberty's 0.5952 ns of slew before run T14's ECO and
-# up to 1.018 ns after it, behind the ECO's own wire buffers. The flow keeps them to 0.4 ns, so that
-# they are buffered strongly from placement on and the ECO leaves them alone.
-set capture_srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
-set_max_transition 0.4 [get_pins -of_objects $capture_srams -filter "direction == input"]
