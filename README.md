@@ -4,41 +4,52 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of run T12 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
-
-The design is not signed off. The partition is: run E4, the routed partition after its ECO rebuilt from a clean checkout, passes every check of `signoff` in all four modes (func, bist, shift, capture) with `SIGNOFF PASS xtc_part`. The top, run T12, is routed against it and repaired by its own ECO stage. Its sign-off run passes func, bist and capture setup and every hold check but one at every corner, LVS, the grid, the router's rule check of the whole L and all 24 gate simulations, and finds no antenna over the ratio. Its level check fails because the partition's shift-workload run has no row in `runs/signoff.csv`. Open are shift setup into the exit stage (-0.444 ns), five hold endpoints at the fast corner (-0.027 ns), slew and load on the scan nets into partition 0, and DRC, whose 3,418 markers all lie under the VSS bars of the north supply bus, where two sets of TopVia2 arrays overlap. The static drop meets its 0.8% in both workloads (0.70% on VDD, 0.63% on VSS, functional and shift alike). The open items, with their figures, are in `signoff/pending`. See the table and `runs/`.
-
-The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
-
-The top's flow has changed since T12 (run T13, taken to global routing only): the partitions' scan nets are buffered along the strip instead of over the partitions, which took the worst hold at global route from -1.57 to -0.02 ns, and a strap that runs into the north supply bus no longer gets TopVia2 arrays of its own under the bus, which removes the overlapping arrays behind the DRC markers. The figures below are T12's.
-
-The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test; the one made since, in the top's control bus, is listed in the specification.
+The routed top of run T14 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
 ## Targets and results
+
+Partition figures are from run E4 (flow at 0edbacc, sign-off configurations at e7be542), top figures from run T14 (flow at a2e5f6a, sign-off at 96c7885), with E4's routed views.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 64 cycles per tone | 64 | bench at c4588e4, workload run |
 | latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
-| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture (P6 before the ECO: -0.34 ns) | E4 at 0edbacc, signoff (SIGNOFF PASS) |
-| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow (P6: -0.03 ns) | E4 at 0edbacc, signoff |
-| setup at the slow corner, top | 8.4918 ns | func and bist +0.267 ns, capture +3.892 ns, shift -0.444 ns (32 endpoints, partition 3 into the exit stage); T11: -0.123 and -1.449 ns | T12 at 86cd0a7, signoff after the ECO |
-| hold, top | 0 at every corner | func and bist -0.027 ns fast (5 endpoints, entry stage into partition 0), shift and capture +0.011 ns fast, +0.186 ns slow in every mode; T11: -0.086 and -0.060 ns | T12 at 86cd0a7, signoff after the ECO |
-| flat timing across the levels | as the levels' limits | setup -0.796 ns func and -2.186 ns shift and capture at the slow corner (the scan nets into partition 0), shift links down to -0.739 ns (partition 3 to the exit stage); hold met at the slow corner, -0.058 ns func, -0.020 ns shift and -0.051 ns capture at the fast one; T11: -2.908, -4.430 and -0.234 ns | flat-timing on E4 and T12 |
-| partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells), 53.1% in P6 | E4 at 0edbacc |
-| top utilization over the L | 52% | 52.1% after the ECO, 52.5% expected final (floorplan check on the routed database); 716,759 um2 of cells | T12 at 86cd0a7 |
-| channels between partitions | at most 40 um | 29.8 um | T12, floorplan check |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation | scan-shift-sim on E4 and T12 |
-| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T12 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs) | bist-sim on E4 and T12 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T12 |
+| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture | E4, signoff (SIGNOFF PASS in both workloads) |
+| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow | E4, signoff |
+| setup at the slow corner, top | 8.4918 ns | func and bist -0.096 ns (1 endpoint, capture SRAM 3's address), shift and capture +0.608 ns; T12: +0.267 and -0.444 ns | T14, signoff after the ECO |
+| setup at the fast corner, top | 8.4918 ns | +2.492 ns func and bist, +6.880 ns shift and capture | T14, signoff |
+| hold, top | 0 at every corner | +0.197 ns slow and +0.050 ns fast in every mode; T12: -0.027 ns fast | T14, signoff |
+| flat timing across the levels | as the levels' limits | func and bist setup -0.096 ns at the slow corner (6 endpoints, capture SRAM 3's address and `tout_ready`), shift +1.434 ns, every link met; hold +0.197 ns slow, +0.050 ns fast; T12: -0.796, -2.186 and -0.058 ns | flat-timing on E4 and T14 |
+| slew, load and fanout, top | the Liberty's and the SDC's | 9 capture SRAM input pins at up to 1.018 ns against 0.5952 ns, 5 `scan_out` ports without a buffer; the scan nets into partition 0 clean (T12: 6.31 ns, 939 fF) | T14, signoff |
+| partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells) | E4 |
+| top utilization over the L | 52% | 52.2% after the ECO, 52.6% expected final; 728,291 um2 of cells | T14, floorplan check on the routed database |
+| channels between partitions | at most 40 um | 29.8 um | T14, floorplan check |
+| floorplan and scan targets, routed top | every item | all pass, the clock muxes included (T12: group 4's mux 181 um from its trunks) | T14, floorplan check |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on E4 and T14 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T14 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on E4 and T14 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T14 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.63% VSS func (T11: 1.007% and 0.914%), shift 0.70% VDD and 0.63% VSS (T11: 1.004% VDD) | E4 and T12, signoff |
-| DRC, LVS | no error | partition 0 and pass; top LVS pass, DRC 3,418 markers of TopVia2 width and space (TV2.a, TV2.b) under the north VSS bars, the kit's extra rules left out | E4 and T12, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.63% VSS in both workloads | E4 and T12, signoff (T14 not finished) |
+| DRC, LVS | no error | partition 0 and pass; top T12: LVS pass, 3,418 TopVia2 markers under the north VSS bars, the kit's extra rules left out | E4 and T12, signoff (T14 not finished) |
 | power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.0 mW func, 225.2 mW shift | E4 and T12, signoff |
-| antennas | ratio at most 200 | partition 0 nets, top 0 nets (T10: 28) | E4 and T12, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO, and the router's rule check of the whole L passes | E4 and T12 |
+| antennas | ratio at most 200 | partition 0 nets, top 0 nets | E4 and T14, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO | E4 and T14 |
+
+## Status
+
+The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T14, meets setup in shift and capture and hold in every mode at both corners, and its floorplan, scan, stagger, BIST and reset checks pass. Open are one setup endpoint and slew on nine input pins of the capture SRAMs, five `scan_out` ports without a buffer, two shift exceptions that matched no path in T14's sign-off (their form is corrected in the constraints since), and the remainder of T14's sign-off run (DRC, LVS, routing check, static drop, level check), which had not finished at this landing. The flow changes after T14 (a buffer at every top chain's `scan_out`, the shift exceptions in the flow's own constraints) are judged at placement in run T15. The open items, with their figures, are in `signoff/pending`, and the runs in `runs/`.
+
+The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes).
+
+The SRAM read data of the partition are held to the kit's 64 fF. The flow platform's copy of the SRAM Liberty writes that limit as `"6.4e-14"`, which the flow's timer reads as 0 pF, so the partition's SDC sets the 64 fF for the flow's repair. The worst `A_DOUT` load in E4 is 18.4 fF.
+
+The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
+
+The flow and every sign-off run use the flow platform's standard-cell Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4) reads about 4% slower on the partition's lane paths, and timed with it the partition's worst func path misses by 0.31 ns (flat timing of E4 and T14). Which revision the chip is signed off with is for integration to settle.
+
+The RTL is frozen at commit 76ef80c, with the outlines of the partition and the L given in the specification's floorplan section. From then on an RTL change needs a reason from a report, a review or a failing test; the one made since, in the top's control bus, is listed in the specification.
 
 ## Layout of the repository
 
@@ -75,7 +86,9 @@ The test command is `.ci/run`, which calls `make ci`: the model's tests, the ben
 | `make xtc_part-final xtc_part-eco xtc_part-views` | partition: clock tree, routing, GDS, the ECO on the routed database, and its routed views for the top |
 | `make xtc_top-final xtc_top-eco` | top: clock tree, routing, GDS with the partitions merged, and the ECO on the routed database against sign-off's parasitics |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels and both workloads, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, in `build/handoff`, from the databases that sign-off read |
+| `make pin-order` | regenerates the top's pin list `doc/pins/xtc_top_pins.csv` from the routed database; the floorplan check holds the list to the database |
+| `make test-description` | regenerates the scan and BIST description `doc/test/xtc_test_description.json` from the final netlists, after `make bist-sim` |
 | `make scan-shift-sim reset-sim bist-sim` | netlist simulations: every scan chain, four-state reset, memory BIST on all twelve SRAMs |
 | `make flat-timing stagger` | timing across both levels in one session, and the shift-edge stagger figure |
 
