@@ -213,7 +213,7 @@ The two runs of ``tin_`` pins start 20.16 um from the notch's inner corner at (2
 Clocks, reset and modes
 -----------------------
 
-The block has one functional clock, ``clk``, and five scan clocks, one for each shift group. Groups 0 to 3 are partitions 0 to 3 and group 4 is the top's logic outside them. Each group has a clock mux in the top, an sg13g2_mux2_2 that passes ``clk`` while ``test_mode`` is low and the group's scan clock while it is high. The muxes of groups 0 to 3 sit at their partitions' clock pins and drive an sg13g2_buf_16 at the pin. Group 4's mux sits near the centroid of the top's registers, where its two trunks end. Every mux input is fed from its port on the south edge through a trunk of its own, with an sg13g2_buf_16 every 400 um.
+The block has one functional clock, ``clk``, and five scan clocks, one for each shift group. Groups 0 to 3 are partitions 0 to 3 and group 4 is the top's logic outside them. Each group has a clock mux in the top, an sg13g2_mux2_2 that passes ``clk`` while ``test_mode`` is low and the group's scan clock while it is high. The muxes of groups 0 to 3 sit at their partitions' clock pins and drive an sg13g2_buf_16 at the pin. Group 4's mux sits beside its two trunks' last buffers, about 130 um from the centroid of the top's registers, and is fixed there after the clock tree is built. Every mux input is fed from its port on the south edge through a trunk of its own, with an sg13g2_buf_16 every 400 um.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ The block has one functional clock, ``clk``, and five scan clocks, one for each 
      - logic
      - scan clock
      - mux
-     - lower left of the mux, run T12
+     - lower left of the mux, run T14
    * - 0
      - partition 0
      - ``scan_clk0``
@@ -247,7 +247,7 @@ The block has one functional clock, ``clk``, and five scan clocks, one for each 
      - top
      - ``scan_clk4``
      - ``u_clock_mux_4.u_cell``
-     - (2066.88, 2740.50)
+     - (1967.04, 2668.68)
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ The block has one functional clock, ``clk``, and five scan clocks, one for each 
      - from the tester
      - ``scan_clk0`` to ``scan_clk4`` in phase, ``clk`` stopped
 
-The shift edges are staggered so that no 2 ns window holds the edges of more than 25% of the scan flops. Run T12 with E4 reads 23.4% at both corners, in the window that holds the top's 6,102 scan flops. Chains stay inside their groups, so every scan path has a single clock, and the functional paths between groups are given one scan period more in shift (*Yenisei-XTC specification*, section Clocks, resets and modes).
+The shift edges are staggered so that no 2 ns window holds the edges of more than 25% of the scan flops. Runs T12 and T14 with E4 read 23.4% at both corners, in the window that holds the top's 6,102 scan flops. Chains stay inside their groups, so every scan path has a single clock, and the functional paths between groups are given one scan period more in shift (*Yenisei-XTC specification*, section Clocks, resets and modes).
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and one in each partition, each on its group's clock. It must be held low for at least 4 cycles of ``clk``, and in test mode of each scan clock (*Yenisei-XTC interface*, section Reset). The SDC bounds the path from the port to the five synchronizers to one period without clock latency and checks no hold, so that a release reaches all of them in the same cycle. In test mode the synchronizers are bypassed and ``rst_n`` resets every flop directly. A reset loses the coefficients and the capture contents, which must be written again before tones are sent.
 
@@ -286,7 +286,7 @@ The chip must provide:
 
 - ``clk`` at 117.76 MHz (8.4918 ns). The views carry no source latency (0 in the Liberty and in the SDC), so the chip adds its own up to the port. The block's latency from the port to its registers is in the Liberty's arcs.
 - Clock sources whose jitter fits inside the uncertainty that the block was signed off with, 0.25 ns for setup and 0.05 ns for hold on ``clk`` and 0.6 ns and 0.05 ns on the scan clocks.
-- The five scan clocks from one tester source, with the edges of the mode table. The capture SDC takes the five edges as arriving together at the ports, and capture hold had 0.011 ns of slack at the fast corner in run T12, so the chip must time its skew between the five ports with the block's capture SDC.
+- The five scan clocks from one tester source, with the edges of the mode table. The capture SDC takes the five edges as arriving together at the ports, and capture hold has 0.050 ns of slack at the fast corner in run T14, so the chip must time its skew between the five ports with the block's capture SDC.
 - ``clk`` stopped while ``test_mode`` is high, and the scan clocks stopped while it is low. The muxes are plain cells, so every clock must be stopped while ``test_mode`` changes, to avoid a glitch into every shift group.
 - A release of ``rst_n`` within its budget in the table of ports, and ``rst_n`` held high while the chains shift, because the staggered edges leave the five groups no common window.
 
@@ -417,4 +417,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-The partition is signed off in run E4, and the top is not. T12's sign-off run failed, and shift setup into the exit stage, hold at five endpoints at the fast corner, slew and load on the scan nets into partition 0, the DRC markers under the north supply bars and the timing across the levels are open (*Yenisei-XTC*, section Targets and results, and the pending list of the sign-off configuration). The figures in this document are from runs E4 and T12, and the final figures will follow from the closure run.
+The partition is signed off in run E4, in both workloads, and the top is not. In run T14's sign-off, one func setup endpoint at capture SRAM 3's address (-0.096 ns), slew on nine input pins of the capture SRAMs and five ``scan_out`` ports without a buffer are open, and the run's DRC, LVS and static drop had not finished when these notes were written (*Yenisei-XTC*, section Status, and the pending list of the sign-off configuration). Pin positions, taps and the static drop are from run T12, whose floorplan and grid T14 shares, and the other figures from runs E4 and T14.
