@@ -180,7 +180,6 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set box [[lindex [$scan_out getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
   } else {
     $input disconnect
     $input connect $previous
