@@ -256,3 +256,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, after the ECO); DRC not finished
      - 728,291
      - *Top, closure*
+   * - T15
+     - xtc_top
+     - global route
+     - +0.13 (flow, after the tree)
+     - 0
+     - +0.05 (flow, after the tree)
+     - 0
+     - not routed
+     - 620,240 (placed)
+     - *Top, closure*

@@ -130,4 +130,49 @@ Project checks on E4 and T14
 
 The flat runs were first made with the kit's standard-cell Liberty (revision 0.1.4 in ``libs.ref``), while the flow and both sign-off runs use the flow platform's copy (0.1.3). With the kit's copy the partition's lane paths read about 4% slower, and flat func setup was -0.312 ns on 96 endpoints (``g_lane[1].u_lane.half_multiply`` to ``ir_high[23]`` in each partition, +0.019 ns in the partition's sign-off). The flat and stagger scripts now read the platform's copy, as sign-off does. The difference between the two revisions is not resolved by this project and is listed as a weakness in the README.
 
+Run T15
+-------
+
+T15 takes three changes that T14's sign-off called for through placement, the tree and global routing, in a build of its own from T14's synthesis. It is not routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - T14 finding
+     - change
+   * - the flow's constraints time the functional paths between shift groups at 4 ns, so the ECO chased them (-0.444 ns)
+     - the flow's constraints give them the shift constraints' extra period
+   * - ``exceptions``: 2 of 18 matched no path, the ``-through`` form at pins that end the paths where the partitions are macros
+     - ``-to`` the partitions' pins where they are macros, ``-through`` in flat timing
+   * - ``port_buffers``: 5 ``scan_out`` ports on their last flop's net
+     - every top chain's tail gets an sg13g2_buf_4 of its own at its ``scan_out`` port when stitched (a first try held the buffers from repair, and the placement's repair then stopped: ``RSZ-3006 Failed to insert buffer before loads for net u_status.error_replies[9]``)
+
+A slew limit on the capture SRAMs' input pins in the flow's constraints was tried as well and dropped, because ``set_max_transition`` takes no pins (``STA-0100 unsupported object type Pin``). The capture SRAM slew and the one func setup miss behind it are left to the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T14
+     - T15
+   * - placed cell area, L utilization (expected final)
+     - 626,166 um2, 51.6% (52.0%)
+     - 620,240 um2, 51.6% (51.9%)
+   * - placement check, flow constraints, setup
+     - +0.186 ns
+     - +0.662 ns
+   * - after the tree, flow constraints, setup and hold
+     - -0.29 ns, +0.05 ns (1,103 hold buffers)
+     - +0.13 ns, +0.05 ns (914 hold buffers)
+   * - global route overflow
+     - 0
+     - 0
+   * - early sign-off, exceptions
+     - (2 matched no path in the full run)
+     - 3 of 3 items pass, every exception matches
+   * - floorplan check, placed
+     - every item passes
+     - every item passes; ``scan_out[64]`` to ``[81]`` each behind its own buffer
+
 Not finished at this landing: the top's DRC, LVS, routing check, static drop, mutants and level check of the same sign-off run, and the shift-workload configuration of the top.
