@@ -253,7 +253,7 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - -0.096 (func, sign-off)
      - +0.050 (sign-off)
      - 0
-     - 0 (router, after the ECO); DRC not finished
+     - 0 (router, after the ECO; DRC)
      - 728,291
      - *Top, closure*
    * - T15

@@ -175,4 +175,13 @@ A slew limit on the capture SRAMs' input pins in the flow's constraints was trie
      - every item passes
      - every item passes; ``scan_out[64]`` to ``[81]`` each behind its own buffer
 
-Not finished at this landing: the top's DRC, LVS, routing check, static drop, mutants and level check of the same sign-off run, and the shift-workload configuration of the top.
+The same sign-off run finds no DRC marker on the whole L (T12: 3,418 TopVia2 markers under the north VSS bars), passes LVS and the mutants, and reads a static drop of 0.70% on VDD and 0.64% on VSS in the functional workload:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4382 s
+   PASS  lvs          11 of 11 items passed, 4804 s
+   FAIL  drc          3 of 4 items passed, 5545 s
+           fail pending/*: nothing fails under the pending row xtc_top:drc: remove the row
+
+Not finished at this landing: the routing check and the level check of the same sign-off run, and the shift-workload configuration of the top.

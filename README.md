@@ -31,15 +31,15 @@ Partition figures are from run E4 (flow at 0edbacc, sign-off configurations at e
 | reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T14 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.63% VSS in both workloads | E4 and T12, signoff (T14 not finished) |
-| DRC, LVS | no error | partition 0 and pass; top T12: LVS pass, 3,418 TopVia2 markers under the north VSS bars, the kit's extra rules left out | E4 and T12, signoff (T14 not finished) |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func (T14), 0.70% VDD and 0.63% VSS shift (T12) | E4, T14 and T12, signoff |
+| DRC, LVS | no error | partition 0 and pass; top 0 and pass (T12: 3,418 TopVia2 markers under the north VSS bars); the kit's extra rules left out at the top | E4 and T14, signoff |
 | power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.0 mW func, 225.2 mW shift | E4 and T12, signoff |
 | antennas | ratio at most 200 | partition 0 nets, top 0 nets | E4 and T14, signoff |
 | router violations | 0 | partition 0, top 0 after the ECO | E4 and T14 |
 
 ## Status
 
-The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T14, meets setup in shift and capture and hold in every mode at both corners, and its floorplan, scan, stagger, BIST and reset checks pass. Open are one setup endpoint and slew on nine input pins of the capture SRAMs, five `scan_out` ports without a buffer, two shift exceptions that matched no path in T14's sign-off (their form is corrected in the constraints since), and the remainder of T14's sign-off run (DRC, LVS, routing check, static drop, level check), which had not finished at this landing. The flow changes after T14 (a buffer at every top chain's `scan_out`, the shift exceptions in the flow's own constraints) are judged at placement in run T15. The open items, with their figures, are in `signoff/pending`, and the runs in `runs/`.
+The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T14, meets setup in shift and capture and hold in every mode at both corners, and its floorplan, scan, stagger, BIST and reset checks pass. Open are one setup endpoint and slew on nine input pins of the capture SRAMs, five `scan_out` ports without a buffer, two shift exceptions that matched no path in T14's sign-off (their form is corrected in the constraints since), and the remainder of T14's sign-off run (the routing check and the level check), which had not finished at this landing. T14's DRC has no marker and its LVS passes. The flow changes after T14 (a buffer at every top chain's `scan_out`, the shift exceptions in the flow's own constraints) are judged at placement in run T15. The open items, with their figures, are in `signoff/pending`, and the runs in `runs/`.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes).
 
