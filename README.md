@@ -8,7 +8,7 @@ The routed top of run T14 after its ECO (signal routing on Metal3 to TopMetal1):
 
 ## Targets and results
 
-Partition figures are from run E4 (flow at 0edbacc, sign-off configurations at e7be542), top figures from run T14 (flow at a2e5f6a, sign-off at 96c7885), with E4's routed views.
+Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540), top figures from run T14 (flow at a2e5f6a, signed off at e7be542), with E4's routed views.
 
 | target | specification | measured | run |
 |---|---|---|---|
