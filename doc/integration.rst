@@ -66,7 +66,7 @@ Two descriptions for the chip are generated into the repository itself:
      - contents
    * - ``doc/pins/xtc_top_pins.csv``
      - ``scripts/pin_order.py``
-     - every signal pin of the routed top with its layer, edge and shape; the floorplan check holds the file to the database
+     - every signal pin of the routed top with its layer, edge and shape; CI holds the file to the pins of the top's floorplan, and the floorplan check to the placed top
    * - ``doc/test/xtc_test_description.json``
      - ``scripts/test_description.py``
      - scan chains with their lengths, first and last flops, the scan protocol and the memory BIST sequence

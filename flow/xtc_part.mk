@@ -134,7 +134,7 @@ $(XTC_PART_BUILD)/views/xtc_part.lef: $(XTC_PART_ECO_RESULTS)/6_final.gds $(XTC_
 	done
 
 xtc_part-early: $(XTC_PART_STAMPS)/place.checked
-	signoff run signoff/xtc_part.toml --early $(XTC_PART_PLACED)
+	signoff run signoff/xtc_part.toml -j 4 --early $(XTC_PART_PLACED)
 
 xtc_part-check: $(XTC_PART_STAMPS)/place.checked
 	python3 scripts/check_floorplan_part.py --odb $(XTC_PART_PLACED) --config flow/xtc_part/config.mk

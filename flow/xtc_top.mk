@@ -13,8 +13,8 @@ XTC_TOP_ORFS = XTC_RTL="$(abspath $(XTC_TOP_RTL))" XTC_PART_VIEWS=$(abspath $(XT
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/xtc_top/config.mk
 XTC_TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pin-access xtc_top-image \
-  xtc_top-cts xtc_top-route xtc_top-final xtc_top-eco
+.PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pins xtc_top-pin-access \
+  xtc_top-image xtc_top-cts xtc_top-route xtc_top-final xtc_top-eco
 
 xtc_top-synth: $(XTC_TOP_RESULTS)/1_synth.odb
 xtc_top-floorplan: $(XTC_TOP_RESULTS)/2_floorplan.odb
@@ -42,7 +42,7 @@ $(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stit
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
 $(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_fanout.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
 $(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))
-$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl constraints/xtc_top/flow.sdc))
+$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl flow/xtc_top/eco_resize.tcl constraints/xtc_top/flow.sdc))
 
 $(XTC_PART_VIEWS)/%:
 	$(MAKE) --no-print-directory xtc_part-abstract
@@ -94,6 +94,10 @@ XTC_TOP_EXTRACT = build/signoff/xtc_top.extract
 # top repairs hold to a margin that covers the difference.
 XTC_TOP_ECO_HOLD_MARGIN = 0.1
 
+# Drivers of the capture SRAMs' inputs are sized to 0.35 ns against the Liberty's 0.5952 ns, because
+# the placement estimate reads these long nets 30% fast (run T14: 0.706 ns where sign-off read 1.018 ns).
+XTC_TOP_ECO_MACRO_SLEW = 0.35
+
 $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
 	  --out $(XTC_TOP_EXTRACT)
@@ -103,6 +107,7 @@ $(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STA
 	mkdir -p $(XTC_TOP_ECO_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_TOP_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT))/parasitics \
 	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
+	  XTC_ECO_HOOK=$(CURDIR)/flow/xtc_top/eco_resize.tcl XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_MACRO_SLEW=$(XTC_TOP_ECO_MACRO_SLEW) \
 	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -113,6 +118,11 @@ xtc_top-check: $(XTC_TOP_STAMPS)/place.checked
 	$(XTC_TOP_OPENROAD) -python scripts/check_floorplan_top.py --odb $(XTC_TOP_PLACED) \
 	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.toml \
 	  --pins doc/pins/xtc_top_pins.csv
+
+# The floorplan places the top's pins for good, so the pin list is held to the floorplan's database
+# without waiting for placement.
+xtc_top-pins: $(XTC_TOP_RESULTS)/2_floorplan.odb
+	$(XTC_TOP_OPENROAD) -python scripts/check_floorplan_top.py --only-pins --odb $< --pins doc/pins/xtc_top_pins.csv
 
 # pin order for the FFT block in the notch, committed under doc/pins
 .PHONY: pin-order

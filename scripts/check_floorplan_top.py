@@ -5,10 +5,16 @@ Run inside OpenROAD, which provides odb:
     openroad -python -exit scripts/check_floorplan_top.py --odb build/xtc_top/results/ihp-sg13g2/xtc_top/base/3_place.odb \
         --config flow/xtc_top/config.mk --floorplan build/xtc_top/floorplan.tcl --signoff signoff/xtc_top.toml \
         --pins doc/pins/xtc_top_pins.csv
+
+With --only-pins, only the pin list is held to the database, which may then be the floorplan's:
+
+    openroad -python -exit scripts/check_floorplan_top.py --only-pins \
+        --odb build/xtc_top/results/ihp-sg13g2/xtc_top/base/2_floorplan.odb --pins doc/pins/xtc_top_pins.csv
 """
 
 import argparse
 import csv
+import os
 import re
 import sys
 import tomllib
@@ -22,6 +28,7 @@ TARGET_UTILIZATION = 52.0
 GROWTH_AFTER_PLACEMENT = 0.10
 MAX_CHANNEL = 40.0
 PIN_TOLERANCE = 0.005
+PIN_NUMBERS = ("position_um", "x1_um", "y1_um", "x2_um", "y2_um")
 CAPTURE_SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SOUTH_EDGE_PORTS = ("cin_", "cout_", "clk", "rst_n", "scan_clk", "scan_en", "test_mode", "scan_in", "scan_out")
 
@@ -84,10 +91,12 @@ def read_pin_order(path):
                 raise ValueError(f"line {line} does not have {len(pin_order.COLUMNS)} fields")
             if row["edge"] not in pin_order.EDGES:
                 raise ValueError(f"line {line} names no edge of the die: {row['edge']!r}")
-            try:
-                row["position"] = float(row["position_um"])
-            except ValueError:
-                raise ValueError(f"line {line} has no number as its position: {row['position_um']!r}") from None
+            for column in PIN_NUMBERS:
+                try:
+                    float(row[column])
+                except ValueError:
+                    raise ValueError(f"line {line} has no number as its {column}: {row[column]!r}") from None
+            row["position"] = float(row["position_um"])
             key = (row["name"], row["bit"])
             if key in listed:
                 raise ValueError(f"line {line} lists {pin_label(key)} again")
@@ -95,6 +104,43 @@ def read_pin_order(path):
     if not listed:
         raise ValueError("no pins listed")
     return listed
+
+
+def pin_differences(want, have):
+    """The columns in which a listed pin and the database's pin disagree."""
+    differ = [column for column in ("interface", "layer", "edge") if want[column] != have[column]]
+    differ += [column for column in PIN_NUMBERS if abs(float(want[column]) - float(have[column])) > PIN_TOLERANCE]
+    return differ
+
+
+def check_pin_order(block, path):
+    try:
+        listed = read_pin_order(path)
+        rows, problems = pin_order.pin_rows(block)
+    except (OSError, ValueError, csv.Error) as error:
+        verdict("pin order", False, f"{path}: {error}")
+        return
+    present = {(row["name"], row["bit"]): row for row in rows}
+    for key in sorted(set(listed) - set(present)):
+        problems.append(f"{pin_label(key)} listed but not in the database")
+    for key in sorted(set(present) - set(listed)):
+        problems.append(f"{pin_label(key)} in the database but not listed")
+    for key in sorted(set(listed) & set(present)):
+        want, have = listed[key], present[key]
+        differ = pin_differences(want, have)
+        if differ:
+            problems.append(f"{pin_label(key)} differs in {', '.join(differ)}: listed "
+                            + " ".join(want[column] for column in differ) + ", placed "
+                            + " ".join(have[column] for column in differ))
+    previous = {}
+    for key, row in listed.items():
+        if row["position"] < previous.get(row["edge"], float("-inf")):
+            problems.append(f"{pin_label(key)} out of order along the {row['edge']} edge")
+        previous[row["edge"]] = row["position"]
+    verdict("pin order", not problems,
+            f"{len(listed)} pins listed in {path}, {len(present)} in the database; set, interface, layer, edge, "
+            f"position and corners within {PIN_TOLERANCE} um and order along each edge: "
+            + (f"{len(problems)} wrong, {'; '.join(problems[:4])}" if problems else "all alike"))
 
 
 def overlaps(box, x1, y1, x2, y2):
@@ -141,17 +187,32 @@ def clock_group(block, iterm, depth=0):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--config")
+    parser.add_argument("--floorplan")
+    parser.add_argument("--signoff")
     parser.add_argument("--pins", required=True, help="the pin order committed for the FFT block")
     parser.add_argument("--partition-odb", default="build/xtc_part/results/ihp-sg13g2/xtc_part/base/1_synth.odb",
                         help="the partition's synthesized database, for its chain length")
+    parser.add_argument("--only-pins", action="store_true",
+                        help="hold only the pin order to the database, which needs no placement")
     args = parser.parse_args()
+    missing = [f"--{name}" for name in ("config", "floorplan", "signoff") if getattr(args, name) is None]
+    if missing and not args.only_pins:
+        parser.error(f"the whole check needs {', '.join(missing)}")
 
+    # odb aborts on a file that it cannot open
+    if not os.path.isfile(args.odb):
+        verdict("database", False, f"{args.odb} is missing")
+        sys.exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
+
+    if args.only_pins:
+        check_pin_order(block, args.pins)
+        print(f"{len(failures)} failed" if failures else "pin order check passed")
+        sys.exit(1 if failures else 0)
+
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
     settings = read_config(args.config)
@@ -265,32 +326,7 @@ def main():
     verdict("pins placed", not unplaced, f"{len(unplaced)} ports without a pin")
 
     # pin order handed to the FFT block
-    try:
-        listed = read_pin_order(args.pins)
-        rows, problems = pin_order.pin_rows(block)
-    except (OSError, ValueError) as error:
-        verdict("pin order", False, f"{args.pins}: {error}")
-    else:
-        present = {(row["name"], row["bit"]): row for row in rows}
-        for key in sorted(set(listed) - set(present)):
-            problems.append(f"{pin_label(key)} listed but not in the database")
-        for key in sorted(set(present) - set(listed)):
-            problems.append(f"{pin_label(key)} in the database but not listed")
-        for key in sorted(set(listed) & set(present)):
-            want, have = listed[key], present[key]
-            if (want["layer"], want["edge"]) != (have["layer"], have["edge"]) \
-                    or abs(want["position"] - float(have["position_um"])) > PIN_TOLERANCE:
-                problems.append(f"{pin_label(key)} listed on {want['layer']} at {want['edge']} {want['position_um']}, "
-                                f"placed on {have['layer']} at {have['edge']} {have['position_um']}")
-        previous = {}
-        for key, row in listed.items():
-            if row["position"] < previous.get(row["edge"], float("-inf")):
-                problems.append(f"{pin_label(key)} out of order along the {row['edge']} edge")
-            previous[row["edge"]] = row["position"]
-        verdict("pin order", not problems,
-                f"{len(listed)} pins listed in {args.pins}, {len(present)} in the database; set, layer, edge, "
-                f"position within {PIN_TOLERANCE} um and order along each edge: "
-                + (f"{len(problems)} wrong, {'; '.join(problems[:4])}" if problems else "all alike"))
+    check_pin_order(block, args.pins)
 
     # capture SRAMs: pins up, towards the input stage at the notch's corner
     facing = []

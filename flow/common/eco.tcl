@@ -75,6 +75,11 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 xtc_release_cells
 check_placement -verbose
 
+# a level's own edits on the legalized repairs
+if {[env_var_exists_and_non_empty XTC_ECO_HOOK]} {
+  source $::env(XTC_ECO_HOOK)
+}
+
 # nets whose pins were added, moved or resized are routed again
 set changed 0
 foreach inst [$block getInsts] {

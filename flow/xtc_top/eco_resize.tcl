@@ -1,0 +1,52 @@
+# The ECO's repairs see no wire on the nets that they make (EST-0027), so one of their buffers can
+# drive hundreds of microns alone: run T14 had sg13g2_buf_1 cells 400 um from capture SRAM pins, at
+# up to 1.018 ns against the Liberty's 0.5952 ns. With estimated wires on the legalized edits, the
+# drivers of the macros' inputs are sized up until the slew is under the target.
+estimate_parasitics -placement
+
+# larger drives of the same function, smallest first
+proc xtc_larger {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> base drive]} {
+    return {}
+  }
+  set larger {}
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> size] && $size > $drive} {
+      lappend larger [list $size [get_name $cell]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 -unique $larger] { lindex $entry 1 }]
+}
+
+set slew_target $::env(XTC_ECO_MACRO_SLEW)
+set resized 0
+foreach macro [get_cells -filter "ref_name =~ $::env(XTC_ECO_MACROS)"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $slew_target} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      utl::warn FLW 981 "[get_full_name $pin] is driven by [$inst getName], which is not a standard cell"
+      continue
+    }
+    set before [get_property $pin slew_max]
+    set original [[$inst getMaster] getName]
+    foreach candidate [xtc_larger $original] {
+      replace_cell [get_cells [$inst getName]] $candidate
+      if {[get_property $pin slew_max] <= $slew_target} break
+    }
+    incr resized
+    utl::info FLW 982 "[get_full_name $pin]: [$inst getName] $original to [[$inst getMaster] getName],\
+      [format {%.3f to %.3f ns} $before [get_property $pin slew_max]]"
+  }
+}
+utl::info FLW 983 "$resized drivers of macro inputs sized up"
+
+# resized cells are legalized with the other edits, every unchanged cell held
+if {$resized} {
+  xtc_hold_cells old
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  xtc_release_cells
+  check_placement -verbose
+}

@@ -72,7 +72,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`: the model's tests, the bench, coverage and mutation checks at both levels, the partition's flow through placement, the early sign-off of both levels and the floorplan and scan checks.
+The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI.
 
 | command | does |
 |---|---|
@@ -82,12 +82,13 @@ The test command is `.ci/run`, which calls `make ci`: the model's tests, the ben
 | `make xtc_part-abstract` | partition views for the top |
 | `make xtc_top-place` | top: synthesis, floorplan, placement |
 | `make xtc_part-check xtc_top-check` | floorplan and scan checks |
+| `make xtc_top-pins` | holds `doc/pins/xtc_top_pins.csv` to the pins of the top's floorplan database, as CI does |
 | `make xtc_part-early xtc_top-early` | early sign-off of constraints and taps |
 | `make xtc_part-final xtc_part-eco xtc_part-views` | partition: clock tree, routing, GDS, the ECO on the routed database, and its routed views for the top |
 | `make xtc_top-final xtc_top-eco` | top: clock tree, routing, GDS with the partitions merged, and the ECO on the routed database against sign-off's parasitics |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels and both workloads, and the project's own checks |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, in `build/handoff`, from the databases that sign-off read |
-| `make pin-order` | regenerates the top's pin list `doc/pins/xtc_top_pins.csv` from the routed database; the floorplan check holds the list to the database |
+| `make pin-order` | regenerates the top's pin list `doc/pins/xtc_top_pins.csv` from the routed database |
 | `make test-description` | regenerates the scan and BIST description `doc/test/xtc_test_description.json` from the final netlists, after `make bist-sim` |
 | `make scan-shift-sim reset-sim bist-sim` | netlist simulations: every scan chain, four-state reset, memory BIST on all twelve SRAMs |
 | `make flat-timing stagger` | timing across both levels in one session, and the shift-edge stagger figure |
