@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model-test bench bench-part lock ci ci-signoff ci-flow signoff handoff clean
+.PHONY: all cases model-test bench bench-part lock ci ci-signoff ci-flow signoff signoff-part signoff-part-shift \
+  signoff-top-flow signoff-top signoff-top-shift handoff clean
 
 all: xtc_part-place xtc_top-place
 
@@ -52,11 +53,8 @@ ci-flow:
 # own checks; the top is routed against the routed partition's views
 XTC_VIEWS = build/xtc_part/views
 signoff: xtc_part-eco xtc_part-views
-	$(MAKE) xtc_top-eco XTC_PART_VIEWS=$(XTC_VIEWS)
-	-$(SIGNOFF) run signoff/xtc_part.toml -j 8 --out build/signoff/xtc_part
-	-$(SIGNOFF) run signoff/xtc_part-shift.toml -j 8 --out build/signoff/xtc_part-shift
-	-$(SIGNOFF) run signoff/xtc_top.toml -j 8 -D part_views=$(XTC_VIEWS) --out build/signoff/xtc_top
-	-$(SIGNOFF) run signoff/xtc_top-shift.toml -j 8 -D part_views=$(XTC_VIEWS) --out build/signoff/xtc_top-shift
+	$(MAKE) -j3 --output-sync=target signoff-part signoff-part-shift signoff-top-flow
+	$(MAKE) -j2 --output-sync=target signoff-top signoff-top-shift
 	$(MAKE) -k flat-timing stagger reset-sim bist-sim
 # the scan shift simulation reads the test description, which is written for the new netlists first
 	$(MAKE) test-description
@@ -65,6 +63,23 @@ signoff: xtc_part-eco xtc_part-views
 	  $(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
 	    $$name build/signoff/$$name/report.json; \
 	done
+
+# The partition's sign-off runs beside the top's flow, and the top's level check reads both of its
+# verdicts, so the top's runs come after them.
+signoff-part:
+	-$(SIGNOFF) run signoff/xtc_part.toml -j 4 --record --out build/signoff/xtc_part
+
+signoff-part-shift:
+	-$(SIGNOFF) run signoff/xtc_part-shift.toml -j 4 --record --out build/signoff/xtc_part-shift
+
+signoff-top-flow:
+	$(MAKE) -j1 xtc_top-eco XTC_PART_VIEWS=$(XTC_VIEWS)
+
+signoff-top:
+	-$(SIGNOFF) run signoff/xtc_top.toml -j 8 -D part_views=$(XTC_VIEWS) --record --out build/signoff/xtc_top
+
+signoff-top-shift:
+	-$(SIGNOFF) run signoff/xtc_top-shift.toml -j 4 -D part_views=$(XTC_VIEWS) --record --out build/signoff/xtc_top-shift
 
 # Views for chip integration, from the final databases of both levels and the parasitics of their
 # sign-off runs. Nothing is rebuilt here, because the top's flow would start over against the placed
