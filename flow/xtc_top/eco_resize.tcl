@@ -30,15 +30,21 @@ foreach macro [get_cells -filter "ref_name =~ $::env(XTC_ECO_MACROS)"] {
       utl::warn FLW 981 "[get_full_name $pin] is driven by [$inst getName], which is not a standard cell"
       continue
     }
-    set before [get_property $pin slew_max]
-    set original [[$inst getMaster] getName]
-    foreach candidate [xtc_larger $original] {
+    # the ECO's own variables (before, status, changed) are global here, so these names stay apart
+    set slew_before [get_property $pin slew_max]
+    set master_before [[$inst getMaster] getName]
+    foreach candidate [xtc_larger $master_before] {
       replace_cell [get_cells [$inst getName]] $candidate
       if {[get_property $pin slew_max] <= $slew_target} break
     }
+    set master_after [[$inst getMaster] getName]
+    if {$master_after eq $master_before} {
+      utl::warn FLW 984 "[get_full_name $pin] stays at [format %.3f $slew_before] ns: $master_before has no larger drive"
+      continue
+    }
     incr resized
-    utl::info FLW 982 "[get_full_name $pin]: [$inst getName] $original to [[$inst getMaster] getName],\
-      [format {%.3f to %.3f ns} $before [get_property $pin slew_max]]"
+    utl::info FLW 982 "[get_full_name $pin]: [$inst getName] $master_before to $master_after,\
+      [format {%.3f to %.3f ns} $slew_before [get_property $pin slew_max]]"
   }
 }
 utl::info FLW 983 "$resized drivers of macro inputs sized up"
