@@ -49,10 +49,31 @@ foreach macro [get_cells -filter "ref_name =~ $::env(XTC_ECO_MACROS)"] {
 }
 utl::info FLW 983 "$resized drivers of macro inputs sized up"
 
-# resized cells are legalized with the other edits, every unchanged cell held
-if {$resized} {
-  xtc_hold_cells old
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  xtc_release_cells
-  check_placement -verbose
+# The same blind spot leaves the ECO's own buffers over their load limit where they drive long
+# wires (run T15: 11 of them, up to 401.6 fF against 300 fF), so each new cell whose estimated
+# output slew is over the target is sized up too. Hold buffers drive short wires and keep their size.
+set outputs_resized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $::before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+  foreach output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if {[get_property $output slew_max] <= $slew_target} continue
+    set slew_before [get_property $output slew_max]
+    set master_before [[$inst getMaster] getName]
+    foreach candidate [xtc_larger $master_before] {
+      replace_cell [get_cells [$inst getName]] $candidate
+      if {[get_property $output slew_max] <= $slew_target} break
+    }
+    if {[[$inst getMaster] getName] ne $master_before} {
+      incr outputs_resized
+      utl::info FLW 985 "[$inst getName] $master_before to [[$inst getMaster] getName],\
+        [format {%.3f to %.3f ns} $slew_before [get_property $output slew_max]] at its output"
+    }
+  }
 }
+utl::info FLW 986 "$outputs_resized new cells sized up for their load"
+
+# resized and new cells are legalized with the other edits, every unchanged cell held
+xtc_hold_cells old
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+xtc_release_cells
+check_placement -verbose
