@@ -417,4 +417,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-The partition is signed off in run E4, in both workloads, and the top is not. In run T14's sign-off, one func setup endpoint at capture SRAM 3's address (-0.096 ns), slew on nine input pins of the capture SRAMs and five ``scan_out`` ports without a buffer are open, and the run's DRC, LVS and static drop had not finished when these notes were written (*Yenisei-XTC*, section Status, and the pending list of the sign-off configuration). Pin positions, taps and the static drop are from run T12. T14 has the same pins and taps, and its grid differs from T12's only in the TopVia2 arrays under the north supply bus. The other figures are from runs E4 and T14.
+The partition is signed off in run E4, in both workloads, and the top is not. In run T15's sign-off, setup and hold are met in every mode at every corner, and DRC, LVS and the static drop of the functional workload pass. Two antenna nets and the load of eleven wire buffers are open, and the routing and level checks had not finished when these notes were written (*Yenisei-XTC*, section Status, and the pending list of the sign-off configuration). Pin positions, taps and the static drop of the shift workload are from run T12. T15 has the same pins, as the floorplan check on its routed database shows, and the same taps. The other figures are from runs E4, T14 and T15, as each states.

@@ -98,6 +98,9 @@ XTC_TOP_ECO_HOLD_MARGIN = 0.1
 # the placement estimate reads these long nets 30% fast (run T14: 0.706 ns where sign-off read 1.018 ns).
 XTC_TOP_ECO_MACRO_SLEW = 0.35
 
+# Drivers at nine tenths of the standard cells' 300 fF on the extracted wires get one size more.
+XTC_TOP_ECO_LOAD_TARGET = 0.27
+
 $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
 	  --out $(XTC_TOP_EXTRACT)
@@ -108,6 +111,7 @@ $(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STA
 	XTC_ECO_ODB=$(abspath $(XTC_TOP_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT))/parasitics \
 	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
 	  XTC_ECO_HOOK=$(CURDIR)/flow/xtc_top/eco_resize.tcl XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_MACRO_SLEW=$(XTC_TOP_ECO_MACRO_SLEW) \
+	  XTC_ECO_LOAD_TARGET=$(XTC_TOP_ECO_LOAD_TARGET) \
 	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

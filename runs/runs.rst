@@ -258,11 +258,21 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - *Top, closure*
    * - T15
      - xtc_top
-     - global route
-     - +0.13 (flow, after the tree)
+     - GDS, ECO, sign-off
+     - +0.192 (sign-off, func and bist); shift +0.222
      - 0
-     - +0.05 (flow, after the tree)
+     - +0.088 (sign-off)
      - 0
-     - not routed
-     - 620,240 (placed)
+     - 0 (router, after the ECO)
+     - 717,508
+     - *Top, closure*
+   * - T16
+     - xtc_top
+     - ECO of T15 again, partial sign-off
+     - +0.191 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - not run
+     - not measured
      - *Top, closure*

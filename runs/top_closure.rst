@@ -105,6 +105,35 @@ T12 read -0.444 ns in shift and -0.027 ns of fast hold. The one setup miss is ``
 
 Before the ECO, the same SRAM pins were driven by sg13g2_buf_2 placement buffers and read 0.60 ns. The ECO's slew repair put sg13g2_buf_1 wire buffers at the worst of them. The scan ports were left on their flop's net by the placement's repair, which put the functional loads behind a buffer instead (``load_slew21703`` on ``scan_out[72]``). Both need a flow change and a new top run.
 
+The same sign-off run finds no DRC marker on the whole L (T12: 3,418 TopVia2 markers under the north VSS bars), passes LVS and the mutants, and reads a static drop of 0.70% on VDD and 0.64% on VSS in the functional workload:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4382 s
+   PASS  lvs          11 of 11 items passed, 4804 s
+   FAIL  drc          3 of 4 items passed, 5545 s
+           fail pending/*: nothing fails under the pending row xtc_top:drc: remove the row
+
+Not finished at this landing: the routing check and the level check of the same sign-off run, and the shift-workload configuration of the top.
+
+The routing check of this run was stopped during its second tile size, so its verdict was not reached. Its first size (37 um) reported 4 markers in the west strip and 3 in the east one, all Metal Spacing on Metal2 or Metal3 with one net as their only source. The first of them was checked alone afterwards, on the same database, with the check's own script and a 40 um box around it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid of the router's checker
+     - markers at net21049, (2326.56, 2519.37)
+   * - the check's 37 um tiles, wires read back from its DEF
+     - 1
+   * - the check's 37 um tiles, the database's own wires
+     - 1
+   * - the database's own grid, wires read back from the DEF
+     - 0
+   * - the check's 46.3 um tiles
+     - 0
+
+The marker covers the 0.13 um of a Metal2 wire between the pads of a Via2_YX and a Via1_XY of the same net, which the wire joins. It follows the checker's tile grid, not the layout, and the check drops every marker that its next tile size does not show again. The run was stopped before it reached that step.
+
 Project checks on E4 and T14
 ----------------------------
 
@@ -175,13 +204,70 @@ A slew limit on the capture SRAMs' input pins in the flow's constraints was trie
      - every item passes
      - every item passes; ``scan_out[64]`` to ``[81]`` each behind its own buffer
 
-The same sign-off run finds no DRC marker on the whole L (T12: 3,418 TopVia2 markers under the north VSS bars), passes LVS and the mutants, and reads a static drop of 0.70% on VDD and 0.64% on VSS in the functional workload:
+Routing and ECO of T15
+----------------------
+
+T15 was routed from its global route with the flow at commit b137c0a. Detailed routing took 2 h 20 min on 8 threads beside other runs and ended with 0 violations after 29 iterations (11,323 after the first). The base database was extracted by sign-off and put through the ECO.
+
+T14's slew misses at the capture SRAMs came from the ECO itself. Its repairs read sign-off's parasitics for the nets that exist and no wire at all for the nets that they make (``EST-0027 no estimated parasitics. Using wire load models``), so ``repair_design`` left sg13g2_buf_1 cells about 400 um from the SRAM pins that they drive (``wire24730`` at x = 2725.9 um for a pin at x = 3136.4 um). The ECO now sources a hook after its legalization. For the top it estimates every wire from the placement and sizes up the driver of each capture SRAM input whose slew is over 0.35 ns, a margin that covers the estimate: on T14's database the estimate read 0.706 ns where sign-off read 1.018 ns at the same pin. The sized cells are legalized with the other edits and their nets routed again. The partition's ECO does not use the hook.
+
+The first T15 ECO was stopped after 15 minutes. The hook's slew variable had taken the name of the ECO's table of unchanged cells, so its legalization held no cell (37,177 cells in the legalizer's summary, against 395 in the first one) and every net would have been routed again. The ECO was run again with the name changed.
+
+On T15 the hook sized 133 drivers of capture SRAM inputs (``wire24203`` to ``wire24207`` and ``wire24220``, ``wire24221`` from sg13g2_buf_1 to sg13g2_buf_4, estimated 0.70 to 0.22 ns), and the ECO changed 517 cells in all (T14: 443). It reached +0.18 ns of setup on the flow's estimate and left 2 antenna nets after its three rounds of diodes.
+
+Sign-off of T15
+---------------
+
+``signoff run signoff/xtc_top.toml --record`` on T15 after its ECO, with the partition's views of E4. Worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - func, bist
+     - +0.192
+     - +2.651
+     - +0.224
+     - +0.088
+   * - shift
+     - +0.222
+     - +6.742
+     - +0.224
+     - +0.099
+   * - capture
+     - +0.222
+     - +6.742
+     - +0.224
+     - +0.088
+
+Setup and hold are met in every mode at every corner (T14: -0.096 ns of func setup into capture SRAM 3), the capture SRAM inputs are within their slew limit, and every exception matches a path (T14: 2 of 18 matched none). Two classes fail:
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 4382 s
-   PASS  lvs          11 of 11 items passed, 4804 s
-   FAIL  drc          3 of 4 items passed, 5545 s
-           fail pending/*: nothing fails under the pending row xtc_top:drc: remove the row
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 2 nets break an antenna rule: top_rst_n on Metal2 at u_tone_output.beat_sent$_DFF_PN0_/RESET_B (ratio 217.42, at most 200.00), scan_strip_21704_net on Metal2 at scan_strip_21705/A (ratio 316.66, at most 200.00)
+   OPEN  electrical   21 of 37 items passed
+           fail capacitance/func/slow_1p08V_125C: 11 pins over; worst wire24274/X 401.6 fF (at most 300), wire24263/X 395.9 fF (at most 300)
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst xtc_diode_178/A 2.584 ns (at most 2.507), xtc_diode_211/A 2.558 ns (at most 2.507)
 
-Not finished at this landing: the routing check and the level check of the same sign-off run, and the shift-workload configuration of the top.
+Every pin over its limit is on a wire buffer of the ECO, sg13g2_buf_1 or sg13g2_buf_2 on a long net, for the same reason as T14's slew misses: the ECO's repair saw no wire on the nets that it made. The hook now also sizes every new cell of the ECO whose estimated output slew is over 0.35 ns. On T15's database alone it sizes 76 of them (``wire24274`` from sg13g2_buf_1 to sg13g2_buf_4, 1.726 to 0.334 ns estimated); it has not been run through an ECO yet. Both antenna nets got a diode in the second and third rounds (``ANTENNA_195`` and ``ANTENNA_198`` on ``top_rst_n``, ``ANTENNA_197`` and ``ANTENNA_199`` on the scan net) and still break the rule, so more rounds of the same repair would not mend them.
+
+T15's sign-off run also passes DRC (0 markers, the kit's extra rules left out as before), LVS, the mutants and the static drop in the functional workload (0.70% on VDD and 0.64% on VSS). Its routing and level checks had not finished at this landing, nor had the static drop of the shift workload (its power passes, 7 of 7).
+
+Run T16
+-------
+
+T16 is the ECO of T15's routed database again, with the hook's step for the ECO's own cells, in a flow variant of its own (``eco2``) at commit 70f17bc. The hook sized 133 SRAM drivers and 78 new cells, the ECO changed 517 cells, and its antenna repair ended with no violation after two rounds (85, then 4). Only the checks that T15 failed were run on it:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   OPEN  electrical   33 of 37 items passed
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place20036/X 305.6 fF (at most 300), output6585/X 303.4 fF (at most 300)
+   figures: period_ns=8.4918 setup_slack_ns=0.19105 hold_slack_ns=0.086753
+
+The three pins are placement and port buffers that predate the ECO, whose loads grew past the limit when their nets were routed again. The hook now first gives one size more to every driver at 270 fF or more on the extracted wires. On T16's database alone that step sizes 197 drivers, these three among them; it has not been run through an ECO.

@@ -1,9 +1,3 @@
-# The ECO's repairs see no wire on the nets that they make (EST-0027), so one of their buffers can
-# drive hundreds of microns alone: run T14 had sg13g2_buf_1 cells 400 um from capture SRAM pins, at
-# up to 1.018 ns against the Liberty's 0.5952 ns. With estimated wires on the legalized edits, the
-# drivers of the macros' inputs are sized up until the slew is under the target.
-estimate_parasitics -placement
-
 # larger drives of the same function, smallest first
 proc xtc_larger {master_name} {
   if {![regexp {^(.*)_([0-9]+)$} $master_name -> base drive]} {
@@ -17,6 +11,39 @@ proc xtc_larger {master_name} {
   }
   return [lmap entry [lsort -integer -index 0 -unique $larger] { lindex $entry 1 }]
 }
+
+# Loads near their limit on the extracted wires get one size more before the estimate replaces
+# those wires (run T16: three buffers of the placement and the port stage at up to 305.6 fF).
+set_max_capacitance $::env(XTC_ECO_LOAD_TARGET) [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set load_report [sta::redirect_string_end]
+set loads_resized 0
+set near_limit {}
+foreach line [split $load_report "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> driver_name]} {
+    dict set near_limit $driver_name 1
+  }
+}
+foreach driver_name [dict keys $near_limit] {
+  set driver [get_pins -quiet $driver_name]
+  if {[llength $driver] != 1 || [get_property $driver direction] ne "output"} continue
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set larger [xtc_larger [[$inst getMaster] getName]]
+  if {[llength $larger]} {
+    utl::info FLW 980 "$driver_name: [[$inst getMaster] getName] to [lindex $larger 0] for its load"
+    replace_cell [get_cells [$inst getName]] [lindex $larger 0]
+    incr loads_resized
+  }
+}
+utl::info FLW 979 "$loads_resized drivers near their load limit sized up"
+
+# The ECO's repairs see no wire on the nets that they make (EST-0027), so one of their buffers can
+# drive hundreds of microns alone: run T14 had sg13g2_buf_1 cells 400 um from capture SRAM pins, at
+# up to 1.018 ns against the Liberty's 0.5952 ns. With estimated wires on the legalized edits, the
+# drivers of the macros' inputs are sized up until the slew is under the target.
+estimate_parasitics -placement
 
 set slew_target $::env(XTC_ECO_MACRO_SLEW)
 set resized 0

@@ -4,11 +4,11 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of run T14 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+The routed top of run T15 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
 ## Targets and results
 
-Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540), top figures from run T14 (flow at a2e5f6a, signed off at e7be542), with E4's routed views.
+Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540), top figures from run T15 (routed with the flow at b137c0a, its ECO at 690ea56, signed off at 70f17bc), with E4's routed views. Figures of T14 are given where T15's sign-off run had not reached them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -16,30 +16,30 @@ Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540)
 | latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
 | setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture | E4, signoff (SIGNOFF PASS in both workloads) |
 | hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow | E4, signoff |
-| setup at the slow corner, top | 8.4918 ns | func and bist -0.096 ns (1 endpoint, capture SRAM 3's address), shift and capture +0.608 ns; T12: +0.267 and -0.444 ns | T14, signoff after the ECO |
-| setup at the fast corner, top | 8.4918 ns | +2.492 ns func and bist, +6.880 ns shift and capture | T14, signoff |
-| hold, top | 0 at every corner | +0.197 ns slow and +0.050 ns fast in every mode; T12: -0.027 ns fast | T14, signoff |
-| flat timing across the levels | as the levels' limits | func and bist setup -0.096 ns at the slow corner (6 endpoints, capture SRAM 3's address and `tout_ready`), shift +1.434 ns, every link met; hold +0.197 ns slow, +0.050 ns fast; T12: -0.796, -2.186 and -0.058 ns | flat-timing on E4 and T14 |
-| slew, load and fanout, top | the Liberty's and the SDC's | 9 capture SRAM input pins at up to 1.018 ns against 0.5952 ns, 5 `scan_out` ports without a buffer; the scan nets into partition 0 clean (T12: 6.31 ns, 939 fF) | T14, signoff |
+| setup at the slow corner, top | 8.4918 ns | +0.192 ns func and bist, +0.222 ns shift and capture; T14: -0.096 ns func (capture SRAM 3's address) | T15, signoff after the ECO |
+| setup at the fast corner, top | 8.4918 ns | +2.651 ns func and bist, +6.742 ns shift and capture | T15, signoff |
+| hold, top | 0 at every corner | +0.224 ns slow, +0.088 ns fast (func, bist, capture) and +0.099 ns fast (shift); T14: +0.050 ns fast | T15, signoff |
+| flat timing across the levels | as the levels' limits | met in every mode at both corners: setup +0.019 ns func and bist (a partition's lane path), +1.472 ns shift and capture at the slow corner; hold +0.222 ns slow, +0.053 ns fast; T14: -0.096 ns func setup | flat-timing on E4 and T15 |
+| slew, load and fanout, top | the Liberty's and the SDC's | 11 wire buffers of the ECO over 300 fF (up to 401.6 fF) and 3 pins on their nets over 2.507 ns (up to 2.584 ns); capture SRAM inputs and `scan_out` ports pass (T14: 9 SRAM pins at up to 1.018 ns, 5 ports without a buffer) | T15, signoff |
 | partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells) | E4 |
-| top utilization over the L | 52% | 52.2% after the ECO, 52.6% expected final; 728,291 um2 of cells | T14, floorplan check on the routed database |
-| channels between partitions | at most 40 um | 29.8 um | T14, floorplan check |
-| floorplan and scan targets, routed top | every item | all pass, the clock muxes included (T12: group 4's mux 181 um from its trunks) | T14, floorplan check |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on E4 and T14 |
-| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T14 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on E4 and T14 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T14 |
+| top utilization over the L | 52% | 52.1% after the ECO, 52.6% expected final; 717,508 um2 of cells | T15, floorplan check on the routed database |
+| channels between partitions | at most 40 um | 29.8 um | T15, floorplan check |
+| floorplan and scan targets, routed top | every item | all pass, the clock muxes and the pin list included | T15, floorplan check |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on E4 and T15 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T15 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on E4 and T15 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T15 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func (T14), 0.70% VDD and 0.63% VSS shift (T12) | E4, T14 and T12, signoff |
-| DRC, LVS | no error | partition 0 and pass; top 0 and pass (T12: 3,418 TopVia2 markers under the north VSS bars); the kit's extra rules left out at the top | E4 and T14, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func (T15), 0.70% VDD and 0.63% VSS shift (T12) | E4, T15 and T12, signoff |
+| DRC, LVS | no error | partition 0 and pass; top 0 and pass (T12: 3,418 TopVia2 markers under the north VSS bars); the kit's extra rules left out at the top | E4 and T15, signoff |
 | power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.0 mW func, 225.2 mW shift | E4 and T12, signoff |
-| antennas | ratio at most 200 | partition 0 nets, top 0 nets | E4 and T14, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO | E4 and T14 |
+| antennas | ratio at most 200 | partition 0 nets; top 2 nets on Metal2 (ratio 217.42 on `top_rst_n`, 316.66 on a scan net; T14: 0) | E4 and T15, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO | E4 and T15 |
 
 ## Status
 
-The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T14, meets setup in shift and capture and hold in every mode at both corners, and its floorplan, scan, stagger, BIST and reset checks pass. Open are one setup endpoint and slew on nine input pins of the capture SRAMs, five `scan_out` ports without a buffer, two shift exceptions that matched no path in T14's sign-off (their form is corrected in the constraints since), and the remainder of T14's sign-off run (the routing check and the level check), which had not finished at this landing. T14's DRC has no marker and its LVS passes. The flow changes after T14 (a buffer at every top chain's `scan_out`, the shift exceptions in the flow's own constraints) are judged at placement in run T15. The open items, with their figures, are in `signoff/pending`, and the runs in `runs/`.
+The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T15, meets setup and hold in every mode at every corner, every exception matches a path, and its DRC (0 markers), LVS, mutants and static drop in the functional workload pass. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T15's final netlists. T15 fails on two antenna nets on Metal2 and on load and slew at eleven wire buffers that the ECO's repair sized with no wire on their nets. Its routing and level checks and the shift workload's static drop had not finished at this landing. Run T16, the ECO again with a hook that sizes the ECO's own cells on estimated wires, passes the antenna check and leaves three buffers at up to 305.6 fF in a run of the failed checks alone. The hook's last step, for drivers near their load limit on the extracted wires, has not been run through an ECO. The open items, with their figures, are in `signoff/pending`, and the runs in `runs/`.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes).
 
