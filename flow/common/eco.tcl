@@ -107,6 +107,78 @@ for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 10]} {incr round
   global_connect
   detailed_route {*}$route_args
 }
+
+# A diode that the router joins to the net only above the failing layer does not count there (run
+# T15: two pins kept ratios of 217 and 317 on Metal2 after three rounds, each with a diode beside it).
+# A pin that still fails gets more gate area on its net instead: a smaller buffer is sized to
+# sg13g2_buf_8 (0.725 um2 of gate against 0.181 to 0.315), and any other pin is driven by an
+# sg13g2_buf_8 of its own placed beside it, so that the long wire ends on that gate.
+proc xtc_antenna_pins {report} {
+  set failing {}
+  set fh [open $report]
+  foreach line [split [read $fh] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current $pin
+    } elseif {[string match "*(VIOLATED)*" $line] && [info exists current]} {
+      dict set failing $current 1
+    }
+  }
+  close $fh
+  return [dict keys $failing]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_diodes.log
+set antenna_pins [xtc_antenna_pins $::env(REPORTS_DIR)/eco_antennas_diodes.log]
+if {[llength $antenna_pins]} {
+  global_route -start_incremental
+  set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
+  set antenna_nets {}
+  set antenna_index 0
+  foreach pin_path $antenna_pins {
+    set split [string last / $pin_path]
+    set inst_name [string range $pin_path 0 [expr {$split - 1}]]
+    set term_name [string range $pin_path [expr {$split + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+      utl::error FLW 994 "antenna report names $pin_path, which the database does not hold"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} [[$inst getMaster] getName]] >= 0} {
+      utl::info FLW 995 "$pin_path: [[$inst getMaster] getName] to sg13g2_buf_8 for its gate area"
+      $inst swapMaster $buf_8
+      $inst setPlacementStatus PLACED
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} { dict set antenna_nets [[$term getNet] getName] 1 }
+      }
+    } else {
+      set buffer [odb::dbInst_create $block $buf_8 xtc_antenna_buf_$antenna_index]
+      set load_net [odb::dbNet_create $block xtc_antenna_net_$antenna_index]
+      incr antenna_index
+      $iterm disconnect
+      $iterm connect $load_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 996 "$pin_path: driven by [$buffer getName] for its gate area"
+      dict set antenna_nets [$net getName] 1
+      dict set antenna_nets [$load_net getName] 1
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  check_placement -verbose
+  foreach net_name [dict keys $antenna_nets] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route {*}$route_args
+}
 xtc_release_cells
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
