@@ -110,9 +110,11 @@ for {set round 0} {$round < 3 && [repair_antennas -ratio_margin 10]} {incr round
 
 # A diode that the router joins to the net only above the failing layer does not count there (run
 # T15: two pins kept ratios of 217 and 317 on Metal2 after three rounds, each with a diode beside it).
-# A pin that still fails gets more gate area on its net instead: a smaller buffer is sized to
-# sg13g2_buf_8 (0.725 um2 of gate against 0.181 to 0.315), and any other pin is driven by an
-# sg13g2_buf_8 of its own placed beside it, so that the long wire ends on that gate.
+# A pin that still fails gets more gate area on its net instead: a buffer is sized to the next of
+# sg13g2_buf_8 and sg13g2_buf_16 (0.725 and 1.451 um2 of gate, against 0.181 to 0.315 below them),
+# and any other pin is driven by an sg13g2_buf_8 of its own placed beside it, so that the long wire
+# ends on that gate. The net is routed again, which can break the rule at another of its pins (run
+# T17: top_rst_n at place18964/A, 220.74), so up to four rounds.
 proc xtc_antenna_pins {report} {
   set failing {}
   set fh [open $report]
@@ -126,13 +128,16 @@ proc xtc_antenna_pins {report} {
   close $fh
   return [dict keys $failing]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_diodes.log
-set antenna_pins [xtc_antenna_pins $::env(REPORTS_DIR)/eco_antennas_diodes.log]
-if {[llength $antenna_pins]} {
+set gate_area_size {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16}
+set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
+set antenna_index 0
+for {set antenna_round 0} {$antenna_round < 4} {incr antenna_round} {
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_gate_$antenna_round.log
+  set antenna_pins [xtc_antenna_pins $::env(REPORTS_DIR)/eco_antennas_gate_$antenna_round.log]
+  if {![llength $antenna_pins]} break
   global_route -start_incremental
-  set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
   set antenna_nets {}
-  set antenna_index 0
   foreach pin_path $antenna_pins {
     set split [string last / $pin_path]
     set inst_name [string range $pin_path 0 [expr {$split - 1}]]
@@ -145,9 +150,13 @@ if {[llength $antenna_pins]} {
       utl::error FLW 994 "antenna report names $pin_path, which the database does not hold"
     }
     set net [$iterm getNet]
-    if {[lsearch -exact {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} [[$inst getMaster] getName]] >= 0} {
-      utl::info FLW 995 "$pin_path: [[$inst getMaster] getName] to sg13g2_buf_8 for its gate area"
-      $inst swapMaster $buf_8
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "sg13g2_buf_16"} {
+      utl::warn FLW 997 "$pin_path: $master_name has the largest gate of the buffers"
+    } elseif {[dict exists $gate_area_size $master_name]} {
+      set larger [dict get $gate_area_size $master_name]
+      utl::info FLW 995 "$pin_path: $master_name to $larger for its gate area"
+      $inst swapMaster [[ord::get_db] findMaster $larger]
       $inst setPlacementStatus PLACED
       foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL"} { dict set antenna_nets [[$term getNet] getName] 1 }
