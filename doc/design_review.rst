@@ -96,4 +96,4 @@ The architecture was reviewed against the requirements before design work starte
      - In shift mode the scan flop's D check has no condition on SCE, so functional paths between groups are timed between clocks 4 ns apart although a shifting flop never samples D. Run T12's sign-off missed by -0.444 ns from partition 3 into the exit stage, and flat timing by -0.739 ns there, -0.352 ns on the control responses and -0.133 ns on the links from partition 0 to 1 and 2 to 3. The last are registered at both pins already, so no register in the RTL meets them.
      - minor
      - The shift constraints give exactly the paths from another group's clock into a partition's ring and control inputs and into the top's D inputs one scan period more for setup, with hold kept at the default edge. Chains and scan paths keep their checks (specification, section Clocks, resets and modes).
-     - Scan shift simulation on the final netlists, with the partitions' ring and control ports forced to a pattern of their own while every chain must shift exactly (T12 with E4: 82 chains pass, and with partition 0's ``scan_en`` held low its 16 chains break); sign-off timing in shift mode (run T15: +0.222 ns, T14 +0.608 ns, T12 -0.444 ns, every exception matching a path in T15) and flat timing of E4 with T15 (every mode passes at both corners, every link met).
+     - Scan shift simulation on the final netlists, with the partitions' ring and control ports forced to a pattern of their own while every chain must shift exactly (T12 with E4: 82 chains pass, and with partition 0's ``scan_en`` held low its 16 chains break; T18 with E4: 82 chains pass); sign-off timing in shift mode (run T18: +0.246 ns, T15 +0.222 ns, T14 +0.608 ns, T12 -0.444 ns, every exception matching a path in T15 and T18) and flat timing of E4 with T18 (every mode passes at both corners, every link met).

@@ -1,7 +1,7 @@
 Yenisei-XTC integration
 =======================
 
-``xtc_top`` is the upstream Gauss-Seidel crosstalk canceller of a 16-port VDSL2 line card, built in IHP SG13G2 for a core clock of 117.76 MHz. It takes the received tones from the FFT block on ``tin_``, passes the cancelled tones to the demapper on ``tout_`` and is configured through packets on ``cin_`` and ``cout_``, as given in *Yenisei-XTC interface*. The block is an L inside a bounding box of 4762.56 x 4766.58 um. Its northeast quarter, the notch, runs from (2488.32, 2491.02) to (4762.56, 4766.58) and is left to the FFT block. In the routed database of run T12 the notch holds no cell or supply shape of the block and is blocked on every layer. The L holds the top's logic, four capture SRAMs and four instances of the hardened partition ``xtc_part``, whose outline is 1569.12 x 1273.86 um. Partitions 1 and 0 lie along the south edge in R0 and partitions 2 and 3 along the west edge in R270. Signals are routed on Metal2 to TopMetal1 and the supply grid runs on TopMetal2, so the chip routes nothing over the L. Coordinates in this document are in um from the southwest corner of the bounding box.
+``xtc_top`` is the upstream Gauss-Seidel crosstalk canceller of a 16-port VDSL2 line card, built in IHP SG13G2 for a core clock of 117.76 MHz. It takes the received tones from the FFT block on ``tin_``, passes the cancelled tones to the demapper on ``tout_`` and is configured through packets on ``cin_`` and ``cout_``, as given in *Yenisei-XTC interface*. The block is an L inside a bounding box of 4762.56 x 4766.58 um. Its northeast quarter, the notch, runs from (2488.32, 2491.02) to (4762.56, 4766.58) and is left to the FFT block. In the routed database of run T18 the notch holds no cell or supply shape of the block and is blocked on every layer. The L holds the top's logic, four capture SRAMs and four instances of the hardened partition ``xtc_part``, whose outline is 1569.12 x 1273.86 um. Partitions 1 and 0 lie along the south edge in R0 and partitions 2 and 3 along the west edge in R270. Signals are routed on Metal2 to TopMetal1 and the supply grid runs on TopMetal2, so the chip routes nothing over the L. Coordinates in this document are in um from the southwest corner of the bounding box.
 
 Views
 -----
@@ -166,7 +166,7 @@ The budgets of 3.40 and 8.0 ns are 40% of the period of ``clk`` and of the scan 
 Pin order
 ---------
 
-The pins below were read from the routed database of run T12. Positions are pin centres along the edge. Each pin is a shape of 0.20 x 1.00 um on Metal2 or 1.00 x 0.20 um on Metal3, inside the outline against the edge, and every pin is placed FIRM. The bits of a bus run in ascending order in the direction given.
+The pins below are those of the committed pin list, which the floorplan check held to the routed database of run T18 (all 507 alike within 0.005 um). Positions are pin centres along the edge. Each pin is a shape of 0.20 x 1.00 um on Metal2 or 1.00 x 0.20 um on Metal3, inside the outline against the edge, and every pin is placed FIRM. The bits of a bus run in ascending order in the direction given.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The two runs of ``tin_`` pins start 20.16 um from the notch's inner corner at (2
 Clocks, reset and modes
 -----------------------
 
-The block has one functional clock, ``clk``, and five scan clocks, one for each shift group. Groups 0 to 3 are partitions 0 to 3 and group 4 is the top's logic outside them. Each group has a clock mux in the top, an sg13g2_mux2_2 that passes ``clk`` while ``test_mode`` is low and the group's scan clock while it is high. The muxes of groups 0 to 3 sit at their partitions' clock pins and drive an sg13g2_buf_16 at the pin. Group 4's mux sits beside its two trunks' last buffers, about 130 um from the centroid of the top's registers, and is fixed there after the clock tree is built. Every mux input is fed from its port on the south edge through a trunk of its own, with an sg13g2_buf_16 every 400 um.
+The block has one functional clock, ``clk``, and five scan clocks, one for each shift group. Groups 0 to 3 are partitions 0 to 3 and group 4 is the top's logic outside them. Each group has a clock mux in the top, an sg13g2_mux2_2 that passes ``clk`` while ``test_mode`` is low and the group's scan clock while it is high. The muxes of groups 0 to 3 sit at their partitions' clock pins and drive an sg13g2_buf_16 at the pin. Group 4's mux sits beside its two trunks' last buffers, 144 um from the centroid of the top's 6,102 registers in run T18, and is fixed there after the clock tree is built. Every mux input is fed from its port on the south edge through a trunk of its own, with an sg13g2_buf_16 every 400 um.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ The block has one functional clock, ``clk``, and five scan clocks, one for each 
      - logic
      - scan clock
      - mux
-     - lower left of the mux, run T14
+     - lower left of the mux, run T18
    * - 0
      - partition 0
      - ``scan_clk0``
@@ -247,7 +247,7 @@ The block has one functional clock, ``clk``, and five scan clocks, one for each 
      - top
      - ``scan_clk4``
      - ``u_clock_mux_4.u_cell``
-     - (1967.04, 2668.68)
+     - (1931.52, 2691.36)
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ The chip must provide:
 Supply
 ------
 
-Each rail has five taps on TopMetal2, three on the west edge and two on the north edge. A tap is a pin of 24 um along the edge and 10 um deep. The west taps feed the east-west straps over the south arm, and the north taps feed the bars along the north edge, from which the north-south straps over the west arm are fed. Positions are the tap centres, read from the routed database of run T12.
+Each rail has five taps on TopMetal2, three on the west edge and two on the north edge. A tap is a pin of 24 um along the edge and 10 um deep. The west taps feed the east-west straps over the south arm, and the north taps feed the bars along the north edge, from which the north-south straps over the west arm are fed. Positions are the tap centres, read from the routed database of run T18.
 
 .. list-table::
    :header-rows: 1
