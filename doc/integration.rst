@@ -278,7 +278,7 @@ The block has one functional clock, ``clk``, and five scan clocks, one for each 
      - from the tester
      - ``scan_clk0`` to ``scan_clk4`` in phase, ``clk`` stopped
 
-The shift edges are staggered so that no 2 ns window holds the edges of more than 25% of the scan flops. Runs T12 and T14 with E4 read 23.4% at both corners, in the window that holds the top's 6,102 scan flops. Chains stay inside their groups, so every scan path has a single clock, and the functional paths between groups are given one scan period more in shift (*Yenisei-XTC specification*, section Clocks, resets and modes).
+The shift edges are staggered so that no 2 ns window holds the edges of more than 25% of the scan flops. Runs T12, T14 and T18 with E4 read 23.4% at both corners, in the window that holds the top's 6,102 scan flops. Chains stay inside their groups, so every scan path has a single clock, and the functional paths between groups are given one scan period more in shift (*Yenisei-XTC specification*, section Clocks, resets and modes).
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and one in each partition, each on its group's clock. It must be held low for at least 4 cycles of ``clk``, and in test mode of each scan clock (*Yenisei-XTC interface*, section Reset). The SDC bounds the path from the port to the five synchronizers to one period without clock latency and checks no hold, so that a release reaches all of them in the same cycle. In test mode the synchronizers are bypassed and ``rst_n`` resets every flop directly. A reset loses the coefficients and the capture contents, which must be written again before tones are sent.
 
@@ -286,7 +286,7 @@ The chip must provide:
 
 - ``clk`` at 117.76 MHz (8.4918 ns). The views carry no source latency (0 in the Liberty and in the SDC), so the chip adds its own up to the port. The block's latency from the port to its registers is in the Liberty's arcs.
 - Clock sources whose jitter fits inside the uncertainty that the block was signed off with, 0.25 ns for setup and 0.05 ns for hold on ``clk`` and 0.6 ns and 0.05 ns on the scan clocks.
-- The five scan clocks from one tester source, with the edges of the mode table. The capture SDC takes the five edges as arriving together at the ports, and capture hold has 0.050 ns of slack at the fast corner in run T14, so the chip must time its skew between the five ports with the block's capture SDC.
+- The five scan clocks from one tester source, with the edges of the mode table. The capture SDC takes the five edges as arriving together at the ports, and capture hold has 0.052 ns of slack at the fast corner in run T18, so the chip must time its skew between the five ports with the block's capture SDC.
 - ``clk`` stopped while ``test_mode`` is high, and the scan clocks stopped while it is low. The muxes are plain cells, so every clock must be stopped while ``test_mode`` changes, to avoid a glitch into every shift group.
 - A release of ``rst_n`` within its budget in the table of ports, and ``rst_n`` held high while the chains shift, because the staggered edges leave the five groups no common window.
 
@@ -311,14 +311,14 @@ Each rail has five taps on TopMetal2, three on the west edge and two on the nort
 Static drop
 ~~~~~~~~~~~
 
-The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes (run E4), and the top at its five taps of each rail held at one voltage (run T12). The remainder of the 1.6% is the chip's, from its supply to the taps.
+The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes (run E4), and the top at its five taps of each rail held at one voltage (run T18, and T12 for ``VSS`` in the shift workload). The remainder of the 1.6% is the chip's, from its supply to the taps.
 
 .. list-table::
    :header-rows: 1
 
    * - rail, workload
      - partition, E4
-     - top, T12
+     - top, T18 (VSS in shift: T12)
      - block
      - left to the chip
    * - ``VDD``, func
@@ -328,9 +328,9 @@ The block's budget for static drop is 2% of the supply on each rail at 1.25 time
      - 0.77%
    * - ``VSS``, func
      - 0.126%
-     - 0.63%
-     - 0.76%
-     - 0.84%
+     - 0.64%
+     - 0.77%
+     - 0.83%
    * - ``VDD``, shift
      - 0.094%
      - 0.70%
@@ -342,12 +342,12 @@ The block's budget for static drop is 2% of the supply on each rail at 1.25 time
      - 0.72%
      - 0.88%
 
-E4's functional run gives 0.126% for its worse rail, which is taken for both. The top's worst drop lies at partition 2's supply pins on ``VDD`` and at partition 0's on ``VSS``. The functional workload on ``VDD`` sets the limit, 1.6% - 0.70% - 0.126% = 0.77%. The chip's grid may therefore drop at most 0.77% (9.3 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 0.97% (11.6 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
+E4's functional run gives 0.126% for its worse rail, which is taken for both. The top's worst drop on ``VDD`` lies at partition 2's supply pins (run T18), and on ``VSS`` it lay at partition 0's in run T12. T18's shift-workload run was stopped before its ``VSS`` solve ended. The functional workload on ``VDD`` sets the limit, 1.6% - 0.70% - 0.126% = 0.77%. The chip's grid may therefore drop at most 0.77% (9.3 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 0.97% (11.6 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of run T12 is a current of about 188 mA in each rail.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of run T18, 225 mW as the drop solver totals it, is a current of about 188 mA in each rail.
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +408,13 @@ Every flip-flop is a scan flop on one of 82 chains, and no chain leaves its shif
      - ``scan_clk4``
      - 18
      - 64 to 81
-     - 339 (T12)
+     - 339 (T18)
 
-A pattern is shifted in with ``test_mode`` and ``scan_en`` high, ``rst_n`` high, ``clk`` stopped and the scan clocks staggered, which takes 339 scan periods for the longest chain of run T12. ``scan_en`` then goes low for the capture, with the scan clocks in phase, and the response is shifted out while the next pattern is shifted in. The netlist simulation of run T12 with E4 shifted a pattern through all 82 chains, each with the length logged at stitching.
+A pattern is shifted in with ``test_mode`` and ``scan_en`` high, ``rst_n`` high, ``clk`` stopped and the scan clocks staggered, which takes 339 scan periods for the longest chain of run T18. ``scan_en`` then goes low for the capture, with the scan clocks in phase, and the response is shifted out while the next pattern is shifted in. The netlist simulation of run T18 with E4 shifted a pattern through all 82 chains, each with the length logged at stitching.
 
 The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. The test is started by a BIST start packet (opcode 5) on ``cin_`` and read back with status reads (opcode 6) until ``bist_state`` is done, after which ``bist_fail`` marks any failing SRAM. The test overwrites every SRAM word. The chains, their lengths and first and last flops, the protocol and the BIST sequence with its request and reply words are in the generated test description, and the procedure for the chip's test controller is in *Yenisei-XTC test description*.
 
 Sign-off status
 ---------------
 
-The partition is signed off in run E4, in both workloads, and the top is not. In run T15's sign-off, setup and hold are met in every mode at every corner, and DRC, LVS and the static drop of the functional workload pass. Two antenna nets and the load of eleven wire buffers are open, and the routing and level checks had not finished when these notes were written (*Yenisei-XTC*, section Status, and the pending list of the sign-off configuration). Pin positions, taps and the static drop of the shift workload are from run T12. T15 has the same pins, as the floorplan check on its routed database shows, and the same taps. The other figures are from runs E4, T14 and T15, as each states.
+The partition is signed off in run E4, in both workloads, and the top is not. In run T18's sign-off, setup and hold are met in every mode at every corner, and load and slew, antennas, DRC, LVS and the static drop of the functional workload pass. Its rtl check failed on a netlist on which it passed in another run and alone, which the pending list of the sign-off configuration names as a fault of the tool's; its routing and level checks had not finished when these notes were written (*Yenisei-XTC*, section Status). The static drop on ``VSS`` in the shift workload is from run T12. The other figures are from runs E4, T14 and T18, as each states.

@@ -276,3 +276,23 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - not run
      - not measured
      - *Top, closure*
+   * - T17
+     - xtc_top
+     - ECO of T15 with the hook complete, partial sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not measured
+     - *Top, closure*
+   * - T18
+     - xtc_top
+     - ECO of T15 with the gate-area antenna rounds, sign-off
+     - +0.170 (sign-off, func and bist); shift +0.246
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router, after the ECO; DRC)
+     - 720,208
+     - *Top, closure*

@@ -271,3 +271,91 @@ T16 is the ECO of T15's routed database again, with the hook's step for the ECO'
    figures: period_ns=8.4918 setup_slack_ns=0.19105 hold_slack_ns=0.086753
 
 The three pins are placement and port buffers that predate the ECO, whose loads grew past the limit when their nets were routed again. The hook now first gives one size more to every driver at 270 fF or more on the extracted wires. On T16's database alone that step sizes 197 drivers, these three among them; it has not been run through an ECO.
+
+Run T17
+-------
+
+T17 is the ECO of T15's routed database with the hook complete, at commit 8fd7190: before its slew steps, the hook now gives one size more to every driver at 270 fF or more on the extracted wires. It sized 299 drivers for their load (``place20036``, ``output6585`` and ``place20180`` among them, sg13g2_buf_1 to sg13g2_buf_2), 133 drivers of capture SRAM inputs and 78 of the ECO's own cells, and the ECO changed 812 cells in all. The first antenna check after routing found 99 violations; the diode rounds left 3, then 2, then 1, ``top_rst_n`` at ``u_tone_output.beat_sent$_DFF_PN0_/RESET_B`` again.
+
+The diode that the repair puts beside such a pin does not help when the router joins it to the net only on Metal3: the check then reads no diffusion on Metal2 and holds the pin to the plain limit of 200 there (T15's report: "Required ratio: 200.00 (Cumulative area)" on Metal2 against 141,384 on Metal3). From T17 on, a pin that still fails after the diode rounds gets more gate area on its net: a smaller buffer is sized to sg13g2_buf_8 (0.725 um2 of gate against 0.181 to 0.315 um2), and any other pin gets an sg13g2_buf_8 of its own beside it, on which the long wire then ends. ``u_tone_output.beat_sent`` got ``xtc_antenna_buf_0`` and passed, but routing ``top_rst_n`` again broke the rule at another of its pins. A run of the parasitics, electrical and antenna checks on T17 gave:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 158 s
+           fail nets: 1 nets break an antenna rule: top_rst_n on Metal2 at place18964/A (ratio 220.74, at most 200.00)
+   FAIL  electrical   37 of 38 items passed, 421 s
+           fail pending/*: nothing fails under the pending row xtc_top:electrical: remove the row
+
+Load and slew pass everywhere: the step for drivers near their limit cleared T16's three pins, and no new pin came over. The gate-area round now repeats up to four times, checking the whole design each time.
+
+Run T18
+-------
+
+T18 is the same ECO of T15's routed database at commit 950887e, with the gate-area round repeated. Everything up to the antenna repair came out as in T17 (812 cells changed, 99 violations, then 3, 2 and 1 after the diode rounds). The first gate-area round gave ``u_tone_output.beat_sent$_DFF_PN0_/RESET_B`` the buffer ``xtc_antenna_buf_0``; the second sized ``place18964`` from sg13g2_buf_4 to sg13g2_buf_8; the third check found no violation. The ECO's own timing read +0.18 ns of setup and -0.12 ns of hold with both corners in one session, as T15's ECO did before a sign-off that read +0.088 ns of fast hold.
+
+The first sign-off run of T18 was stopped after 23 minutes: it failed the antenna and electrical checks only because both now passed under the rows that the pending list still held for them ("nothing fails under the pending row xtc_top:antenna: remove the row"). The rows of T15 were taken out of the list and the run started again. That run died 39 minutes in: the machine ran out of memory with both workloads' runs, a clean rebuild and a stricter antenna deck beside each other, and the kernel killed the run's own process (``Out of memory: Killed process 23178 (python3) ... anon-rss:9074524kB``) and then a DRC process of 10 GB. The clean rebuild and the antenna deck were stopped, and the run was started a third time. At 11:53 the shift workload's DRC held 13.4 GB and grew while the top's DRC and LVS were still to come, so the shift workload's run was stopped too, with these checks passed and its DRC, LVS, routing, static drop on VSS, mutants and levels not run:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 432 s
+   PASS  placement    3 of 3 items passed, 878 s
+   PASS  power        7 of 7 items passed, 1535 s
+   PASS  grid         7 of 7 items passed, 1676 s
+   PASS  parasitics   3 of 3 items passed, 1859 s
+   PASS  electrical   37 of 37 items passed, 1876 s
+   PASS  slack        78 of 78 items passed, 1899 s
+   PASS  corners      18 of 18 items passed, 1915 s
+
+Its drop solve on VDD had finished: "Worstcase IR drop: 8.38e-03 V, Percentage drop: 0.70 %" at 225 mW. Lock, design, size, equiv, structure, crossings, bench and coverage passed as well.
+
+The third run of the top's configuration:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 366 s
+   PASS  electrical   37 of 37 items passed, 917 s
+   PASS  slack        78 of 78 items passed, 1412 s
+   PASS  exceptions   3 of 3 items passed, 1693 s
+   PASS  drc          3 of 3 items passed, 4625 s
+   FAIL  rtl          5 of 6 items passed, 4649 s
+           fail registers: 192 of 6097 registers' next states differ from the RTL: u_decoder.row[1][0], u_decoder.row[1][10], u_decoder.row[1][11], u_decoder.row[1][12], u_decoder.row[1][13] and 187 more
+           note: 32 registers of the final netlist have no partner: u_decoder.row[0][32], u_decoder.row[0][33], u_decoder.row[0][34], u_decoder.row[0][35], u_decoder.row[0][36] and 27 more
+   PASS  lvs          11 of 11 items passed, 4682 s
+   PASS  mutants      2 of 2 items passed, 4788 s
+
+Lock, design, size, equiv, bench, structure, crossings, coverage, placement, gatesim, parasitics, power, corners, grid, clocks, constrained, sdc and macros passed too. The worst slack of each mode, read from the run's setup and hold reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - func, bist
+     - +0.170
+     - +2.651
+     - +0.221
+     - +0.052
+   * - shift
+     - +0.246
+     - +6.750
+     - +0.221
+     - +0.099
+   * - capture
+     - +0.246
+     - +6.750
+     - +0.221
+     - +0.052
+
+The static drop is 0.70% on VDD and 0.64% on VSS at 225 mW. The rtl check had passed on the same netlist in the second run (1811 s). Its points.txt lists 160 registers ``u_control_bus.ctl_req_data[n]`` as unmatched, and its abc.aig has 236,963 bytes where the passing runs wrote 240,750. Run alone on the same netlist (``--only rtl``), the check passed again in 111 s. The row in the pending list names it as a fault of the tool's: the same inputs gave both verdicts.
+
+The routing check's first tile size (37 um) reported 13 markers in the west strip and 4 in the east one, Metal spacing markers at the same places as T15's first size (for example ``partition_output_22718_net`` at (1290.62, 769.17) on Metal2 and Metal4). The check keeps only the markers that every size shows; its second size (46.3 um) was running at this landing, so the run had no verdict and its level check had not run.
+
+T18 against T15: fast hold fell from +0.088 to +0.052 ns, within the 0.1 ns that the ECO repairs to; func setup from +0.192 to +0.170 ns. Flat timing of E4 with T18 passes in every mode at both corners (setup +0.019 ns func and bist, +1.451 ns shift and capture at the slow corner; hold +0.221 ns slow and +0.035 ns fast), with every link between the partitions and the top's stages among the reported paths. The stagger figure is 23.4% at both corners, the scan shift simulation passes through all 82 chains, the BIST simulation finds a stuck bit in each of the twelve SRAMs exactly (13 runs of 5,345 cycles), and the reset simulation has all 20 control outputs known. The floorplan check passes every item on the routed database, with 52.2% utilization (52.6% expected final) and channels of 29.8 um.
+
+A clean rebuild
+---------------
+
+``make signoff`` was started at 08:40 in a clean clone at commit 8fd7190 with an empty build folder, at a lower priority than the runs above; the clone took 950887e before its partition ECO began. The partition's synthesis, floorplan, placement, tree and routing took 71 minutes, and the routed database came out bit for bit as E4's (``6_final.odb``, ``6_final.def`` and ``6_final.v`` have the same SHA-256; the GDS differs in its time stamps only). The run was stopped at 11:38, in the partition's ECO, to free memory for T18's sign-off. From the stage times of E4, T15 and T18, the whole command takes about ten hours on this machine: 1.2 h for the partition to GDS, 1.5 h for its ECO, 4.5 h for the top to its ECO (3.6 h of it detailed routing beside other runs) and 2.5 h for the top's sign-off, whose routing check runs its tiles one after another. That is longer than a working session here, so no clean run of ``make signoff`` has finished yet.

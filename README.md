@@ -4,11 +4,11 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of run T15 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+The routed top of run T18 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
 ## Targets and results
 
-Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540), top figures from run T15 (routed with the flow at b137c0a, its ECO at 690ea56, signed off at 70f17bc), with E4's routed views. Figures of T14 are given where T15's sign-off run had not reached them.
+Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540). Top figures are from run T18: T15's routed database (flow at b137c0a) through the ECO at commit 950887e, signed off at the same commit with E4's routed views. Project checks ran on T18's and E4's final netlists and on the parasitics of their sign-off runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -16,36 +16,41 @@ Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540)
 | latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
 | setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture | E4, signoff (SIGNOFF PASS in both workloads) |
 | hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow | E4, signoff |
-| setup at the slow corner, top | 8.4918 ns | +0.192 ns func and bist, +0.222 ns shift and capture; T14: -0.096 ns func (capture SRAM 3's address) | T15, signoff after the ECO |
-| setup at the fast corner, top | 8.4918 ns | +2.651 ns func and bist, +6.742 ns shift and capture | T15, signoff |
-| hold, top | 0 at every corner | +0.224 ns slow, +0.088 ns fast (func, bist, capture) and +0.099 ns fast (shift); T14: +0.050 ns fast | T15, signoff |
-| flat timing across the levels | as the levels' limits | met in every mode at both corners: setup +0.019 ns func and bist (a partition's lane path), +1.472 ns shift and capture at the slow corner; hold +0.222 ns slow, +0.053 ns fast; T14: -0.096 ns func setup | flat-timing on E4 and T15 |
-| slew, load and fanout, top | the Liberty's and the SDC's | 11 wire buffers of the ECO over 300 fF (up to 401.6 fF) and 3 pins on their nets over 2.507 ns (up to 2.584 ns); capture SRAM inputs and `scan_out` ports pass (T14: 9 SRAM pins at up to 1.018 ns, 5 ports without a buffer) | T15, signoff |
+| setup at the slow corner, top | 8.4918 ns | +0.170 ns func and bist, +0.246 ns shift and capture | T18, signoff |
+| setup at the fast corner, top | 8.4918 ns | +2.651 ns func and bist, +6.750 ns shift and capture | T18, signoff |
+| hold, top | 0 at every corner | +0.221 ns slow; +0.052 ns fast (func, bist, capture), +0.099 ns fast (shift) | T18, signoff |
+| flat timing across the levels | as the levels' limits | met in every mode at both corners: setup +0.019 ns func and bist (a partition's lane path) and +1.451 ns shift and capture at the slow corner; hold +0.221 ns slow, +0.035 ns fast | flat-timing on E4 and T18 |
+| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | T18, signoff |
+| antennas | ratio at most 200 | partition 0 nets, top 0 nets | E4 and T18, signoff |
+| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2 | E4 and T18, signoff |
 | partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells) | E4 |
-| top utilization over the L | 52% | 52.1% after the ECO, 52.6% expected final; 717,508 um2 of cells | T15, floorplan check on the routed database |
-| channels between partitions | at most 40 um | 29.8 um | T15, floorplan check |
-| floorplan and scan targets, routed top | every item | all pass, the clock muxes and the pin list included | T15, floorplan check |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on E4 and T15 |
-| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T15 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on E4 and T15 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T15 |
+| top utilization over the L | 52% | 52.2% after the ECO, 52.6% expected final; 720,208 um2 of cells | T18, floorplan check on the routed database |
+| channels between partitions | at most 40 um | 29.8 um | T18, floorplan check |
+| floorplan and scan targets, routed top | every item | all pass, the clock muxes and the pin list included | T18, floorplan check |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on E4 and T18 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T18 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on E4 and T18 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T18 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; partition 28 of 30, 17 of 20 (five survivors, none visible at a port) | CI run at dce5fd9; E4's sign-off |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func (T15), 0.70% VDD and 0.63% VSS shift (T12) | E4, T15 and T12, signoff |
-| DRC, LVS | no error | partition 0 and pass; top 0 and pass (T12: 3,418 TopVia2 markers under the north VSS bars); the kit's extra rules left out at the top | E4 and T15, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225.0 mW func, 225.2 mW shift | E4 and T12, signoff |
-| antennas | ratio at most 200 | partition 0 nets; top 2 nets on Metal2 (ratio 217.42 on `top_rst_n`, 316.66 on a scan net; T14: 0) | E4 and T15, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO | E4 and T15 |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 17 of 20 (5 survivors, none visible at a port) | T18 and E4, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func, 0.70% VDD shift (the shift run was stopped before its VSS solve ended) | E4 and T18, signoff |
+| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | E4 and T18, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO; the top's routing check not finished at this landing (its first tile size shows 17 markers, which the check keeps only if every size shows them) | E4 and T18 |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225 mW in both workloads, the whole block | E4 and T18, signoff |
 
 ## Status
 
-The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T15, meets setup and hold in every mode at every corner, every exception matches a path, and its DRC (0 markers), LVS, mutants and static drop in the functional workload pass. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T15's final netlists. T15 fails on two antenna nets on Metal2 and on load and slew at eleven wire buffers that the ECO's repair sized with no wire on their nets. Its routing and level checks and the shift workload's static drop had not finished at this landing. Run T16, the ECO again with a hook that sizes the ECO's own cells on estimated wires, passes the antenna check and leaves three buffers at up to 305.6 fF in a run of the failed checks alone. The hook's last step, for drivers near their load limit on the extracted wires, has not been run through an ECO. The open items, with their figures, are in `signoff/pending`, and the runs in `runs/`.
+The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T18, passes every check of its sign-off run that has ended but one: setup and hold in every mode at every corner, every exception matching a path, load and slew at every pin, no antenna violation, DRC (0 markers), LVS, the mutants and the static drop. That one is `rtl`, which failed with the same final netlist and RTL that it had passed 70 minutes before (see `signoff/pending`; the row is a fault of the tool's, and the equivalence check `equiv` of the same netlist against synthesis passes). Its routing check had finished its first tile size in both strips, with markers at the same places as in T15 (13 in the west strip, x below 1913.7 um, and 4 in the east one) and was at its second size at this landing, so the run has no verdict, and its level check had not run; both are open. The shift workload's run of T18 was stopped to keep the machine within its memory, with every check that had ended passed. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T18's final netlists. The runs are in `runs/`.
+
+No clean run of `make signoff` has finished. One takes about ten hours on this machine (1.2 h for the partition to GDS, 1.5 h for its ECO, 4.5 h for the top to its ECO and 2.5 h for the top's sign-off, `runs/`), which is longer than a working session here. A clean clone rebuilt the partition's routed database bit for bit as E4's before it was stopped.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes).
 
 The SRAM read data of the partition are held to the kit's 64 fF. The flow platform's copy of the SRAM Liberty writes that limit as `"6.4e-14"`, which the flow's timer reads as 0 pF, so the partition's SDC sets the 64 fF for the flow's repair. The worst `A_DOUT` load in E4 is 18.4 fF.
 
 The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
+
+The antenna check reads no antenna values for the partition's inputs, since the partition's abstract has none, so nets from the top into a partition are not checked against the rule there (the check's note on every top run).
 
 The flow and every sign-off run use the flow platform's standard-cell Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4) reads about 4% slower on the partition's lane paths, and timed with it the partition's worst func path misses by 0.31 ns (flat timing of E4 and T14). Which revision the chip is signed off with is for integration to settle.
 
@@ -72,7 +77,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit 35ed92d passed `.ci/run` in 1,024 s (17 min), at a lower priority while a routing run used 8 of the 15 cores.
+The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit 35ed92d passed `.ci/run` in 1,024 s (17 min), at a lower priority while a routing run used 8 of the 15 cores, and CI passed on main at commit 0b11fd6 in 646 s (11 min).
 
 | command | does |
 |---|---|
