@@ -40,7 +40,7 @@ Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540)
 
 ## Status
 
-The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T18, passes every check of its sign-off run that has ended but one: setup and hold in every mode at every corner, every exception matching a path, load and slew at every pin, no antenna violation, DRC (0 markers), LVS, the mutants and the static drop. That one is `rtl`, which failed with the same final netlist and RTL that it had passed 70 minutes before (see `signoff/pending`; the row is a fault of the tool's, and the equivalence check `equiv` of the same netlist against synthesis passes). Its routing check had finished its first tile size in both strips, with markers at the same places as in T15 (13 in the west strip, x below 1913.7 um, and 4 in the east one) and was at its second size at this landing, so the run has no verdict, and its level check had not run; both are open. The shift workload's run of T18 was stopped to keep the machine within its memory, with every check that had ended passed. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T18's final netlists. The runs are in `runs/`.
+The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T18, passes every check of its sign-off run that has ended but one: setup and hold in every mode at every corner, every exception matching a path, load and slew at every pin, no antenna violation, DRC (0 markers), LVS, the mutants and the static drop. That one is `rtl`, which failed with the same final netlist and RTL that it had passed 70 minutes before (see `signoff/pending`; the row is a fault of the tool's, and the equivalence check `equiv` of the same netlist against synthesis passes). Its routing check had finished its first tile size in both strips, with markers at the same places as in T15 (13 in the west strip, x below 1913.7 um, and 4 in the east one); at the second size the west strip's 9 markers share no box with the first size's, so none of them stands, and the east strip's second size was running at this landing. The run therefore has no verdict, and its level check had not run; both are open. The shift workload's run of T18 was stopped to keep the machine within its memory, with every check that had ended passed. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T18's final netlists. The runs are in `runs/`.
 
 No clean run of `make signoff` has finished. One takes about ten hours on this machine (1.2 h for the partition to GDS, 1.5 h for its ECO, 4.5 h for the top to its ECO and 2.5 h for the top's sign-off, `runs/`), which is longer than a working session here. A clean clone rebuilt the partition's routed database bit for bit as E4's before it was stopped.
 
