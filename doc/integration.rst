@@ -417,4 +417,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-The partition is signed off in run E4, in both workloads, and the top is not. In run T18's sign-off, setup and hold are met in every mode at every corner, and load and slew, antennas, DRC, LVS and the static drop of the functional workload pass. Its rtl check failed on a netlist on which it passed in another run and alone, which the pending list of the sign-off configuration names as a fault of the tool's; its routing and level checks had not finished when these notes were written (*Yenisei-XTC*, section Status). The static drop on ``VSS`` in the shift workload is from run T12. The other figures are from runs E4, T14 and T18, as each states.
+The partition is signed off in run E4, in both workloads, and the top is not. In run T18's sign-off, setup and hold are met in every mode at every corner, and load and slew, antennas, DRC, LVS and the static drop of the functional workload pass. Its rtl check failed on a netlist on which it passed in another run and alone, which the pending list of the sign-off configuration names as a fault of the tool's; its routing and level checks pass, and the run's verdict fails on that check alone (*Yenisei-XTC*, section Status). The static drop on ``VSS`` in the shift workload is from run T12. The other figures are from runs E4, T14 and T18, as each states.

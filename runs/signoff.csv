@@ -31,16 +31,17 @@ xtc_part-shift,timed_endpoints,42462
 xtc_part-shift,wire_length_um,2.83683e+06
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
-xtc_top,cell_area_um2,716759
+xtc_top,cell_area_um2,720208
 xtc_top,core_area_um2,2.24975e+07
 xtc_top,die_area_um2,2.27011e+07
-xtc_top,excepted_endpoints,548
-xtc_top,exceptions,14
-xtc_top,hold_slack_ns,-0.026895
+xtc_top,excepted_endpoints,4626
+xtc_top,exceptions,18
+xtc_top,hold_slack_ns,0.051674
 xtc_top,max_delays_ns,28.4918
+xtc_top,multicycles,3
 xtc_top,period_ns,8.4918
-xtc_top,power_mw,224.961
-xtc_top,setup_slack_ns,-0.444002
+xtc_top,power_mw,225.217
+xtc_top,setup_slack_ns,0.169815
 xtc_top,synth_cells,21861
-xtc_top,timed_endpoints,55384
-xtc_top,wire_length_um,4.70757e+06
+xtc_top,timed_endpoints,55388
+xtc_top,wire_length_um,4.66823e+06

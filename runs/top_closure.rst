@@ -351,7 +351,16 @@ Lock, design, size, equiv, bench, structure, crossings, coverage, placement, gat
 
 The static drop is 0.70% on VDD and 0.64% on VSS at 225 mW. The rtl check had passed on the same netlist in the second run (1811 s). Its points.txt lists 160 registers ``u_control_bus.ctl_req_data[n]`` as unmatched, and its abc.aig has 236,963 bytes where the passing runs wrote 240,750. Run alone on the same netlist (``--only rtl``), the check passed again in 111 s. The row in the pending list names it as a fault of the tool's: the same inputs gave both verdicts.
 
-The routing check's first tile size (37 um) reported 13 markers in the west strip and 4 in the east one, Metal spacing markers at the same places as T15's first size (for example ``partition_output_22718_net`` at (1290.62, 769.17) on Metal2 and Metal4). The check keeps only the markers that every size shows. At its second size (46.3 um) the west strip reported 9 markers, none with the box of a first-size marker, so none of the west strip's markers stands; the east strip's second size was running at this landing, so the run had no verdict and its level check had not run. The ir check passed too (2 of 2 items, 6328 s).
+The routing check's first tile size (37 um) reported 13 markers in the west strip and 4 in the east one, Metal spacing markers at the same places as T15's first size (for example ``partition_output_22718_net`` at (1290.62, 769.17) on Metal2 and Metal4). The check keeps only the markers that every size shows. At its second size (46.3 um) the west strip reported 9 markers, none with the box of a first-size marker, so none of the west strip's markers stands; the east strip's 5 markers at that size share no box with its 4 of the first size either. The run ended:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 6328 s
+   PASS  routing      6 of 6 items passed, 9754 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL xtc_top (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, faults, record
 
 T18 against T15: fast hold fell from +0.088 to +0.052 ns, within the 0.1 ns that the ECO repairs to; func setup from +0.192 to +0.170 ns. Flat timing of E4 with T18 passes in every mode at both corners (setup +0.019 ns func and bist, +1.451 ns shift and capture at the slow corner; hold +0.221 ns slow and +0.035 ns fast), with every link between the partitions and the top's stages among the reported paths. The stagger figure is 23.4% at both corners, the scan shift simulation passes through all 82 chains, the BIST simulation finds a stuck bit in each of the twelve SRAMs exactly (13 runs of 5,345 cycles), and the reset simulation has all 20 control outputs known. The floorplan check passes every item on the routed database, with 52.2% utilization (52.6% expected final) and channels of 29.8 um.
 

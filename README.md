@@ -35,12 +35,12 @@ Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540)
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 17 of 20 (5 survivors, none visible at a port) | T18 and E4, signoff |
 | static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func, 0.70% VDD shift (the shift run was stopped before its VSS solve ended) | E4 and T18, signoff |
 | DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | E4 and T18, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO; the top's routing check not finished at this landing (its first tile size shows 17 markers, which the check keeps only if every size shows them) | E4 and T18 |
+| router violations | 0 | partition 0, top 0 after the ECO; the top's routing check passes | E4 and T18 |
 | power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225 mW in both workloads, the whole block | E4 and T18, signoff |
 
 ## Status
 
-The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T18, passes every check of its sign-off run that has ended but one: setup and hold in every mode at every corner, every exception matching a path, load and slew at every pin, no antenna violation, DRC (0 markers), LVS, the mutants and the static drop. That one is `rtl`, which failed with the same final netlist and RTL that it had passed 70 minutes before (see `signoff/pending`; the row is a fault of the tool's, and the equivalence check `equiv` of the same netlist against synthesis passes). Its routing check had finished its first tile size in both strips, with markers at the same places as in T15 (13 in the west strip, x below 1913.7 um, and 4 in the east one); at the second size the west strip's 9 markers share no box with the first size's, so none of them stands, and the east strip's second size was running at this landing. The run therefore has no verdict, and its level check had not run; both are open. The shift workload's run of T18 was stopped to keep the machine within its memory, with every check that had ended passed. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T18's final netlists. The runs are in `runs/`.
+The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T18, passes every check of its sign-off run but one: setup and hold in every mode at every corner, every exception matching a path, load and slew at every pin, no antenna violation, DRC (0 markers), LVS, the mutants and the static drop. That one is `rtl`, which failed with the same final netlist and RTL that it had passed 70 minutes before (see `signoff/pending`; the row is a fault of the tool's, and the equivalence check `equiv` of the same netlist against synthesis passes). Its routing check passed (the first tile size's markers, 13 in the west strip and 4 in the east one, do not recur at the second size), and so did the level check; the run's verdict is `SIGNOFF FAIL xtc_top` on `rtl` alone (29 checks passed). The shift workload's run of T18 was stopped to keep the machine within its memory, with every check that had ended passed. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T18's final netlists. The runs are in `runs/`.
 
 No clean run of `make signoff` has finished. One takes about ten hours on this machine (1.2 h for the partition to GDS, 1.5 h for its ECO, 4.5 h for the top to its ECO and 2.5 h for the top's sign-off, `runs/`), which is longer than a working session here. A clean clone rebuilt the partition's routed database bit for bit as E4's before it was stopped.
 
