@@ -54,7 +54,8 @@ ci-flow:
 XTC_VIEWS = build/xtc_part/views
 signoff: xtc_part-eco xtc_part-views
 	$(MAKE) -j3 --output-sync=target signoff-part signoff-part-shift signoff-top-flow
-	$(MAKE) -j2 --output-sync=target signoff-top signoff-top-shift
+# one top run at a time: two runs' DRC, LVS and drop solves together need more than the machine's 47 GB
+	$(MAKE) -j1 signoff-top signoff-top-shift
 	$(MAKE) -k flat-timing stagger reset-sim bist-sim
 # the scan shift simulation reads the test description, which is written for the new netlists first
 	$(MAKE) test-description
