@@ -368,3 +368,44 @@ A clean rebuild
 ---------------
 
 ``make signoff`` was started at 08:40 in a clean clone at commit 8fd7190 with an empty build folder, at a lower priority than the runs above; the clone took 950887e before its partition ECO began. The partition's synthesis, floorplan, placement, tree and routing took 71 minutes, and the routed database came out bit for bit as E4's (``6_final.odb``, ``6_final.def`` and ``6_final.v`` have the same SHA-256; the GDS differs in its time stamps only). The run was stopped at 11:38, in the partition's ECO, to free memory for T18's sign-off. From the stage times of E4, T15 and T18, the whole command takes about ten hours on this machine: 1.2 h for the partition to GDS, 1.5 h for its ECO, 4.5 h for the top to its ECO (3.6 h of it detailed routing beside other runs) and 2.5 h for the top's sign-off, whose routing check runs its tiles one after another. That is longer than a working session here, so no clean run of ``make signoff`` has finished yet.
+
+The shift workload's run of T18
+-------------------------------
+
+A run of the shift workload's configuration on T18 alone, at ``-j 4``, passed lock, design, size, equiv, structure, bench, crossings, grid, electrical (37 of 37), slack (78 of 78) and corners (18 of 18) within 2,722 s, and was in the routing check's first tile size when the machine stopped, which ended every run. Its DRC, LVS, drop solve on VSS, routing, mutants and levels did not run, so the shift workload of T18 has no verdict. At ``-j 4`` the routing check's router took all four job slots, and DRC, LVS, the drop solves and the mutants waited behind it: at that width a top run takes about 3.5 to 4 hours. A run of the top's own configuration, started beside it, was a few minutes in.
+
+Before the stop, the clean clone of commit 0ff1a0f had taken the partition through its ECO (77 minutes beside that run) and its views. The ECO's ``6_final.odb``, ``6_final.def`` and ``6_final.v`` had the SHA-256 of E4's, and the four views (``xtc_part.lef`` and the slow, typical and fast Liberty) were byte for byte those that T18 had been signed off against.
+
+Rebuild R1 on a new machine
+---------------------------
+
+The machine was replaced after that stop, and its build folder and logs were lost with it, T18's databases among them. ``make signoff`` was started at 16:42 at commit 841b890 with ``build/`` empty, which makes R1 a run from a clean checkout. Stage times, with nothing else on the machine but a CI run in the first nine minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - partition: synthesis to GDS
+     - 35 min (16:42 to 17:17)
+   * - partition: ECO and the four views
+     - 38 min (17:17 to 17:55)
+   * - partition: both sign-off runs, side by side at ``-j 4``, beside the top's flow
+     - 37 min (2,198 s and 2,191 s)
+   * - top: synthesis, floorplan, placement, tree and global route
+     - 13 min (17:55 to 18:08)
+
+Both of the partition's runs ended in SIGNOFF PASS (``SIGNOFF PASS xtc_part: 29 passed``, ``SIGNOFF PASS xtc_part-shift: 29 passed``), and the 15 figures that each wrote with ``--record`` left ``runs/signoff.csv`` unchanged, so every recorded figure of E4 came out again: setup +0.019 ns (func and bist) and +4.432 ns (shift and capture) at the slow corner, hold +0.206 ns slow and +0.050 ns fast, utilization 53.16%, 47,048 placed cells, a drop of 0.126% in the functional workload and 0.094% in the shift one. The rebuilt databases' SHA-256, for the next rebuild to compare with:
+
+.. code-block:: text
+
+   build/xtc_part/results/ihp-sg13g2/xtc_part/base/6_final.odb  7ae6dda05a4ccec7...
+   build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.odb   4311929b90e25f85...
+   build/xtc_part/results/ihp-sg13g2/xtc_part/eco/6_final.v     eb2d5cd333d8c81e...
+   build/xtc_part/views/xtc_part.lef                            1149ed12b3992476...
+   build/xtc_part/views/xtc_part_slow.lib                       24acab086ce63fc6...
+   build/xtc_part/views/xtc_part_typ.lib                        59e3ca4befe51214...
+   build/xtc_part/views/xtc_part_fast.lib                       9b22653635a799c6...
+   build/signoff/xtc_part/layout/final.v                        c19eff33317929a1...
+
+The top's detailed routing began at 18:08 on 8 threads and reported 11,323 violations after its first pass, as T15's did.
