@@ -56,14 +56,16 @@ signoff: xtc_part-eco xtc_part-views
 	$(MAKE) -j3 --output-sync=target signoff-part signoff-part-shift signoff-top-flow
 # one top run at a time: two runs' DRC, LVS and drop solves together need more than the machine's 47 GB
 	$(MAKE) -j1 signoff-top signoff-top-shift
-	$(MAKE) -k flat-timing stagger reset-sim bist-sim
-# the scan shift simulation reads the test description, which is written for the new netlists first
-	$(MAKE) test-description
-	$(MAKE) scan-shift-sim
+# Every own check runs even after one fails, and the target fails if any check or verdict does.
+# The scan shift simulation reads the test description, which is written for the new netlists first.
+	status=0; \
+	$(MAKE) -k flat-timing stagger reset-sim bist-sim xtc_part-check-routed xtc_top-check-routed || status=1; \
+	{ $(MAKE) test-description && $(MAKE) scan-shift-sim; } || status=1; \
 	for name in xtc_part xtc_part-shift xtc_top xtc_top-shift; do \
-	  $(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
-	    $$name build/signoff/$$name/report.json; \
-	done
+	  $(PYTHON) -c 'import json, sys; verdict = json.load(open(sys.argv[2]))["verdict"]; print(sys.argv[1], verdict); \
+	    sys.exit(verdict != "PASS")' $$name build/signoff/$$name/report.json || status=1; \
+	done; \
+	exit $$status
 
 # The partition's sign-off runs beside the top's flow, and the top's level check reads both of its
 # verdicts, so the top's runs come after them.

@@ -139,5 +139,12 @@ xtc_part-early: $(XTC_PART_STAMPS)/place.checked
 xtc_part-check: $(XTC_PART_STAMPS)/place.checked
 	python3 scripts/check_floorplan_part.py --odb $(XTC_PART_PLACED) --config flow/xtc_part/config.mk
 
+# The same rules on the routed database after the ECO, whose cell area is final. Nothing is rebuilt
+# here: a missing database fails the check.
+.PHONY: xtc_part-check-routed
+xtc_part-check-routed:
+	@test -s $(XTC_PART_ECO_RESULTS)/6_final.odb || { echo "FAIL no routed database $(XTC_PART_ECO_RESULTS)/6_final.odb"; exit 1; }
+	python3 scripts/check_floorplan_part.py --odb $(XTC_PART_ECO_RESULTS)/6_final.odb --config flow/xtc_part/config.mk
+
 .PHONY: FORCE
 FORCE:
