@@ -81,8 +81,10 @@ signoff-top-flow:
 signoff-top:
 	-$(SIGNOFF) run signoff/xtc_top.toml -j 8 -D part_views=$(XTC_VIEWS) --record --out build/signoff/xtc_top
 
+# At -j 4 the routing check's router holds every job slot, and DRC, LVS and the drop solves wait behind it
+# (3.5 to 4 hours in run T18); the two top runs go one after the other, so each gets 8.
 signoff-top-shift:
-	-$(SIGNOFF) run signoff/xtc_top-shift.toml -j 4 -D part_views=$(XTC_VIEWS) --record --out build/signoff/xtc_top-shift
+	-$(SIGNOFF) run signoff/xtc_top-shift.toml -j 8 -D part_views=$(XTC_VIEWS) --record --out build/signoff/xtc_top-shift
 
 # Views for chip integration, from the final databases of both levels and the parasitics of their
 # sign-off runs. Nothing is rebuilt here, because the top's flow would start over against the placed
