@@ -296,3 +296,23 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, after the ECO; DRC)
      - 720,208
      - *Top, closure*
+   * - R1
+     - xtc_part
+     - rebuild from an empty build folder to the ECO, sign-off in both workloads
+     - +0.019 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 743,400
+     - *Top, closure*
+   * - R1
+     - xtc_top
+     - rebuild from an empty build folder to the ECO, sign-off
+     - +0.170 (sign-off, func and bist); shift +0.246
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 720,208
+     - *Top, closure*

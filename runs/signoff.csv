@@ -40,7 +40,7 @@ xtc_top,hold_slack_ns,0.051674
 xtc_top,max_delays_ns,28.4918
 xtc_top,multicycles,3
 xtc_top,period_ns,8.4918
-xtc_top,power_mw,225.217
+xtc_top,power_mw,202.923
 xtc_top,setup_slack_ns,0.169815
 xtc_top,synth_cells,21861
 xtc_top,timed_endpoints,55388

@@ -408,4 +408,49 @@ Both of the partition's runs ended in SIGNOFF PASS (``SIGNOFF PASS xtc_part: 29 
    build/xtc_part/views/xtc_part_fast.lib                       9b22653635a799c6...
    build/signoff/xtc_part/layout/final.v                        c19eff33317929a1...
 
-The top's detailed routing began at 18:08 on 8 threads and reported 11,323 violations after its first pass, as T15's did.
+The top's flow against these views took 1 h 36 min: synthesis to global route 13 minutes, detailed routing 56 minutes on 8 threads (18:08 to 19:05; 11,323 violations after the first pass, as in T15, and 0 at the end), the GDS merge and the extraction for the ECO 4 minutes, and the ECO 22 minutes (19:09 to 19:31; 0 violations after its routing, 0 antenna violations). The whole chain to the top's ECO took 2 h 49 min, where the stage times of runs that shared the machine had given about 7 hours.
+
+The top's sign-off run started at 19:31 at ``-j 8`` with the rtl row taken out of the pending list. Its final netlist (``layout/final.v``) has T18's SHA-256, ``7cd63502dd972ba9...``, so R1 rebuilt T18 gate for gate, and the floorplan check on the routed database found T18's 720,208 um2 of cells. The run ended in 4,304 s:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 296 s
+   PASS  electrical   37 of 37 items passed, 299 s
+   PASS  slack        78 of 78 items passed, 302 s
+   PASS  lvs          11 of 11 items passed, 1487 s
+   PASS  ir           2 of 2 items passed, 1699 s
+   PASS  rtl          6 of 6 items passed, 1999 s
+   PASS  mutants      2 of 2 items passed, 2024 s
+   PASS  drc          3 of 3 items passed, 2252 s
+   PASS  routing      6 of 6 items passed, 4304 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The check ``rtl``, which had given both verdicts on this netlist in T18, passed inside the whole run, so the pending row that named it a fault of the tool's was removed. Every timing figure is T18's: setup +0.170 ns (func, bist) and +0.246 ns (shift, capture) at the slow corner, +2.651 and +6.750 ns at the fast one; hold +0.221 ns slow, +0.052 ns fast (func, bist, capture) and +0.099 ns fast (shift). Mutants 27 of 30 and 20 of 20, DRC 0, LVS pass, antennas 0 nets, router violations 0.
+
+One recorded figure moved: the top's power is 202.9 mW where T18 recorded 225.2 mW, and the static drop 0.615% on VDD (7.38 mV) and 0.570% on VSS (6.83 mV) where T18 read 0.70% and 0.64%. The power check's note gives the cause: "each xtc_part counts with the 38.31 mW of its own run". The difference, 22.3 mW, is four times the gap between the partition's functional figure (38.31 mW) and its shift figure (43.88 mW), so T18's run counted each partition with the shift workload's power. T18's build folder is lost, so that reading of it could not be checked.
+
+The project's own checks ran on R1's final netlists and on the parasitics of its sign-off runs, beside the shift workload's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - PASS in every mode at both corners: setup +0.019 ns (func, bist) and +1.451 ns (shift, capture) at the slow corner, +2.431 and +7.522 ns at the fast one; hold +0.221 ns slow, +0.035 ns fast (func, bist) and +0.053 ns fast (shift, capture)
+   * - ``make stagger``
+     - 23.4% at both corners (6,102 of 26,034 scan flops in the busiest 2 ns window), PASS
+   * - ``make reset-sim``
+     - RESET PASS: 20 of 20 control outputs known in all 4 cycles of reset and 48 after it
+   * - ``make bist-sim``
+     - BIST PASS: 13 runs of 5,345 cycles, each failing SRAM's bit found exactly
+   * - ``make test-description``
+     - 82 chains of 311 to 339 flops and 12 SRAMs; the committed description came out unchanged
+   * - ``make scan-shift-sim``
+     - SCAN PASS: all 82 chains shift their own pattern with the description's lengths, and no flop samples the D inputs that the shift constraints cut
+   * - ``make xtc_top-check-routed``
+     - every item passes: 52.2% placed and 52.6% expected final over the L, channels 29.76 and 29.82 um, 507 pins as listed, chains of 339 flops against 312
+   * - ``make xtc_part-check-routed``
+     - FAIL utilization: 53.2% (cells 743,400 um2, macros 300,205 um2, allowed 45 to 53%); every other item passes (chains of 311 to 312 flops, pin sides, SRAM edges and halos, layers). Listed in the pending list.
