@@ -3,6 +3,8 @@ Yenisei-XTC integration
 
 ``xtc_top`` is the upstream Gauss-Seidel crosstalk canceller of a 16-port VDSL2 line card, built in IHP SG13G2 for a core clock of 117.76 MHz. It takes the received tones from the FFT block on ``tin_``, passes the cancelled tones to the demapper on ``tout_`` and is configured through packets on ``cin_`` and ``cout_``, as given in *Yenisei-XTC interface*. The block is an L inside a bounding box of 4762.56 x 4766.58 um. Its northeast quarter, the notch, runs from (2488.32, 2491.02) to (4762.56, 4766.58) and is left to the FFT block. In the routed database of run T18 the notch holds no cell or supply shape of the block and is blocked on every layer. The L holds the top's logic, four capture SRAMs and four instances of the hardened partition ``xtc_part``, whose outline is 1569.12 x 1273.86 um. Partitions 1 and 0 lie along the south edge in R0 and partitions 2 and 3 along the west edge in R270. Signals are routed on Metal2 to TopMetal1 and the supply grid runs on TopMetal2, so the chip routes nothing over the L. Coordinates in this document are in um from the southwest corner of the bounding box.
 
+Runs E4 (the partition) and T18 (the top) named below were made again by rebuild R1, ``make signoff`` from an empty build folder, with the same final netlists; the views of release 1.0 come from R1, and figures that R1 measured differently say so.
+
 Views
 -----
 
@@ -311,43 +313,45 @@ Each rail has five taps on TopMetal2, three on the west edge and two on the nort
 Static drop
 ~~~~~~~~~~~
 
-The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes (run E4), and the top at its five taps of each rail held at one voltage (run T18, and T12 for ``VSS`` in the shift workload). The remainder of the 1.6% is the chip's, from its supply to the taps.
+The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes (rebuild R1, as in E4), and the top at its five taps of each rail held at one voltage (R1). The remainder of the 1.6% is the chip's, from its supply to the taps.
+
+R1's top runs count each partition with the 38.31 mW of the partition's functional run in both workloads. Run T18, on the same layout, counted each with 43.88 mW, the partition's shift figure, and read 0.70% on ``VDD`` and 0.64% on ``VSS`` in its functional run. R1's two top runs differ in power by 0.03 mW, since the partitions' power dominates, so T18's figures stand for the shift workload in the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - rail, workload
-     - partition, E4
-     - top, T18 (VSS in shift: T12)
+     - partition, R1
+     - top
      - block
      - left to the chip
    * - ``VDD``, func
      - 0.126%
-     - 0.70%
-     - 0.83%
-     - 0.77%
+     - 0.615% (R1)
+     - 0.74%
+     - 0.86%
    * - ``VSS``, func
      - 0.126%
-     - 0.64%
-     - 0.77%
-     - 0.83%
+     - 0.570% (R1)
+     - 0.70%
+     - 0.90%
    * - ``VDD``, shift
      - 0.094%
-     - 0.70%
+     - 0.70% (T18)
      - 0.79%
      - 0.81%
    * - ``VSS``, shift
-     - 0.088%
-     - 0.63%
-     - 0.72%
-     - 0.88%
+     - 0.094%
+     - 0.64% (T18)
+     - 0.73%
+     - 0.87%
 
-E4's functional run gives 0.126% for its worse rail, which is taken for both. The top's worst drop on ``VDD`` lies at partition 2's supply pins (run T18), and on ``VSS`` it lay at partition 0's in run T12. T18's shift-workload run was stopped before its ``VSS`` solve ended. The functional workload on ``VDD`` sets the limit, 1.6% - 0.70% - 0.126% = 0.77%. The chip's grid may therefore drop at most 0.77% (9.3 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 0.97% (11.6 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.126% for its worse rail and its shift run 0.094%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins and on ``VSS`` at partition 0's (R1). The shift workload on ``VDD`` sets the limit, 1.6% - 0.70% - 0.094% = 0.81%. The chip's grid may therefore drop at most 0.81% (9.7 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 1.01% (12.1 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of run T18, 225 mW as the drop solver totals it, is a current of about 188 mA in each rail.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R1, 202.9 mW, is a current of about 169 mA in each rail; with each partition at its shift figure the block draws about 225 mW (run T18).
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +360,14 @@ Power is taken at the typical corner with each instance's activity from the benc
      - func
      - shift
      - run
-   * - ``xtc_top``, whole block
-     - 225.0 mW
-     - 225.2 mW
-     - T12
+   * - ``xtc_top``, whole block, each partition at 38.31 mW
+     - 202.9 mW
+     - 202.9 mW
+     - R1
    * - ``xtc_part``, one instance
      - 38.3 mW
      - 43.9 mW
-     - E4
+     - R1
 
 Scan and memory BIST
 --------------------
@@ -417,4 +421,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-The partition is signed off in run E4, in both workloads, and the top is not. In run T18's sign-off, setup and hold are met in every mode at every corner, and load and slew, antennas, DRC, LVS and the static drop of the functional workload pass. Its rtl check failed on a netlist on which it passed in another run and alone, which the pending list of the sign-off configuration names as a fault of the tool's; its routing and level checks pass, and the run's verdict fails on that check alone (*Yenisei-XTC*, section Status). The static drop on ``VSS`` in the shift workload is from run T12. The other figures are from runs E4, T14 and T18, as each states.
+Rebuild R1 gives SIGNOFF PASS for all four configurations, ``xtc_part`` and ``xtc_part-shift``, ``xtc_top`` and ``xtc_top-shift``: setup and hold in every mode at every corner, load and slew at every pin, antennas, DRC, LVS, routing, the static drop, the mutants and the match of the final netlists to the RTL. The project's floorplan check of the routed partition fails its utilization by 0.16 points, and the release notes list what else is open (*Yenisei-XTC release 1.0*). Figures from runs E4, T12, T14 and T18 hold for R1, which made E4 and T18 again with the same final netlists.

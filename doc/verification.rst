@@ -76,7 +76,7 @@ The three survivors cannot change any output port, which was confirmed by compar
    * - first stage of partition 2's reset synchronizer not reset
      - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
 
-The partition's own draw (signoff 1.6d, default seed) catches 28 of 30 mutants drawn over all modules, with three more proved equivalent, and 17 of 20 in control logic. It leaves five survivors. Run E3 left the first four in the table below, and the fifth, lane 0's ``term_combine`` without reset, was not among its survivors. None of the five can change an output port of the top, so none was given a new test and the bench is unchanged. The proof of ``signoff`` sees the partition alone with free inputs and stops undecided at its limit of eight time frames, so it still counts all five as survivors.
+The partition's own draw (signoff 1.6d, default seed) catches 28 of 30 mutants drawn over all modules, with three more proved equivalent, and 17 of 20 in control logic. It leaves five survivors. Run E3 left the first four in the table below, and the fifth, lane 0's ``term_combine`` without reset, was not among its survivors. None of the five can change an output port of the top, so none was given a new test and the bench is unchanged. The proof of ``signoff`` sees the partition alone with free inputs and stops undecided at its limit of eight time frames, so it still counts all five as survivors. In rebuild R1 the partition's draw caught 28 of 30 and 18 of 20; its four survivors are the first two and the last two rows of the table below, and the top's three survivors were the three above.
 
 This was confirmed as for the top's survivors. The bench was built with the mutated partition that the mutation check writes, and every output port of ``xtc_top`` was compared at both edges of ``clk`` and of the five scan clocks in all twelve runs, with and without each mutant, once with every flip-flop starting at 0 and once at 1. All 120 comparisons were identical, and every run passed.
 

@@ -45,3 +45,19 @@ xtc_top,setup_slack_ns,0.169815
 xtc_top,synth_cells,21861
 xtc_top,timed_endpoints,55388
 xtc_top,wire_length_um,4.66823e+06
+xtc_top-shift,bench_cycles_per_tone,64
+xtc_top-shift,bench_latency_cycles,315
+xtc_top-shift,cell_area_um2,720208
+xtc_top-shift,core_area_um2,2.24975e+07
+xtc_top-shift,die_area_um2,2.27011e+07
+xtc_top-shift,excepted_endpoints,4626
+xtc_top-shift,exceptions,18
+xtc_top-shift,hold_slack_ns,0.051674
+xtc_top-shift,max_delays_ns,28.4918
+xtc_top-shift,multicycles,3
+xtc_top-shift,period_ns,8.4918
+xtc_top-shift,power_mw,202.897
+xtc_top-shift,setup_slack_ns,0.169815
+xtc_top-shift,synth_cells,21861
+xtc_top-shift,timed_endpoints,55388
+xtc_top-shift,wire_length_um,4.66823e+06

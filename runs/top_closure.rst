@@ -431,6 +431,22 @@ The check ``rtl``, which had given both verdicts on this netlist in T18, passed 
 
 One recorded figure moved: the top's power is 202.9 mW where T18 recorded 225.2 mW, and the static drop 0.615% on VDD (7.38 mV) and 0.570% on VSS (6.83 mV) where T18 read 0.70% and 0.64%. The power check's note gives the cause: "each xtc_part counts with the 38.31 mW of its own run". The difference, 22.3 mW, is four times the gap between the partition's functional figure (38.31 mW) and its shift figure (43.88 mW), so T18's run counted each partition with the shift workload's power. T18's build folder is lost, so that reading of it could not be checked.
 
+The ``make signoff`` command was stopped once the top's run had started, so that the shift workload's run could take 8 cores where the Makefile had given it 4 (at 4 the routing check holds every slot, and DRC, LVS and the drop solves wait behind it). The Makefile was changed at commit 112a65d, and ``make signoff-top-shift`` started that run at 20:43, as soon as the top's ended. It ended in 4,340 s:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 2111 s
+   PASS  rtl          6 of 6 items passed, 2214 s
+   PASS  mutants      2 of 2 items passed, 2329 s
+   PASS  ir           2 of 2 items passed, 2791 s
+   PASS  drc          3 of 3 items passed, 2816 s
+   PASS  routing      6 of 6 items passed, 4340 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS xtc_top-shift: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+With it all four configurations of R1 are signed off. The shift workload's power is 202.9 mW and its drop 0.614% on ``VDD`` (7.36 mV) and 0.570% on ``VSS`` (6.83 mV). As in the functional run, the power check's note reads "each xtc_part counts with the 38.31 mW of its own run", the partition's functional figure; its shift run gives 43.88 mW. T18's runs, which counted 43.88 mW, read 0.70% on ``VDD`` on the same layout, so the shift workload's drop with the partitions' own shift power stays within the 0.8% limit; the configuration does not yet name that figure, which is listed as open in the README.
+
 The project's own checks ran on R1's final netlists and on the parasitics of its sign-off runs, beside the shift workload's run:
 
 .. list-table::

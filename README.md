@@ -4,49 +4,51 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of run T18 after its ECO (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
+The routed top of run T18 after its ECO, which rebuild R1 made again from a clean checkout with the same final netlist (signal routing on Metal3 to TopMetal1): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter left empty at the northeast.
 
 ## Targets and results
 
-Partition figures are from run E4 (flow at 0edbacc, signed off again at 3617540). Top figures are from run T18: T15's routed database (flow at b137c0a) through the ECO at commit 950887e, signed off at the same commit with E4's routed views. Project checks ran on T18's and E4's final netlists and on the parasitics of their sign-off runs.
+Figures are from rebuild R1: `make signoff` started from an empty build folder at commit 841b890, which made the partition of run E4 and the top of run T18 again (the top's final netlist has T18's SHA-256, and every figure that the partition's runs record came out unchanged). Its top-level sign-off runs read the pending list of commit 6c17b28 and the Makefile of 112a65d. Project checks ran on R1's final netlists and on the parasitics of its sign-off runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 64 cycles per tone | 64 | bench at c4588e4, workload run |
 | latency | at most 330 cycles | 315 | bench at c4588e4, workload run |
-| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture | E4, signoff (SIGNOFF PASS in both workloads) |
-| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow | E4, signoff |
-| setup at the slow corner, top | 8.4918 ns | +0.170 ns func and bist, +0.246 ns shift and capture | T18, signoff |
-| setup at the fast corner, top | 8.4918 ns | +2.651 ns func and bist, +6.750 ns shift and capture | T18, signoff |
-| hold, top | 0 at every corner | +0.221 ns slow; +0.052 ns fast (func, bist, capture), +0.099 ns fast (shift) | T18, signoff |
-| flat timing across the levels | as the levels' limits | met in every mode at both corners: setup +0.019 ns func and bist (a partition's lane path) and +1.451 ns shift and capture at the slow corner; hold +0.221 ns slow, +0.035 ns fast | flat-timing on E4 and T18 |
-| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | T18, signoff |
-| antennas | ratio at most 200 | partition 0 nets, top 0 nets | E4 and T18, signoff |
-| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2 | E4 and T18, signoff |
-| partition utilization | 53% | 53.2% after the ECO (743,400 um2 of cells) | E4 |
-| top utilization over the L | 52% | 52.2% after the ECO, 52.6% expected final; 720,208 um2 of cells | T18, floorplan check on the routed database |
-| channels between partitions | at most 40 um | 29.8 um | T18, floorplan check |
-| floorplan and scan targets, routed top | every item | all pass, the clock muxes and the pin list included | T18, floorplan check |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on E4 and T18 |
-| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on E4 and T18 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on E4 and T18 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on E4 and T18 |
+| setup at the slow corner, partition | 8.4918 ns | +0.019 ns func and bist, +4.43 ns shift and capture | R1, signoff (SIGNOFF PASS in both workloads) |
+| hold, partition | 0 at every corner | +0.050 ns fast in every mode, +0.206 ns slow | R1, signoff |
+| setup at the slow corner, top | 8.4918 ns | +0.170 ns func and bist, +0.246 ns shift and capture | R1, signoff (SIGNOFF PASS xtc_top) |
+| setup at the fast corner, top | 8.4918 ns | +2.651 ns func and bist, +6.750 ns shift and capture | R1, signoff |
+| hold, top | 0 at every corner | +0.221 ns slow; +0.052 ns fast (func, bist, capture), +0.099 ns fast (shift) | R1, signoff |
+| flat timing across the levels | as the levels' limits | met in every mode at both corners: setup +0.019 ns func and bist (a partition's lane path) and +1.451 ns shift and capture at the slow corner; hold +0.221 ns slow, +0.035 ns fast | flat-timing on R1 |
+| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | R1, signoff |
+| antennas | ratio at most 200 | partition 0 nets, top 0 nets | R1, signoff |
+| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2 | R1, signoff |
+| partition utilization | 53% | 53.16% after the ECO (743,400 um2 of cells); the floorplan check allows at most 53.0% and fails this item, which stays open (a core for exactly 53% would be under one row larger) | R1, `make xtc_part-check-routed` |
+| top utilization over the L | 52% | 52.2% after the ECO, 52.6% expected final; 720,208 um2 of cells | R1, `make xtc_top-check-routed` |
+| channels between partitions | at most 40 um | 29.8 um | R1, `make xtc_top-check-routed` |
+| floorplan and scan targets, routed top | every item | all pass, the clock muxes and the pin list included | R1, `make xtc_top-check-routed` |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on R1 |
+| stagger | at most 25% in any 2 ns | 23.4% at both corners (the top's 6,102 flops in one window) | stagger on R1 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on R1 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R1 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 17 of 20 (5 survivors, none visible at a port) | T18 and E4, signoff |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.70% VDD and 0.64% VSS func, 0.70% VDD shift (the shift run was stopped before its VSS solve ended) | E4 and T18, signoff |
-| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | E4 and T18, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO; the top's routing check passes | E4 and T18 |
-| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 225 mW in both workloads, the whole block | E4 and T18, signoff |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); none visible at a port (*Yenisei-XTC verification*, section Mutants) | R1, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.615% VDD and 0.570% VSS func, 0.614% VDD and 0.570% VSS shift, with each partition at its functional 38.31 mW (T18, with 43.88 mW a partition: 0.70% VDD) | R1, signoff |
+| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R1, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R1, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 202.9 mW in both workloads, the whole block with each partition at 38.31 mW | R1, signoff |
 
 ## Status
 
-The design is not signed off. The partition is: run E4 passes every check of `signoff` in all four modes and in both workloads (`SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, both recorded). The top, run T18, passes every check of its sign-off run but one: setup and hold in every mode at every corner, every exception matching a path, load and slew at every pin, no antenna violation, DRC (0 markers), LVS, the mutants and the static drop. That one is `rtl`, which failed with the same final netlist and RTL that it had passed 70 minutes before (see `signoff/pending`; the row is a fault of the tool's, and the equivalence check `equiv` of the same netlist against synthesis passes). Its routing check passed (the first tile size's markers, 13 in the west strip and 4 in the east one, do not recur at the second size), and so did the level check; the run's verdict is `SIGNOFF FAIL xtc_top` on `rtl` alone (29 checks passed). The shift workload's run of T18 was stopped to keep the machine within its memory, with every check that had ended passed. Flat timing across both levels passes in every mode at both corners, and the floorplan, scan, stagger, BIST and reset checks pass on T18's final netlists. The runs are in `runs/`.
+All four sign-off configurations pass in rebuild R1: `SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, `SIGNOFF PASS xtc_top` and `SIGNOFF PASS xtc_top-shift`, each a whole run with `--record`. R1 is `make signoff` from an empty build folder at commit 841b890; it made the partition of run E4 and the top of run T18 again, the top's final netlist with T18's SHA-256. The check `rtl`, which had failed once on that netlist in T18 and was pending as a fault of the tool's, passed in both of R1's top runs, so its row was removed. The project's own checks pass on R1's final netlists (flat timing, stagger, the scan shift, reset and BIST simulations, the floorplan and scan check of the routed top) but one: the floorplan check of the routed partition fails its utilization, 53.16% against the check's 53.0%, which stays open in `signoff/pending`. Release 1.0 is built from R1 (*Yenisei-XTC release 1.0*); `signoff run --release` has not been run.
 
-No clean run of `make signoff` has finished. One takes about ten hours on this machine (1.2 h for the partition to GDS, 1.5 h for its ECO, 4.5 h for the top to its ECO and 2.5 h for the top's sign-off, `runs/`), which is longer than a working session here. A clean clone rebuilt the partition's routed database bit for bit as E4's before it was stopped.
+R1 took 2 h 49 min to the top's ECO database, 37 minutes for the partition's two runs beside the top's flow, 72 minutes for the top's run and 73 for the shift workload's, on this machine with nothing else running. The command was stopped once the top's run had started, so that the shift workload's run could take 8 cores rather than 4 (commit 112a65d); that run and the project's own checks were then started by their own targets on the same build folder. No single uninterrupted `make signoff` has yet run from start to end.
+
+Open: the routed partition's utilization (above); the top's shift-workload run counts each partition with its functional power, 38.31 mW, where the partition's shift run gives 43.88 mW (T18, which counted 43.88 mW, read 0.70% of drop on the same layout). The runs are in `runs/`.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes).
 
-The SRAM read data of the partition are held to the kit's 64 fF. The flow platform's copy of the SRAM Liberty writes that limit as `"6.4e-14"`, which the flow's timer reads as 0 pF, so the partition's SDC sets the 64 fF for the flow's repair. The worst `A_DOUT` load in E4 is 18.4 fF.
+The SRAM read data of the partition are held to the kit's 64 fF. The flow platform's copy of the SRAM Liberty writes that limit as `"6.4e-14"`, which the flow's timer reads as 0 pF, so the partition's SDC sets the 64 fF for the flow's repair. The worst `A_DOUT` load in E4 is 18.4 fF at the slow corner; R1's partition runs read 16.9 fF at the typical corner and 15.4 fF at the fast one, against 64 fF.
 
 The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
 
@@ -87,6 +89,7 @@ The test command is `.ci/run`, which calls `make ci`. After the model's tests, C
 | `make xtc_part-abstract` | partition views for the top |
 | `make xtc_top-place` | top: synthesis, floorplan, placement |
 | `make xtc_part-check xtc_top-check` | floorplan and scan checks |
+| `make xtc_part-check-routed xtc_top-check-routed` | the same checks on the routed databases after the ECOs, as `make signoff` runs them |
 | `make xtc_top-pins` | holds `doc/pins/xtc_top_pins.csv` to the pins of the top's floorplan database, as CI does |
 | `make xtc_part-early xtc_top-early` | early sign-off of constraints and taps |
 | `make xtc_part-final xtc_part-eco xtc_part-views` | partition: clock tree, routing, GDS, the ECO on the routed database, and its routed views for the top |
