@@ -120,7 +120,7 @@ xtc_top-early: $(XTC_TOP_STAMPS)/place.checked
 
 xtc_top-check: $(XTC_TOP_STAMPS)/place.checked
 	$(XTC_TOP_OPENROAD) -python scripts/check_floorplan_top.py --odb $(XTC_TOP_PLACED) \
-	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.toml \
+	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.common.toml \
 	  --pins doc/pins/xtc_top_pins.csv
 
 # The same rules on the routed database after the ECO, with its clock muxes beside their trunk ends.
@@ -129,7 +129,7 @@ xtc_top-check: $(XTC_TOP_STAMPS)/place.checked
 xtc_top-check-routed:
 	@test -s $(XTC_TOP_ECO_RESULTS)/6_final.odb || { echo "FAIL no routed database $(XTC_TOP_ECO_RESULTS)/6_final.odb"; exit 1; }
 	$(XTC_TOP_OPENROAD) -python scripts/check_floorplan_top.py --odb $(XTC_TOP_ECO_RESULTS)/6_final.odb \
-	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.toml \
+	  --config flow/xtc_top/config.mk --floorplan $(XTC_TOP_BUILD)/floorplan.tcl --signoff signoff/xtc_top.common.toml \
 	  --pins doc/pins/xtc_top_pins.csv
 
 # The floorplan places the top's pins for good, so the pin list is held to the floorplan's database

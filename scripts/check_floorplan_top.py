@@ -3,7 +3,7 @@
 Run inside OpenROAD, which provides odb:
 
     openroad -python -exit scripts/check_floorplan_top.py --odb build/xtc_top/results/ihp-sg13g2/xtc_top/base/3_place.odb \
-        --config flow/xtc_top/config.mk --floorplan build/xtc_top/floorplan.tcl --signoff signoff/xtc_top.toml \
+        --config flow/xtc_top/config.mk --floorplan build/xtc_top/floorplan.tcl --signoff signoff/xtc_top.common.toml \
         --pins doc/pins/xtc_top_pins.csv
 
 With --only-pins, only the pin list is held to the database, which may then be the floorplan's:
