@@ -3,7 +3,7 @@ Yenisei-XTC integration
 
 ``xtc_top`` is the upstream Gauss-Seidel crosstalk canceller of a 16-port VDSL2 line card, built in IHP SG13G2 for a core clock of 117.76 MHz. It takes the received tones from the FFT block on ``tin_``, passes the cancelled tones to the demapper on ``tout_`` and is configured through packets on ``cin_`` and ``cout_``, as given in *Yenisei-XTC interface*. The block is an L inside a bounding box of 4762.56 x 4766.58 um. Its northeast quarter, the notch, runs from (2488.32, 2491.02) to (4762.56, 4766.58) and is left to the FFT block. In the routed database of run T18 the notch holds no cell or supply shape of the block and is blocked on every layer. The L holds the top's logic, four capture SRAMs and four instances of the hardened partition ``xtc_part``, whose outline is 1569.12 x 1273.86 um. Partitions 1 and 0 lie along the south edge in R0 and partitions 2 and 3 along the west edge in R270. Signals are routed on Metal2 to TopMetal1 and the supply grid runs on TopMetal2, so the chip routes nothing over the L. Coordinates in this document are in um from the southwest corner of the bounding box.
 
-Runs E4 (the partition) and T18 (the top) named below were made again by rebuild R1, ``make signoff`` from an empty build folder, with the same final netlists; the views of release 1.0 come from R1, and figures that R1 measured differently say so.
+Runs E4 (the partition) and T18 (the top) named below were made again by rebuilds R1 and R2, each ``make signoff`` from an empty build folder, with the same final netlists; the views of release 1.0 come from R1, whose netlists and views R2 gave again with the same digests, and figures that R1 measured differently say so.
 
 Views
 -----
@@ -315,7 +315,7 @@ Static drop
 
 The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes (rebuild R1, as in E4), and the top at its five taps of each rail held at one voltage (R1). The remainder of the 1.6% is the chip's, from its supply to the taps.
 
-R1's top runs count each partition with the 38.31 mW of the partition's functional run in both workloads. Run T18, on the same layout, counted each with 43.88 mW, the partition's shift figure, and read 0.70% on ``VDD`` and 0.64% on ``VSS`` in its functional run. R1's two top runs differ in power by 0.03 mW, since the partitions' power dominates, so T18's figures stand for the shift workload in the table below.
+The top's functional run counts each partition with the 38.31 mW of the partition's functional run, and its shift run with the 43.88 mW of the partition's shift run (commit 6bcbfdd; before it, R1's shift run had counted the functional figure). The shift workload's figures below are from rebuild R2's sign-off run with that configuration, on databases equal to R1's.
 
 .. list-table::
    :header-rows: 1
@@ -337,21 +337,21 @@ R1's top runs count each partition with the 38.31 mW of the partition's function
      - 0.90%
    * - ``VDD``, shift
      - 0.094%
-     - 0.70% (T18)
+     - 0.698% (R2)
      - 0.79%
      - 0.81%
    * - ``VSS``, shift
      - 0.094%
-     - 0.64% (T18)
+     - 0.638% (R2)
      - 0.73%
      - 0.87%
 
-The partition's functional run gives 0.126% for its worse rail and its shift run 0.094%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins and on ``VSS`` at partition 0's (R1). The shift workload on ``VDD`` sets the limit, 1.6% - 0.70% - 0.094% = 0.81%. The chip's grid may therefore drop at most 0.81% (9.7 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 1.01% (12.1 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.126% for its worse rail and its shift run 0.094%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins and on ``VSS`` at partition 0's (R1). The shift workload on ``VDD`` sets the limit, 1.6% - 0.698% - 0.094% = 0.81%. The chip's grid may therefore drop at most 0.81% (9.7 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 1.01% (12.1 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R1, 202.9 mW, is a current of about 169 mA in each rail; with each partition at its shift figure the block draws about 225 mW (run T18).
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R1, 202.9 mW, is a current of about 169 mA in each rail, and the shift workload's 225.2 mW about 188 mA.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +360,10 @@ Power is taken at the typical corner with each instance's activity from the benc
      - func
      - shift
      - run
-   * - ``xtc_top``, whole block, each partition at 38.31 mW
+   * - ``xtc_top``, whole block, each partition at its own run's figure
      - 202.9 mW
-     - 202.9 mW
-     - R1
+     - 225.2 mW
+     - R1 (shift: R2)
    * - ``xtc_part``, one instance
      - 38.3 mW
      - 43.9 mW
@@ -421,4 +421,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-Rebuild R1 gives SIGNOFF PASS for all four configurations, ``xtc_part`` and ``xtc_part-shift``, ``xtc_top`` and ``xtc_top-shift``: setup and hold in every mode at every corner, load and slew at every pin, antennas, DRC, LVS, routing, the static drop, the mutants and the match of the final netlists to the RTL. The project's floorplan check of the routed partition fails its utilization by 0.16 points, and the release notes list what else is open (*Yenisei-XTC release 1.0*). Figures from runs E4, T12, T14 and T18 hold for R1, which made E4 and T18 again with the same final netlists.
+Rebuild R2, one uninterrupted ``make signoff`` from a clean checkout, gives SIGNOFF PASS for all four configurations, ``xtc_part`` and ``xtc_part-shift``, ``xtc_top`` and ``xtc_top-shift``, as R1 did: setup and hold in every mode at every corner, load and slew at every pin, antennas as the command checks them, DRC, LVS, routing, the static drop, the mutants and the match of the final netlists to the RTL. Two items stay open, and the release notes list them with the rest (*Yenisei-XTC release 1.0*). The kit's antenna deck made strict, run by hand on the top's GDS with the partitions merged, finds 51 gates above the allowed ratio of 220 at the inputs of the ring links from partition 0 to 1 and from 2 to 3, which the chip must not take as cleared. The project's floorplan check of the routed partition fails its utilization by 0.16 points. Figures from runs E4, T12, T14 and T18 hold for R1 and R2, which made E4 and T18 again with the same final netlists.

@@ -316,3 +316,43 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, DRC)
      - 720,208
      - *Top, closure*
+   * - R2
+     - xtc_part
+     - ``make signoff`` from a clean clone of 6bcbfdd, uninterrupted; databases equal to R1's
+     - +0.019 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 743,400
+     - *Release runs*
+   * - R2
+     - xtc_top
+     - as above, both workloads and the project's own checks
+     - +0.170 (sign-off, func and bist); shift +0.246
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 720,208
+     - *Release runs*
+   * - A1
+     - xtc_part
+     - R1 from its clock tree with a diode beside each gate that an input drives, ECO, sign-off (FAIL slack)
+     - -0.068 (sign-off, func and bist)
+     - -0.117 (sign-off)
+     - +0.053 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 744,740
+     - *Release runs*
+   * - A1
+     - xtc_top
+     - against A1's partition views, to the ECO; strict antenna deck, no sign-off run
+     - +0.13 (flow, after the ECO)
+     - not read
+     - not read at sign-off
+     - 0
+     - 0 (router)
+     - not read
+     - *Release runs*

@@ -56,7 +56,7 @@ xtc_top-shift,hold_slack_ns,0.051674
 xtc_top-shift,max_delays_ns,28.4918
 xtc_top-shift,multicycles,3
 xtc_top-shift,period_ns,8.4918
-xtc_top-shift,power_mw,202.897
+xtc_top-shift,power_mw,225.192
 xtc_top-shift,setup_slack_ns,0.169815
 xtc_top-shift,synth_cells,21861
 xtc_top-shift,timed_endpoints,55388

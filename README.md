@@ -8,7 +8,7 @@ The routed top of run T18 after its ECO, which rebuild R1 made again from a clea
 
 ## Targets and results
 
-Figures are from rebuild R1: `make signoff` started from an empty build folder at commit 841b890, which made the partition of run E4 and the top of run T18 again (the top's final netlist has T18's SHA-256, and every figure that the partition's runs record came out unchanged). Its top-level sign-off runs read the pending list of commit 6c17b28 and the Makefile of 112a65d. Project checks ran on R1's final netlists and on the parasitics of its sign-off runs.
+Figures are from rebuild R1: `make signoff` started from an empty build folder at commit 841b890, which made the partition of run E4 and the top of run T18 again (the top's final netlist has T18's SHA-256, and every figure that the partition's runs record came out unchanged). Its top-level sign-off runs read the pending list of commit 6c17b28 and the Makefile of 112a65d. Project checks ran on R1's final netlists and on the parasitics of its sign-off runs. Rebuild R2, one uninterrupted `make signoff` from a clean clone of commit 6bcbfdd, made the same databases again and gave the same figures; the shift workload's power and drop at the top are R2's, with each partition at its shift figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Figures are from rebuild R1: `make signoff` started from an empty build folder a
 | hold, top | 0 at every corner | +0.221 ns slow; +0.052 ns fast (func, bist, capture), +0.099 ns fast (shift) | R1, signoff |
 | flat timing across the levels | as the levels' limits | met in every mode at both corners: setup +0.019 ns func and bist (a partition's lane path) and +1.451 ns shift and capture at the slow corner; hold +0.221 ns slow, +0.035 ns fast | flat-timing on R1 |
 | slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | R1, signoff |
-| antennas | ratio at most 200 | partition 0 nets, top 0 nets | R1, signoff |
+| antennas | ratio at most 200 | sign-off's check: partition 0 nets, top 0 nets. The kit's deck made strict (diodes only), by hand on the GDS: partition 1 gate at 202.4; top 61 gates above 200, 51 of them above the 220 that the command's notes allow, up to 787, all input buffers of the ring links into partitions 1 and 3 (open, below) | R1, signoff; strict deck on R1 (*Runs*, record *Release runs*) |
 | die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2 | R1, signoff |
 | partition utilization | 53% | 53.16% after the ECO (743,400 um2 of cells); the floorplan check allows at most 53.0% and fails this item, which stays open (a core for exactly 53% would be under one row larger) | R1, `make xtc_part-check-routed` |
 | top utilization over the L | 52% | 52.2% after the ECO, 52.6% expected final; 720,208 um2 of cells | R1, `make xtc_top-check-routed` |
@@ -33,18 +33,21 @@ Figures are from rebuild R1: `make signoff` started from an empty build folder a
 | reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R1 |
 | coverage | lines and branches at least 90% | lines 99.1%, branches 98.4% | CI run at dce5fd9 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); none visible at a port (*Yenisei-XTC verification*, section Mutants) | R1, signoff |
-| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.615% VDD and 0.570% VSS func, 0.614% VDD and 0.570% VSS shift, with each partition at its functional 38.31 mW (T18, with 43.88 mW a partition: 0.70% VDD) | R1, signoff |
+| static IR drop | at most 0.8% per level | partition 0.126% func, 0.094% shift; top 0.615% VDD and 0.570% VSS func, 0.698% VDD and 0.638% VSS shift with each partition at its shift figure of 43.88 mW | R1, signoff; shift at the top: R2, signoff |
 | DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R1, signoff |
 | router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R1, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 202.9 mW in both workloads, the whole block with each partition at 38.31 mW | R1, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 38.3 mW func, 43.9 mW shift; top 202.9 mW func and 225.2 mW shift, the whole block with each partition at its own run's figure for the workload | R1, signoff; shift at the top: R2, signoff |
 
 ## Status
 
-All four sign-off configurations pass in rebuild R1: `SIGNOFF PASS xtc_part`, `SIGNOFF PASS xtc_part-shift`, `SIGNOFF PASS xtc_top` and `SIGNOFF PASS xtc_top-shift`, each a whole run with `--record`. R1 is `make signoff` from an empty build folder at commit 841b890; it made the partition of run E4 and the top of run T18 again, the top's final netlist with T18's SHA-256. The check `rtl`, which had failed once on that netlist in T18 and was pending as a fault of the tool's, passed in both of R1's top runs, so its row was removed. The project's own checks pass on R1's final netlists (flat timing, stagger, the scan shift, reset and BIST simulations, the floorplan and scan check of the routed top) but one: the floorplan check of the routed partition fails its utilization, 53.16% against the check's 53.0%, which stays open in `signoff/pending`. Release 1.0 is built from R1 (*Yenisei-XTC release 1.0*); `signoff run --release` has not been run.
+Rebuild R2, one uninterrupted `make signoff` from a clean clone of commit 6bcbfdd with `build/` empty, gives `SIGNOFF PASS` for `xtc_part`, `xtc_part-shift`, `xtc_top` and `xtc_top-shift`, each a whole run with `--record`. The project's own checks then pass on R2's final netlists but one: flat timing across both levels in every mode at both corners, the stagger figure (23.4% at both corners), the scan shift simulation of all 82 chains, the memory BIST simulation of all twelve SRAMs, the four-state reset simulation and the floorplan and scan check of the routed top; the regenerated test description came out unchanged. The floorplan check of the routed partition fails its utilization, 53.2% against 53.0%, so the command ends in an error, as it is written to. R2 made every database of rebuild R1 again, byte for byte where a database is compared (the partition's databases, views and netlists and the top's ECO database and final netlist have R1's SHA-256), so the figures in the table hold for both. The top's shift-workload run now counts each partition with the power of the partition's own shift run, 43.88 mW, and reads 225.2 mW and a drop of 0.698%, within the top's 0.8%.
 
-R1 took 2 h 49 min to the top's ECO database, 37 minutes for the partition's two runs beside the top's flow, 72 minutes for the top's run and 73 for the shift workload's, on this machine with nothing else running. The command was stopped once the top's run had started, so that the shift workload's run could take 8 cores rather than 4 (commit 112a65d); that run and the project's own checks were then started by their own targets on the same build folder. No single uninterrupted `make signoff` has yet run from start to end.
+The design is not signed off as a whole, for two reasons:
 
-Open: the routed partition's utilization (above); the top's shift-workload run counts each partition with its functional power, 38.31 mW, where the partition's shift run gives 43.88 mW (T18, which counted 43.88 mW, read 0.70% of drop on the same layout). The runs are in `runs/`.
+- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, finds 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. Run A1 puts a diode beside each gate that a partition input drives: on its top's GDS after the ECO no gate stands above 220 (the highest at 206.1). Its partition then misses setup by 0.068 ns on lane paths that its rerouting moved, so A1 is kept on the branch `antenna-diodes` until that closes and both levels are signed off with it (*Runs*, record *Release runs*).
+- The floorplan check of the routed partition fails its utilization, 53.16% against the check's 53.0%, and stays open in `signoff/pending`.
+
+`signoff run --release` passes for `xtc_part` and `xtc_part-shift` on R1's databases. The top's release run was stopped when its DRC ran out of the memory given to it beside R2, and the shift workload's has not been made. Release 1.0 is the design of R1 and R2, with what stays open listed in its notes (*Yenisei-XTC release 1.0*). The runs are in `runs/`.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes).
 
@@ -52,7 +55,7 @@ The SRAM read data of the partition are held to the kit's 64 fF. The flow platfo
 
 The kit's extra DRC rules are left out of the top's runs, as a release run of a block of over 10,000 cells leaves them out: on the whole L they held 38 GB after 20 minutes.
 
-The antenna check reads no antenna values for the partition's inputs, since the partition's abstract has none, so nets from the top into a partition are not checked against the rule there (the check's note on every top run).
+The sign-off command's antenna check reads no antenna values for the partition's inputs, since the partition's abstract has none, so nets from the top into a partition are not checked against the rule there (the check's note on every top run). The strict deck above, run by hand on the merged GDS, is what judges them; it is not a check of the project's, and its figures are in *Runs*, record *Release runs*.
 
 The flow and every sign-off run use the flow platform's standard-cell Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4) reads about 4% slower on the partition's lane paths, and timed with it the partition's worst func path misses by 0.31 ns (flat timing of E4 and T14). Which revision the chip is signed off with is for integration to settle.
 
@@ -79,7 +82,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, and one at 841b890 in 536 s beside the partition's synthesis and placement in a `make signoff` run.
+The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, and one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck.
 
 | command | does |
 |---|---|
