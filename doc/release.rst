@@ -66,8 +66,9 @@ On R2's final netlists and the parasitics of its sign-off runs, inside ``make si
 Open in this release
 --------------------
 
-- Antennas across the ring links. The kit's antenna deck made strict (a net's driver counts only through a diode of its own), as the sign-off command's notes give it, finds 51 gates above the ratio of 220 that those notes allow, up to 787, in the top's GDS with the partitions merged: the input buffers of ``rin_data`` and ``rin_head`` in partitions 1 and 3, at the end of links whose wires run up to 1.2 mm inside partition 0 or 2. ``signoff``'s own antenna check passes, since it reads the partition only through its abstract, which has no antenna values. Run A1 adds a diode beside each gate that a partition input drives, after which no gate of its top's GDS stands above 220, but its partition misses setup by 0.068 ns, and it has no sign-off run at the top (*Runs*, record *Release runs*).
-- The routed partition's utilization is 53.16%, and the project's floorplan check allows at most 53.0% (``make xtc_part-check-routed``; the pending list). The outline and the RTL are frozen, and a core sized for exactly 53% would be less than one row larger (*Yenisei-XTC specification*, section Floorplan).
+- Antennas across the ring links. The kit's antenna deck made strict (a net's driver counts only through a diode of its own), as the sign-off command's notes give it, finds 51 gates above the ratio of 220 that those notes allow, up to 787, in the top's GDS with the partitions merged: the input buffers of ``rin_data`` and ``rin_head`` in partitions 1 and 3, at the end of links whose wires run up to 1.2 mm inside partition 0 or 2. ``signoff``'s own antenna check passes, since it reads the partition only through its abstract, which has no antenna values. Run A1 adds a diode beside each gate that a partition input drives, after which no gate of its top's GDS stands above 220, but its partition misses setup by 0.068 ns, and it has no sign-off run at the top (*Runs*, record *Release runs*). Runs A2 to A5 keep the diodes; the strict deck finds no gate above 200 in A4's partition GDS, and each of these runs misses setup by 0.083 ns or more (*Runs*, record *Partition area, port diodes and the ECO*).
+- The routed partition's utilization is 53.16%, and the project's floorplan check allows at most 53.0% (``make xtc_part-check-routed``; the pending list). The outline and the RTL are frozen, and a core sized for exactly 53% would be less than one row larger (*Yenisei-XTC specification*, section Floorplan). Tie cells shared by up to eight tied reset pins take the routed partition to 51.9% in runs A2 to A5, which miss setup.
+- Three faults of the release's flow, found in the A runs, which leave the release's sign-off verdicts as they are: the partition flow's constraints time paths into the SRAMs without their setup uncertainty, the ECO counts antenna diodes as fanout, and the ECO leaves the old wires of swapped pins in place, which LVS accepts since the pins are interchangeable (README, section Status).
 - ``signoff run --release`` of both top configurations: the functional one was stopped without a verdict, and the shift one was not run.
 - The kit's extra DRC rules are left out at the top, as ``signoff`` leaves them out at a release of a block of over 10,000 cells, and layer density is not checked at the top (a note of the DRC check).
 - The flow and the sign-off runs use the flow platform's standard-cell Liberty (revision 0.1.3). Timed with the kit's revision 0.1.4, the partition's worst functional path misses by 0.31 ns (flat timing of E4 and T14). Which revision the chip is signed off with is for integration to settle.

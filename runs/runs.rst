@@ -356,3 +356,43 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router)
      - not read
      - *Release runs*
+   * - A2
+     - xtc_part
+     - tied reset pins share ties, A1's port diodes, two ECO rounds; sign-off runs stopped after their timing
+     - -1.553 (sign-off timer, func and bist)
+     - not read
+     - not read at sign-off
+     - 0
+     - 0 (router)
+     - 716,605
+     - *Partition area, port diodes and the ECO*
+   * - A3
+     - xtc_part
+     - A2's routed database, ECO with the diodes held off their nets and setup by sizing; first round only
+     - -0.083 (sign-off timer on the first round's extraction)
+     - not read
+     - +0.051 (sign-off timer, first round)
+     - 0
+     - 0 (router)
+     - not read
+     - *Partition area, port diodes and the ECO*
+   * - A4
+     - xtc_part
+     - from its floorplan with the SDC correction, both ECO rounds, sign-off in both workloads (FAIL slack)
+     - -0.083 (sign-off, func and bist)
+     - -0.239 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 718,510
+     - *Partition area, port diodes and the ECO*
+   * - A5
+     - xtc_part
+     - A4's routed database, both ECO rounds with swapped nets routed again, sign-off
+     - -0.083 (sign-off timer, func and bist)
+     - -0.239 (sign-off timer)
+     - +0.028 (sign-off timer)
+     - 0
+     - 0 (router)
+     - 718,510
+     - *Partition area, port diodes and the ECO*

@@ -44,8 +44,16 @@ Rebuild R2, one uninterrupted `make signoff` from a clean clone of commit 6bcbfd
 
 The design is not signed off as a whole, for two reasons:
 
-- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, finds 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. Run A1 puts a diode beside each gate that a partition input drives: on its top's GDS after the ECO no gate stands above 220 (the highest at 206.1). Its partition then misses setup by 0.068 ns on lane paths that its rerouting moved, so A1 is kept on the branch `antenna-diodes` until that closes and both levels are signed off with it (*Runs*, record *Release runs*).
-- The floorplan check of the routed partition fails its utilization, 53.16% against the check's 53.0%, and stays open in `signoff/pending`.
+- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, finds 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. Run A1 puts a diode beside each gate that a partition input drives: on its top's GDS after the ECO no gate stands above 220 (the highest at 206.1). Runs A2 to A5 keep those diodes; the strict deck finds no gate above 200 in A4's partition GDS, but each of these runs misses setup (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
+- The floorplan check of the routed partition fails its utilization, 53.16% against the check's 53.0%, and stays open in `signoff/pending`. 4,813 of the partition's cells are tie cells, one for each flop whose `RESET_B` is tied high. Runs A2 to A5 let up to eight such pins in a 30 um square share one tie, and their routed partitions stand at 51.8 to 51.9% with the frozen outline. Those runs miss setup, A4 and A5 by 0.083 ns on one lane's paths from its `sram_multiply` register, which the flow's repair left at -0.125 ns at global routing, so their flow stays on the branch `part-area-5` (*Runs*, record *Partition area, port diodes and the ECO*).
+
+The A runs found three faults in the flow on main. None changes a verdict of R1 or R2, whose sign-off runs time, extract and compare the layout with their own constraints:
+
+- The partition flow's constraints set a hold uncertainty on the SRAMs' `A_CLK` pins, and an uncertainty on a pin replaces the clock's there, so the flow times paths into the SRAMs without their 0.25 ns of setup uncertainty; sign-off's constraints keep it.
+- The ECO counts antenna diodes as fanout, as OpenROAD does, and answers a net of seven gates and four diodes with a buffer that its timer, reading extracted parasitics, sees with no wire (run A2: -1.55 ns at sign-off).
+- The ECO routes again only the nets of cells that it adds, moves or resizes, so a pin swap keeps its old wires to the old pins. The swapped inputs are logically interchangeable, and LVS passes; R1's partition ECO swapped pins on four cells.
+
+The corrections are commits 19c33a9, 6173df5 and cc4c7e7 on the branch.
 
 `signoff run --release` passes for `xtc_part` and `xtc_part-shift` on R1's databases. The top's release run was stopped when its DRC ran out of the memory given to it beside R2, and the shift workload's has not been made. Release 1.0 is the design of R1 and R2, with what stays open listed in its notes (*Yenisei-XTC release 1.0*). The runs are in `runs/`.
 
