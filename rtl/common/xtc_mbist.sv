@@ -54,9 +54,18 @@ module xtc_mbist #(
   assign last_address = descending ? (address == 9'd0) : (address == 9'd511);
   assign element_done = last_address & (single | phase);
 
+  // A reset clears the state between two edges, so A_BIST_EN is held one more edge from a flop
+  // that rst_n does not clear, with the functional enables still held off, to keep the guard
+  // cycles around its fall.
+  logic enable_held;
+
+  always_ff @(posedge clk) begin
+    enable_held <= (state == ENABLE) | (state == MARCH);
+  end
+
   assign busy = state != IDLE;
-  assign bist_hold = state != IDLE;
-  assign bist_en = (state == ENABLE) | (state == MARCH) | (state == GUARD);
+  assign bist_hold = (state != IDLE) | enable_held;
+  assign bist_en = (state == ENABLE) | (state == MARCH) | (state == GUARD) | enable_held;
   assign bist_men = state == MARCH;
   assign bist_wen = bist_men & write_cycle;
   assign bist_ren = bist_men & ~write_cycle;
