@@ -282,7 +282,7 @@ Other bits read 0. Every register is 0 after reset.
 Coefficient write and tones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A coefficient write is applied as one row. Each tone uses a row entirely as it was before the write or entirely as it is after it, on both sweeps. To keep this, the partition that holds line k holds the write until no tone of that group is between its first and its second visit there, and then keeps tones of that group from starting a first visit until the row is complete. Which tones see the new row therefore depends on timing: the only guarantee is that tones entering after the write's reply see the new row, and tones that left ``tout_`` before the write's first word was accepted saw the old one. A write can wait for up to one pass of its group through the ring, during which the decoder accepts no request.
+A coefficient write is applied as one row. Each tone uses a row entirely as it was before the write or entirely as it is after it, on both sweeps. To keep this, the partition that holds line k holds the write until no tone of that group is between its first and its second visit there, and then keeps tones of that group from starting a first visit until the row is complete. Which tones see the new row therefore depends on timing: the only guarantee is that tones entering after the write's reply see the new row, and tones that left ``tout_`` before the write's first word was accepted saw the old one. While the write is under way, no new tone of that group enters the ring, so that the group drains. Tones behind such a tone wait as well, and ``tin_ready`` falls once the input buffer holds two tones. A write can wait for up to one pass of its group through the ring, during which the decoder accepts no request.
 
 A coefficient read returns the row as written last. A row not written since the last reset or BIST reads as unspecified data.
 

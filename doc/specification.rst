@@ -146,6 +146,8 @@ Coefficient writes against tones
 
 A write of a row of group g is held at the partition until no tone of group g is between the start of its first visit and the end of its second visit there (the y store, the current second-sweep visit and a pending last normalization are checked). From then until word 7 is written, no tone of group g starts a first visit. Each tone therefore reads the row entirely old or entirely new on both sweeps.
 
+When the tones of a group follow each other closely, as in short symbols at full rate, some tone of the group can always be between its two visits, so the group must first be drained from the ring. The entry to partition 0 admits no new tone of group g from the cycle after the decoder sends word 0 until the cycle after word 7 has been answered, and the tones behind such a tone wait in the input buffer. Word 0 then waits at the partition no longer than the tones of group g already in the ring take to leave it. First visits are not held at the partition for this purpose, because a new tone held there can stand in front of a returning tone of the same group and stop the ring. The partition's own hold from word 0 to word 7 is safe, since it ends when the write does, which needs no tone to move.
+
 Top level
 ---------
 
@@ -154,7 +156,7 @@ Input and entry
 
 The tone input stage registers each beat, counts beats and tones, reads ``sos`` and ``sync`` with beat 0, and holds up to two tones. The capture tap writes every fourth tone of a captured symbol into the capture SRAMs as it arrives.
 
-The entry to partition 0 is slotted. A window counter alternates a new-tone window and a return window, each as long as a visit (32 cycles at LANES 2; 21 and 24 at LANES 3). A new tone is admitted only in the first cycle of a new-tone window, and a returning tone only in the first cycle of a return window; a tone that misses its window waits for the next. While no tone is in the ring the counter is held at the start of a new-tone window, so the first tone of a burst enters at once. At most six tones are in the ring (admitted and not yet delivered to the exit stage), which is the depth of each partition's y store.
+The entry to partition 0 is slotted. A window counter alternates a new-tone window and a return window, each as long as a visit (32 cycles at LANES 2; 21 and 24 at LANES 3). A new tone is admitted only in the first cycle of a new-tone window, and not while a coefficient write of its group is under way (section Coefficient writes against tones). A returning tone is admitted only in the first cycle of a return window. A tone that misses its window waits for the next. While no tone is in the ring the counter is held at the start of a new-tone window, so the first tone of a burst enters at once. At most six tones are in the ring (admitted and not yet delivered to the exit stage), which is the depth of each partition's y store.
 
 The return trip of a tone at LANES 2 ends in time for the return window 160 cycles after its admission, so partition 0 alternates one new and one returning tone, each visit directly after the other.
 
@@ -182,7 +184,7 @@ Latency
 
 Latency is counted from a tone's first input beat to its last output beat, without contention: tones one every 64 cycles, ``tout_ready`` high. The derivation at the chosen LANES is in section Size and latency, with the figure measured by the workload run of the testbench.
 
-A tone that finds the ring empty is admitted at once, whatever the time since the last tone, because the window counter waits at the start of a new-tone window while the ring is empty. Its latency is then the derived figure. In a stream of one tone every 64 cycles that starts into an empty ring, every later tone arrives at the same point of the window as the first and has the same latency. A tone that arrives while other tones are in the ring and after its new-tone window has begun waits for the next new-tone window, up to 63 cycles, because partition 0 serves a returning tone in between. That wait is contention, so it is not counted against the latency limit.
+A tone that finds the ring empty is admitted at once, whatever the time since the last tone, because the window counter waits at the start of a new-tone window while the ring is empty. Its latency is then the derived figure. In a stream of one tone every 64 cycles that starts into an empty ring, every later tone arrives at the same point of the window as the first and has the same latency. A tone that arrives while other tones are in the ring and after its new-tone window has begun waits for the next new-tone window, up to 63 cycles, because partition 0 serves a returning tone in between. That wait is contention, so it is not counted against the latency limit, and neither is the wait of a tone held at the entry during a coefficient write.
 
 Configuration and control
 -------------------------
@@ -275,6 +277,9 @@ Changes after the freeze:
    * - ``xtc_control_bus``
      - the response registers load in every cycle instead of on ``ctl_rsp_valid``
      - sign-off of run T10, shift mode: setup -0.46 ns on 96 endpoints, partition 3's ``ctl_rsp_valid`` through the data enables of the response registers
+   * - ``xtc_packet_decoder``, ``xtc_ring_entry``
+     - the entry admits no new tone of a group while a coefficient write of that group is under way
+     - a write to group 0 during a stream of one tone every 64 cycles in symbols of 16 tones was answered only after the stream had stopped, and ``cin_ready`` stayed low until then
 
 Size and latency
 ----------------

@@ -20,6 +20,8 @@ module xtc_packet_decoder
   output logic                              control_issue,
   output logic [1:0]                        control_partition,
   output xtc_pkg::ctl_req_t                 control_request,
+  output logic                              write_pending,
+  output logic [4:0]                        write_group,
   input  logic                              control_busy,
   input  logic [xtc_pkg::CTL_RSP_WIDTH-1:0] control_response,
 
@@ -152,6 +154,10 @@ module xtc_packet_decoder
     control_request.word = word;
     control_request.data = {row[1], row[0]};
   end
+
+  // from the first word sent until the last is answered
+  assign write_pending = state == WRITE_ISSUE || state == WRITE_WAIT;
+  assign write_group = group;
 
   // capture reads, one line at a time
   assign capture_read = state == CAPTURE_ISSUE;

@@ -12,6 +12,9 @@ module xtc_ring_entry
   input  logic                           new_sync,
   output logic                           new_pop,
 
+  input  logic                           write_pending,
+  input  logic [4:0]                     write_group,
+
   input  logic                           return_valid,
   output logic                           return_ready,
   input  logic [xtc_pkg::RING_WIDTH-1:0] return_data,
@@ -39,6 +42,9 @@ module xtc_ring_entry
   logic                           sending;
   logic                           sending_return;
   logic [1:0]                     send_beat;
+  logic                           hold;
+  logic [4:0]                     hold_group;
+  logic                           new_held;
   logic                           admit_new;
   logic                           admit_return;
   logic                           active;
@@ -86,8 +92,17 @@ module xtc_ring_entry
     end
   end
 
+  // A new tone of the group under a coefficient write waits, and the tones behind it with it, so
+  // that the group drains and the partition can take the write. The hold is registered because the
+  // decoder lies in the corner square, and the cycle it lags is covered by the partition's own check.
+  always_ff @(posedge clk) begin
+    hold_group <= write_group;
+  end
+
+  assign new_held = hold && new_tone[8:4] == hold_group;
+
   // admission in the first cycle of a window
-  assign admit_new = !sending && window_count == '0 && new_valid && ring_tones < RING_COUNT_WIDTH'(xtc_pkg::YDEPTH);
+  assign admit_new = !sending && window_count == '0 && new_valid && !new_held && ring_tones < RING_COUNT_WIDTH'(xtc_pkg::YDEPTH);
 
   // beats 0 and 1 come back early, forwarded at the start of the later visits, so a returning tone
   // waits for beat 2 and goes without partition 3's own beat, as partition 0's early start allows
@@ -137,8 +152,10 @@ module xtc_ring_entry
       return_present <= 4'b0000;
       ring_tones <= '0;
       window_count <= '0;
+      hold <= 1'b0;
     end else begin
       sending <= active && !tone_sent;
+      hold <= write_pending;
       sending_return <= from_return;
       if (transfer)
         send_beat <= send_beat + 2'd1;

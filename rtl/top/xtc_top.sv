@@ -105,6 +105,8 @@ module xtc_top
   logic [1:0]                      control_partition;
   xtc_pkg::ctl_req_t               control_request;
   logic                            control_busy;
+  logic                            write_pending;
+  logic [4:0]                      write_group;
   logic [xtc_pkg::CTL_RSP_WIDTH-1:0] control_response;
   logic [7:0]                      partition_result;
   logic                            capture_arm;
@@ -240,6 +242,8 @@ module xtc_top
     .new_sos        (head_sos),
     .new_sync       (head_sync),
     .new_pop        (head_pop),
+    .write_pending  (write_pending),
+    .write_group    (write_group),
     .return_valid   (back_valid),
     .return_ready   (back_ready),
     .return_data    (back_data),
@@ -451,6 +455,8 @@ module xtc_top
     .control_issue      (control_issue),
     .control_partition  (control_partition),
     .control_request    (control_request),
+    .write_pending      (write_pending),
+    .write_group        (write_group),
     .control_busy       (control_busy),
     .control_response   (control_response),
     .capture_arm        (capture_arm),
