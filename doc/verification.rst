@@ -23,7 +23,7 @@ Runs
      - ``tin_valid`` dropped inside tones, beat 3 held back by 20 to 80 cycles, long gaps that empty the input buffer, so partition 0 waits in line 0 for beat 3
      - R4, early start
    * - coef_live
-     - a 448-tone symbol at full rate while rows of 26 groups are rewritten, 24 of them sent ahead of their group's first tone with a lead that shrinks by four cycles from one row to the next, each tone matching the old or the new row entirely and in order, and each write replying within 150 cycles once its group has left
+     - a 448-tone symbol at full rate while rows of 26 groups are rewritten, 24 of them sent ahead of their group's first tone with a lead that shrinks by four cycles from one row to the next, each tone matching the old or the new row entirely and in order, and each write replying within 150 cycles once its group has left. Then four symbols of 16 tones, all of group 0, follow at one tone every 64 cycles, and a row of group 0 written 1,000 cycles into them must reply within 1,504 cycles of its last word, which is one pass of the group (16 tones of 64 cycles and the 330-cycle latency of the last) and the 150 cycles allowed to a held write. At least one tone must enter after the reply, and every tone that does must use the new row
      - R7, R12
    * - packets
      - a 460-tone symbol, coefficient readback, malformed, unknown and out-of-range packets, status counts

@@ -11,9 +11,9 @@ from xtc_model import (LINES, UNSPECIFIED, Canceller, beat_data, header, pack, C
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 FILES = ["setup_cin", "setup_cout", "tin", "tout", "live_cin", "live_cout", "tout_new",
-         "after_cin", "after_cout", "post_tin", "post_tout", "post_cin", "post_cout"]
+         "after_cin", "after_cout", "post_tin", "post_tout", "post_tout_new", "post_cin", "post_cout"]
 
-TONE_FILES = {"tin", "tout", "tout_new", "post_tin", "post_tout"}
+TONE_FILES = {"tin", "tout", "tout_new", "post_tin", "post_tout", "post_tout_new"}
 BEAT_DIGITS = 33
 PACKET_DIGITS = 9
 EDGE_VALUES = [-32768, -32767, -16384, -8193, -8192, -1, 0, 1, 8191, 8192, 16384, 32767]
@@ -24,6 +24,8 @@ BIST_FAIL_INJECTED = 1 << 5
 
 PHASE_RESETS = 64
 STREAM_WRITE_GROUPS = [16, 8, 4, 2]
+HELD_WRITE_SYMBOLS = 4
+HELD_WRITE_LINE = 5
 
 
 def pick(rng, choices):
@@ -188,9 +190,23 @@ def coef_live(run):
         run.read_row("live", group, line)
     run.read_row("live", 0, 7)
 
+    # symbols of 16 tones keep group 0 in the ring without a break while one of its rows is
+    # written. The stream and the row are drawn last so that the other files keep their values.
+    stream = []
+    for _ in range(HELD_WRITE_SYMBOLS):
+        stream += run.symbol(16)
+    row = random_row(rng, HELD_WRITE_LINE, 9)
+    new_model = copy.deepcopy(run.model)
+    new_model.request([header(COEF_WRITE, 0, HELD_WRITE_LINE)] + row)
+    for y, sos, sync in stream:
+        run.files["post_tout_new"] += tone_entries(new_model.tone(y, sos, sync), sos, sync)
+    run.traffic("post_t", stream)
+    run.write_row("post", 0, HELD_WRITE_LINE, row)
+
     for group, line, _ in rewrites:
         run.read_row("after", group, line)
     run.read_row("after", 1, 3)
+    run.read_row("after", 0, HELD_WRITE_LINE)
     run.status("after")
 
 

@@ -23,6 +23,14 @@ module xtc_tb;
   localparam int PARK_CYCLES    = 400;
   localparam int RELEASE_PHASE [4] = '{0, 16, 32, 48};
 
+  // A write waits for at most one pass of its group through the ring, which is its 16 tones
+  // entering one every 64 cycles and the 330-cycle latency of the last (1354 cycles). The row then
+  // gets the 150 cycles allowed to any held write once its group has left, so the reply must come
+  // within 1504 cycles of the request's last word.
+  localparam int GROUP_TONES       = 16;
+  localparam int HELD_WRITE_START  = 1000;
+  localparam int HELD_WRITE_CYCLES = GROUP_TONES * TONE_CYCLES + LATENCY_LIMIT + WRITE_CYCLES;
+
   localparam int PACE_FULL   = 0;
   localparam int PACE_TONE64 = 1;
   localparam int PACE_STALL  = 2;
@@ -135,9 +143,10 @@ module xtc_tb;
   xtc_tb_hexfile #(.NAME("tout_new.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_new_file ();
   xtc_tb_hexfile #(.NAME("post_tin.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) post_tin_file ();
   xtc_tb_hexfile #(.NAME("post_tout.hex"),  .WIDTH(130), .DEPTH(TONE_DEPTH)) post_tout_file ();
+  xtc_tb_hexfile #(.NAME("post_tout_new.hex"), .WIDTH(130), .DEPTH(TONE_DEPTH)) post_tout_new_file ();
 
   word_queue_t setup_req, setup_rep, live_req, live_rep, after_req, after_rep, post_req, post_rep;
-  beat_queue_t main_in, main_out, main_new, post_in, post_out, no_beats;
+  beat_queue_t main_in, main_out, main_new, post_in, post_out, post_new, no_beats;
 
   // run control
   string test;
@@ -275,7 +284,8 @@ module xtc_tb;
         1: beats.push_back(tout_file.entry[i]);
         2: beats.push_back(tout_new_file.entry[i]);
         3: beats.push_back(post_tin_file.entry[i]);
-        default: beats.push_back(post_tout_file.entry[i]);
+        4: beats.push_back(post_tout_file.entry[i]);
+        default: beats.push_back(post_tout_new_file.entry[i]);
       endcase
     return beats;
   endfunction
@@ -821,6 +831,56 @@ module xtc_tb;
                      live_group[p], tag_reply_cycle[p + 1], tag_reply_cycle[p + 1] - free_from));
   endtask
 
+  // a row written while its group streams through the ring without a gap
+  task automatic run_held_write();
+    int tag;
+    int group;
+    int line;
+    int reply;
+    int later_tones;
+
+    if (packet_starts(post_req).size() != 2 || post_req[0][31:28] != 4'd1)
+      fail("CASE FILE post_cin.hex must hold exactly one coefficient write");
+    group = int'(post_req[0][20:16]);
+    line = int'(post_req[0][11:8]);
+
+    for (int g = 0; g < 32; g++) begin
+      group_new[g] = 1'b0;
+      group_old_tones[g] = 0;
+      group_new_tones[g] = 0;
+    end
+    start_tones(post_in, post_out, post_new, PACE_TONE64, "post_tout");
+    group_tones(post_in);
+
+    while (in_cycle[0] < 0 || cycle < in_cycle[0] + HELD_WRITE_START)
+      @(posedge clk);
+    tag = live_opcode.size() + 1;
+    live_opcode.push_back(1);
+    live_group.push_back(group);
+    queue_packets(post_req, post_rep, 0, 0, tag);
+
+    while (!tag_reply_cycle.exists(tag)) begin
+      @(negedge clk);
+      if (tag_last_cycle.exists(tag) && !tag_reply_cycle.exists(tag) &&
+          cycle - tag_last_cycle[tag] >= HELD_WRITE_CYCLES)
+        fail($sformatf("HOLD write of group %0d line %0d not replied at cycle %0d, %0d cycles after its last word, with a tone of its group entering every %0d cycles",
+                       group, line, cycle, cycle - tag_last_cycle[tag], TONE_CYCLES));
+    end
+    reply = tag_reply_cycle[tag] - tag_last_cycle[tag];
+    wait_tones();
+
+    // the wait is only tested if the stream outlasts it
+    later_tones = 0;
+    for (int t = 0; t < tin_stop / 4; t++)
+      if (in_cycle[t] > tag_reply_cycle[tag])
+        later_tones++;
+    if (later_tones == 0)
+      fail($sformatf("HOLD no tone of group %0d entered after the write replied at cycle %0d", group, tag_reply_cycle[tag]));
+    else
+      $display("coef_live: write of group %0d line %0d replied %0d cycles after its last word (at most %0d) while the group streamed, %0d tones with the old row and %0d with the new",
+               group, line, reply, HELD_WRITE_CYCLES, group_old_tones[group], group_new_tones[group]);
+  endtask
+
   // latency for every arrival phase
   task automatic expect_latency(input int tone, input int wait_cycles, input string note);
     latency_expected[tone] = LATENCY_CYCLES + wait_cycles;
@@ -1207,12 +1267,10 @@ module xtc_tb;
   endtask
 
   task automatic load_cases();
-    int index;
-
     wait (setup_cin_file.loaded && setup_cout_file.loaded && live_cin_file.loaded && live_cout_file.loaded &&
           after_cin_file.loaded && after_cout_file.loaded && post_cin_file.loaded && post_cout_file.loaded &&
           tin_file.loaded && tout_file.loaded && tout_new_file.loaded && post_tin_file.loaded &&
-          post_tout_file.loaded);
+          post_tout_file.loaded && post_tout_new_file.loaded);
 
     check_file("setup_cin.hex", setup_cin_file.broken);
     check_file("setup_cout.hex", setup_cout_file.broken);
@@ -1227,6 +1285,7 @@ module xtc_tb;
     check_file("tout_new.hex", tout_new_file.broken);
     check_file("post_tin.hex", post_tin_file.broken);
     check_file("post_tout.hex", post_tout_file.broken);
+    check_file("post_tout_new.hex", post_tout_new_file.broken);
 
     setup_req = words_of(setup_cin_file.count, 0);
     setup_rep = words_of(setup_cout_file.count, 1);
@@ -1241,6 +1300,7 @@ module xtc_tb;
     main_new = beats_of(tout_new_file.count, 2);
     post_in = beats_of(post_tin_file.count, 3);
     post_out = beats_of(post_tout_file.count, 4);
+    post_new = beats_of(post_tout_new_file.count, 5);
 
     if (main_in.size() != main_out.size() || main_in.size() % 4 != 0 || main_in.size() / 4 > MAX_TONES)
       fail($sformatf("CASE FILE tin.hex has %0d beats and tout.hex %0d", main_in.size(), main_out.size()));
@@ -1254,17 +1314,28 @@ module xtc_tb;
     if (test == "coef_live") begin
       if (main_new.size() != main_out.size())
         fail("CASE FILE tout_new.hex and tout.hex differ in length");
-    end else
+      if (post_in.size() == 0 || post_new.size() != post_out.size())
+        fail("CASE FILE post_tin.hex is empty or post_tout_new.hex and post_tout.hex differ in length");
+    end else begin
       check_unused("tout_new.hex", main_new.size());
-    if (test != "bist" && test != "bist_fail" && test != "reset" && test != "reset_min" && test != "phases") begin
+      check_unused("post_tout_new.hex", post_new.size());
+    end
+    if (test != "bist" && test != "bist_fail" && test != "reset" && test != "reset_min" && test != "phases" &&
+        test != "coef_live") begin
       check_unused("post_cin.hex", post_req.size());
       check_unused("post_tin.hex", post_in.size());
     end
 
-    // group of every main tone, from its index in the symbol
+    group_tones(main_in);
+  endtask
+
+  // group of every tone, from its index in the symbol
+  task automatic group_tones(input beat_queue_t beats);
+    int index;
+
     index = 0;
-    for (int t = 0; t < main_in.size() / 4; t++) begin
-      index = main_in[4*t][128] ? 0 : index < 511 ? index + 1 : 511;
+    for (int t = 0; t < beats.size() / 4; t++) begin
+      index = beats[4*t][128] ? 0 : index < 511 ? index + 1 : 511;
       tone_group[t] = index < 448 ? index / 16 : -1;
     end
   endtask
@@ -1350,9 +1421,11 @@ module xtc_tb;
         if (group_old_tones[g] + group_new_tones[g] != 0)
           $display("coef_live: group %0d, %0d tones with the old rows and %0d with the new",
                    g, group_old_tones[g], group_new_tones[g]);
-    if (test == "coef_live")
+    if (test == "coef_live") begin
       $display("coef_live: a write replied at most %0d cycles after its last word and the last tone of its group",
                longest_write);
+      run_held_write();
+    end
     if (test == "workload")
       report_workload();
 
