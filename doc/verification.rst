@@ -32,8 +32,8 @@ Runs
      - a non-sync symbol, then a sync symbol captured and read back, range checks
      - capture
    * - bist
-     - BIST started while tones drain, busy replies, ``tin_ready`` low from a tone boundary, March C- on all twelve SRAMs, fresh coefficients and traffic after it
-     - R5
+     - BIST started while tones drain, busy replies, ``tin_ready`` low from a tone boundary, March C- on all twelve SRAMs, then ``rst_n`` asserted in every phase of a BIST (section Reset during BIST), a whole BIST from idle, fresh coefficients and traffic after it
+     - R5, reset during BIST
    * - bist_fail
      - as bist, with one data bit of partition 2's SRAM B stuck at 0 in the bench's SRAM model above word 447
      - BIST fail status
@@ -50,7 +50,42 @@ Runs
      - ``test_mode`` and ``scan_en`` high, LFSR patterns into every ``scan_in`` bit, five scan clocks at 50 MHz with group g's edge at 4g ns
      - shift power workload
 
-The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. They make every word random when ``rst_n`` is asserted. The macro has no reset pin, and the design is also elaborated without the testbench, so the testbench copies ``rst_n`` into ``bench_rst_n``, a variable of the compilation unit that the first model declares. The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start. The design's own assertions, on the skid, pass-buffer, y-store and sequencer pointers, hold only from a reset on, so the testbench turns them off at time zero and on again once its first reset has been applied. Before that, the gate simulation of the top, whose partitions run as RTL from random flip-flop values, stopped every test at the first clock edge.
+The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. They make every word random when ``rst_n`` is asserted. The macro has no reset pin, and the design is also elaborated without the testbench, so the testbench copies ``rst_n`` into ``bench_rst_n``, a variable of the compilation unit that the first model declares. Variables declared beside it carry the edges at which ``A_BIST_EN`` switched back to the testbench (section Reset during BIST). The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start. The design's own assertions, on the skid, pass-buffer, y-store and sequencer pointers, hold only from a reset on, so the testbench turns them off at time zero and on again once its first reset has been applied. Before that, the gate simulation of the top, whose partitions run as RTL from random flip-flop values, stopped every test at the first clock edge.
+
+Reset during BIST
+~~~~~~~~~~~~~~~~~
+
+A reset may come at any time, and the guard cycles of the SRAM data sheet must still hold around the fall of ``A_BIST_EN`` that it causes. After its first BIST the bist run therefore asserts ``rst_n`` between two edges of ``clk`` in each phase of the BIST and holds it for 4 cycles. After each reset a status read must return ``bist_state`` idle and ``bist_fail`` 0. The SRAM models' guard check stays armed throughout, and a violation at any SRAM stops the run with the model's error.
+
+The resets are timed from a whole BIST started from idle. For each kind of SRAM the models record the rising edge of ``clk`` at which ``A_BIST_EN`` was last seen high and last seen low, and how many SRAMs saw it there. All eight partition SRAMs and all four capture SRAMs must switch at one edge, or the run fails. An engine is in its hold state two cycles before the edge that first sees ``A_BIST_EN`` high, in its guard state two cycles before the edge that first sees it low, and in its disable state in the cycle after that. In the RTL the capture SRAMs see ``A_BIST_EN`` high 6 cycles and low 5,128 cycles after the edge that accepted the BIST start word, and the partition SRAMs 2 cycles later in both cases. Each reset then follows a BIST start of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ``rst_n`` falls
+     - capture engine
+     - partitions' engines
+   * - while draining, with two beats of a tone accepted
+     - idle
+     - idle
+   * - 1,000 cycles after the partition SRAMs first see ``A_BIST_EN`` high, once ``bist_state`` has read running
+     - march
+     - march
+   * - 4, 5, 6 and 7 cycles after the start word
+     - hold, enable, march, march
+     - idle, idle, hold, enable
+   * - 5,126, 5,127, 5,128 and 5,129 cycles after the start word
+     - guard, disable, idle, idle
+     - march, march, guard, disable
+   * - 2 cycles after ``clk`` was stopped at the same edge of the march. ``clk`` runs again 8 cycles later, and ``rst_n`` rises after its fourth edge
+     - march
+     - march
+   * - 2 cycles after test mode has ended. ``clk`` was stopped at the same edge of the march, and ``test_mode`` and ``scan_en`` were high for 8 periods of the staggered scan clocks
+     - march
+     - march
+
+The run ends the series with a whole BIST from idle, which must pass, and then writes the coefficients again and sends its tones as before.
 
 Mutants
 -------

@@ -14,6 +14,7 @@ module xtc_tb;
   localparam int LEAD_STEP        = 4;
   localparam int WRITE_CYCLES     = 150;
   localparam int PROGRESS_CYCLES  = 1000;
+  localparam int RESET_IN_MARCH   = 1000;
 
   localparam int LATENCY_CYCLES = 315;
   localparam int LATENCY_LIMIT  = 330;
@@ -41,6 +42,7 @@ module xtc_tb;
   // status read, and a coefficient read of group 3 line 10 with spare bits set for the echo
   localparam logic [31:0] POLL_HEADER = 32'h6000_0000;
   localparam logic [31:0] BUSY_HEADER = 32'h20a3_6adc;
+  localparam logic [31:0] BIST_HEADER = 32'h5000_0000;
 
   typedef struct packed {
     logic [15:0] tag;
@@ -210,7 +212,11 @@ module xtc_tb;
   bit          bist_reply_seen;
   bit          poll_done;
   int          poll_state;
+  int          poll_fail;
   int          poll_accept_cycle;
+  int          bist_start_cycle;
+  realtime     bist_start_time;
+  realtime     edge_time;
   bit          ready_guard;
   int          guard_from_beat;
   int          ready_high_cycle;
@@ -442,12 +448,12 @@ module xtc_tb;
   always @(rst_n)
     $unit::bench_rst_n = rst_n;
 
-  // clock
+  // clock, whose rising edges stay away while clock_on is low
   initial begin
     clk = 1'b0;
     wait (clock_on);
     forever begin
-      #(period / 2.0) clk = 1'b1;
+      #(period / 2.0) clk = clock_on;
       #(period / 2.0) clk = 1'b0;
     end
   end
@@ -455,6 +461,7 @@ module xtc_tb;
   // port monitor
   always @(posedge clk) begin
     cycle++;
+    edge_time = $realtime;
     if (judging) begin
       if (!rst_n || release_edges < 2)
         check_quiet(rst_n ? "before the synchronizer released" : "while rst_n was low");
@@ -464,8 +471,9 @@ module xtc_tb;
         sample_cin();
         sample_cout();
         check_progress();
-        if (cycle - last_activity > 5000 &&
-            (tin_next < tin_stop || tout_next < tout_stop || cin_words.size() != 0 || reply_expect.size() != 0))
+        if (tin_next >= tin_stop && tout_next >= tout_stop && cin_words.size() == 0 && reply_expect.size() == 0)
+          last_activity = cycle;
+        else if (cycle - last_activity > 5000)
           fail($sformatf("HANG no transfer for 5000 cycles at cycle %0d: tin beat %0d of %0d, %s beat %0d of %0d, %0d request and %0d reply words left",
                          cycle, tin_next, tin_stop, tout_name, tout_next, tout_stop, cin_words.size(), reply_expect.size()));
       end
@@ -574,6 +582,10 @@ module xtc_tb;
         $display("reset: first request accepted at clock edge %0d after rst_n rose", release_edges + 1);
         watch_post_reset = 1'b0;
       end
+      if (word.first && word.tag == TAG_BIST) begin
+        bist_start_cycle = cycle;
+        bist_start_time = $realtime;
+      end
       if (word.first && word.tag == TAG_POLL)
         poll_accept_cycle = cycle;
       else if (word.first && word.tag != TAG_NONE && !tag_first_cycle.exists(int'(word.tag)))
@@ -625,6 +637,7 @@ module xtc_tb;
         CHECK_POLL_STATE:
           poll_state = int'(got[3:2]);
         CHECK_POLL_FAIL: begin
+          poll_fail = int'(got[11:0]);
           if (poll_state == 3 && got[11:0] != 12'(expected_fail))
             fail($sformatf("MISMATCH bist_fail %03h expected %03h", got[11:0], 12'(expected_fail)));
           poll_done = 1'b1;
@@ -1080,10 +1093,173 @@ module xtc_tb;
     if (tout_next < tout_stop)
       fail($sformatf("BIST done with %0d of %0d tones delivered", tout_next / 4, tout_stop / 4));
 
+    if (test == "bist")
+      run_bist_resets();
+
     queue_all(post_req, post_rep, 0);
     wait_replies();
     start_tones(post_in, post_out, no_beats, PACE_FULL, "post_tout");
     wait_tones();
+  endtask
+
+  // reset during bist
+  task automatic start_bist();
+    bist_start_cycle = -1;
+    cin_words.push_back('{TAG_BIST, 1'b1, 1'b1, BIST_HEADER});
+    reply_expect.push_back('{TAG_BIST, CHECK_EXACT, {33{1'b1}}, {1'b1, BIST_HEADER}});
+    while (bist_start_cycle < 0)
+      @(posedge clk);
+  endtask
+
+  task automatic poll_status();
+    wait_replies();
+    queue_poll();
+    while (!poll_done)
+      @(posedge clk);
+  endtask
+
+  task automatic finish_bist();
+    do begin
+      wait_cycles(256);
+      poll_status();
+      if (poll_state == 0)
+        fail($sformatf("BIST bist_state idle at cycle %0d after bist start", cycle));
+    end while (poll_state != 3);
+  endtask
+
+  task automatic check_idle(input string when);
+    poll_status();
+    if (poll_state != 0 || poll_fail != 0)
+      fail($sformatf("BIST bist_state %0d and bist_fail %03h after rst_n fell %s, expected idle and 000",
+                     poll_state, poll_fail, when));
+  endtask
+
+  // rst_n falls 0.3 of a period after the given rising edge of clk and is held for 4 cycles
+  task automatic reset_after_edge(input int edge_cycle, input string when);
+    if (cycle >= edge_cycle - 1)
+      fail($sformatf("BENCH reset %s due at cycle %0d, but cycle %0d has passed", when, edge_cycle, cycle));
+    wait (cycle == edge_cycle - 1);
+    $display("bist: rst_n falls %s, cycle %0d", when, edge_cycle);
+    reset_pulse(4, 1'b1, 1'b0);
+    check_idle(when);
+  endtask
+
+  // staggered scan clocks as in shift, starting and ending with every clock low
+  task automatic pulse_scan_clocks(input int periods);
+    for (int step = 0; step < 20 * periods + 16; step++) begin
+      for (int g = 0; g < 5; g++)
+        scan_clk[g] = step >= 4 * g && step - 4 * g < 20 * periods && (step - 4 * g) % 20 < 10;
+      #1.0;
+    end
+  endtask
+
+  function automatic string engine_phase(input int offset, input int rise, input int fall);
+    if (offset == rise - 2)
+      return "hold";
+    if (offset == rise - 1)
+      return "enable";
+    if (offset >= rise && offset < fall - 2)
+      return "march";
+    if (offset == fall - 2)
+      return "guard";
+    if (offset == fall - 1)
+      return "disable";
+    return "idle";
+  endfunction
+
+  function automatic string describe_offset(input int offset, input int rise [2], input int fall [2]);
+    return $sformatf("%0d cycles after bist start, capture engine in %s and partitions' engines in %s",
+                     offset, engine_phase(offset, rise[0], fall[0]), engine_phase(offset, rise[1], fall[1]));
+  endfunction
+
+  task automatic run_bist_resets();
+    int         rise [2];
+    int         fall [2];
+    int_queue_t offsets;
+    int         march;
+    int         restart;
+    real        cycle_ns;
+
+    // draining, held there by a tone with two beats accepted
+    start_tones(post_in, post_out, no_beats, PACE_FULL, "post_tout");
+    tin_hold_at = 2;
+    tin_hold = 1'b1;
+    while (tin_next < tin_hold_at)
+      @(posedge clk);
+    start_bist();
+    poll_status();
+    if (poll_state != 1)
+      fail($sformatf("BIST bist_state %0d with a tone under way, expected 1 (draining)", poll_state));
+    reset_after_edge(cycle + 2, "while draining");
+    tin_hold = 1'b0;
+
+    // a whole bist from idle gives the edges at which each engine switches A_BIST_EN
+    start_bist();
+    finish_bist();
+    cycle_ns = (edge_time - bist_start_time) / real'(cycle - bist_start_cycle);
+    for (int wide = 0; wide < 2; wide++) begin
+      for (int level = 0; level < 2; level++)
+        if ($unit::bench_enable_time[wide][level] <= bist_start_time || $unit::bench_enable_count[wide][level] != (wide == 1 ? 8 : 4))
+          fail($sformatf("BIST A_BIST_EN of the %0d-bit SRAMs did not change to %0d together after bist start: %0d of them at %0.3f ns",
+                         wide == 1 ? 64 : 32, level, $unit::bench_enable_count[wide][level], $unit::bench_enable_time[wide][level]));
+      rise[wide] = $rtoi(($unit::bench_enable_time[wide][1] - bist_start_time) / cycle_ns + 0.5);
+      fall[wide] = $rtoi(($unit::bench_enable_time[wide][0] - bist_start_time) / cycle_ns + 0.5);
+      $display("bist: A_BIST_EN of the %0d-bit SRAMs seen high %0d cycles and low again %0d cycles after bist start",
+               wide == 1 ? 64 : 32, rise[wide], fall[wide]);
+    end
+
+    march = rise[1] + RESET_IN_MARCH;
+    start_bist();
+    poll_status();
+    if (poll_state != 2)
+      fail($sformatf("BIST bist_state %0d at cycle %0d, expected 2 (running)", poll_state, cycle));
+    reset_after_edge(bist_start_cycle + march, describe_offset(march, rise, fall));
+
+    // The models see A_BIST_EN at rising edges, so an engine holds two cycles before the first
+    // edge that sees it high, and disables in the cycle before the first edge that sees it low.
+    for (int wide = 0; wide < 2; wide++)
+      offsets = {offsets, rise[wide] - 2, rise[wide] - 1, fall[wide] - 2, fall[wide] - 1};
+    offsets.sort();
+    offsets = offsets.unique();
+    foreach (offsets[i]) begin
+      start_bist();
+      reset_after_edge(bist_start_cycle + offsets[i], describe_offset(offsets[i], rise, fall));
+    end
+
+    // clk stopped in the march, rst_n low with no clock and for 4 cycles once clk runs again
+    start_bist();
+    wait (cycle == bist_start_cycle + march);
+    #(0.3 * period);
+    clock_on = 1'b0;
+    #(2.0 * period);
+    $display("bist: rst_n falls in the march with clk stopped after cycle %0d", cycle);
+    assert_reset(1'b1);
+    #(8.0 * period);
+    clock_on = 1'b1;
+    restart = cycle;
+    wait (cycle == restart + 4);
+    #(0.3 * period);
+    release_reset(1'b0);
+    check_idle("in the march with clk stopped");
+
+    // test mode entered in the march, and the functional reset that follows it
+    start_bist();
+    wait (cycle == bist_start_cycle + march);
+    #(0.3 * period);
+    clock_on = 1'b0;
+    #(period);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    pulse_scan_clocks(8);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    clock_on = 1'b1;
+    restart = cycle;
+    reset_after_edge(restart + 2, "after test mode, entered in the march");
+
+    start_bist();
+    finish_bist();
+    $display("bist: bist_state idle after %0d resets during bist, and a whole bist passed after them", offsets.size() + 4);
   endtask
 
   // reset in traffic
@@ -1376,6 +1552,7 @@ module xtc_tb;
     judging = 1'b0;
     in_reset = 1'b0;
     cycle = 0;
+    edge_time = 0.0;
     release_edges = 0;
     last_activity = 0;
     watch_post_reset = 1'b0;
@@ -1433,7 +1610,10 @@ module xtc_tb;
     bist_reply_seen = 1'b0;
     poll_done = 1'b0;
     poll_state = 0;
+    poll_fail = 0;
     poll_accept_cycle = 0;
+    bist_start_cycle = -1;
+    bist_start_time = 0.0;
     ready_guard = 1'b0;
     guard_from_beat = -1;
     ready_high_cycle = -1;

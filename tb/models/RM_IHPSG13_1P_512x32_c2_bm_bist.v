@@ -4,6 +4,13 @@
 `ifndef RM_IHPSG13_BENCH_RESET
 `define RM_IHPSG13_BENCH_RESET
 bit bench_rst_n = 1'b1;
+
+// the other way, the models give the bench the rising edge of A_CLK at which A_BIST_EN was last
+// seen at each level, and how many SRAMs saw it there, so that the bench can time a reset into a
+// chosen cycle of the BIST. The first index is 1 for the partitions' 64-bit SRAMs and 0 for the
+// capture SRAMs, the second is the new level.
+realtime bench_enable_time [2][2];
+int      bench_enable_count [2][2];
 `endif
 
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
@@ -141,6 +148,13 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     quiet = (A_MEN || A_BIST_MEN || A_BIST_EN) ? 0 : quiet + 1;
     if (quiet >= 4)
       armed = 1'b1;
+    if (A_BIST_EN != enable_last) begin
+      if (bench_enable_time[WIDTH == 64][A_BIST_EN] != $realtime) begin
+        bench_enable_time[WIDTH == 64][A_BIST_EN] = $realtime;
+        bench_enable_count[WIDTH == 64][A_BIST_EN] = 0;
+      end
+      bench_enable_count[WIDTH == 64][A_BIST_EN] += 1;
+    end
     enable_last = A_BIST_EN;
     access_last = A_MEN || A_BIST_MEN;
     edges = edges + 1;
