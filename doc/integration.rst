@@ -89,6 +89,8 @@ Every port but ``rst_n`` is timed against the clock at the block's registers. Th
      - budget, shift and capture
      - edge
    * - ``tin_valid``, ``tin_data``, ``tin_sos``, ``tin_sync``
+
+       The specified latency needs the four beats of a tone in consecutive cycles.
      - in
      - 1, 128, 1, 1
      - 3.4 ns

@@ -129,16 +129,16 @@ Tone streams
 
 A tone is four beats. Beat b carries lines 4b to 4b+3, line 4b+m in word m. Beats arrive in the order 0, 1, 2, 3, and the beats of one tone need not be consecutive cycles.
 
-``tin_sos`` and ``tin_sync`` are read with beat 0 and ignored on beats 1 to 3. A tone with ``tin_sos`` high starts a symbol and gets tone index 0. Every later tone gets the previous index plus one, up to 511, where the index stays. The index after reset is 0. Tones leave ``tout_`` in the order in which they entered, each as four beats in the order 0 to 3, with the input's ``sos`` and ``sync`` repeated on all four beats.
+``tin_sos`` and ``tin_sync`` are read with beat 0 and ignored on beats 1 to 3. A tone with ``tin_sos`` high starts a symbol and gets tone index 0. Every later tone gets the previous index plus one, up to 511, where the index stays. The first tone after reset gets index 0. Tones leave ``tout_`` in the order in which they entered, each as four beats in the order 0 to 3, with the input's ``sos`` and ``sync`` repeated on all four beats.
 
 Tones with an index of 448 and above have no coefficient group. They pass through unchanged (x = y) and are counted in the status register ``unmapped_tones``.
 
-``tin_ready`` is low in reset, while the input buffer holds two tones, and while the canceller is in its BIST state (see Memory BIST). The input rate is at most one tone every 64 cycles. Faster input is accepted into the buffer and then held back by ``tin_ready``.
+``tin_ready`` is low in reset, while the input buffer holds eight beats, and at tone boundaries during a BIST (see Memory BIST). It is high at every other time. The input rate is at most one tone every 64 cycles. Faster input is accepted into the buffer and then held back by ``tin_ready``.
 
 Configuration packets
 ---------------------
 
-A request packet is a header word followed by data words, the last word marked by ``cin_last``. The decoder takes one packet at a time. It sends exactly one reply packet for every request packet, after the request's last word, and accepts no new request word until that reply has been fully sent. A reply is a header word and, for some requests, data words, the last marked by ``cout_last``.
+A request packet is a header word followed by data words, the last word marked by ``cin_last``. The decoder takes one packet at a time. It sends exactly one reply packet for every request packet, after the request's last word. The first word of the next request can be accepted from the second rising edge of ``clk`` after the reply's last word, and ``cin_ready`` is low until then. A reply is a header word and, for some requests, data words, the last marked by ``cout_last``.
 
 Request header
 ~~~~~~~~~~~~~~
@@ -162,7 +162,7 @@ Request header
      - slot
      - capture slot, 0 to 111
 
-Other bits are ignored and echoed.
+A request ignores the fields that it does not use. Other bits are ignored as well, and bits 23:0 are echoed in the reply.
 
 Requests
 ~~~~~~~~
@@ -203,6 +203,8 @@ A coefficient row is line k's row for one group: data word j+1 holds the coeffic
 
 A capture read of slot s returns the 16 received samples of tone 4s of the captured symbol, line 0 first.
 
+The reply header of a coefficient read is offered on ``cout_`` within 134 cycles of the request's last word. That of a coefficient write is offered within 101 cycles of its last word, or of the moment at which no tone of its group is left between its two visits at the partition that holds the line, whichever is later (see Coefficient write and tones).
+
 Reply header
 ~~~~~~~~~~~~
 
@@ -234,7 +236,7 @@ Reply header
      - wrong length (``cin_last`` early or late)
      - none
    * - 3
-     - out of range (group above 27 or slot above 111)
+     - out of range (group above 27 in a coefficient write or read, slot above 111 in a capture read)
      - none
    * - 4
      - busy (BIST state, or capture read before a capture has finished)
@@ -255,7 +257,7 @@ Status words
    * - 1
      - 15:0
      - ``unmapped_tones``
-     - tones with index 448 and above since reset, saturating
+     - tones with index 448 and above, counted when beat 0 is accepted, since reset, saturating
    * - 1
      - 31:16
      - ``error_replies``
@@ -271,7 +273,7 @@ Status words
    * - 2
      - 6:4
      - ``ring_tones``
-     - tones inside the ring
+     - tones in the ring, from admission until the last output beat leaves the exit stage
    * - 3
      - 11:0
      - ``bist_fail``
@@ -289,21 +291,21 @@ A coefficient read returns the row as written last. A row not written since the 
 Capture
 ~~~~~~~
 
-A capture arm takes effect at the next tone with ``tin_sos`` and ``tin_sync`` both high; a symbol already under way is not captured. The capture then stores tones 0, 4, 8 and so on up to tone 444 of that symbol, and is done at the next ``tin_sos`` or after tone 447, whichever comes first. An arm while armed or capturing restarts the wait for the next sync symbol. A capture read is answered with status 4 unless the capture state is done. The capture buffer is not cleared: slots that the last capture did not reach return what they held before, which is unspecified data if no capture has reached them since the last reset or BIST.
+A capture arm applies to the first tone with ``tin_sos`` and ``tin_sync`` both high whose beat 0 is accepted at the second rising edge of ``clk`` after the arm's last word or later. A symbol already under way is not captured. The capture then stores tones 0, 4, 8 and so on up to tone 444 of that symbol, and is done at the next ``tin_sos`` or after tone 447, whichever comes first. An arm while armed or capturing restarts the wait for the next sync symbol. ``capture_state`` becomes armed at the second rising edge of ``clk`` after the arm's last word. Its other changes come at the edge after the one at which the deciding beat is accepted: beat 0 of the symbol's first tone, beat 0 of the next tone with ``tin_sos``, or beat 3 of tone 447. A capture read is answered with status 4 unless the capture state is done. The capture buffer is not cleared: slots that the last capture did not reach return what they held before, which is unspecified data if no capture has reached them since the last reset or BIST.
 
 Memory BIST
 ~~~~~~~~~~~
 
-BIST start makes the canceller enter its BIST state at once, and the reply (status 0) is sent then. In that state ``tin_ready`` is low from the next tone boundary on: a tone whose beat 0 was accepted is completed first. Tones already inside drain out of ``tout_`` as usual. When no tone is left inside and the output is empty, every one of the twelve SRAMs runs a March C- test through its BIST port; the guard cycles of the SRAM data sheet are kept at each switch of ``A_BIST_EN``. When every SRAM has finished, ``bist_fail`` is updated, ``bist_state`` becomes done, and tones are accepted again. While ``bist_state`` is draining or running, every request but status read is answered with status 4.
+BIST start puts the canceller into its BIST state before the reply (status 0) is offered, from the fourth rising edge of ``clk`` after the request's last word. Beat 0 of a tone can still be accepted up to the third edge, and that tone is completed first. From the fourth edge on, ``tin_ready`` is low at every tone boundary. Tones already inside drain out of ``tout_`` as usual. When no tone is left inside and the output is empty, every one of the twelve SRAMs runs a March C- test through its BIST port; the guard cycles of the SRAM data sheet are kept at each switch of ``A_BIST_EN``. When every SRAM has finished, ``bist_fail`` is updated, ``bist_state`` becomes done, and tones are accepted again. While ``bist_state`` is draining or running, a request other than a status read is answered with status 4 if it passes the opcode, length and range checks.
 
-The test overwrites every word: coefficients and capture contents are lost, and the coefficients must be written again before tones are used.
+The test overwrites every word: coefficients and capture contents are lost, and the coefficients must be written again before tones are used. A BIST leaves ``capture_state`` as it was, and capture slots written before the test read as unspecified data.
 
 Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released synchronously through a two-stage synchronizer in the top and in each partition. It must be held low for at least 4 cycles of ``clk`` (and of each scan clock in test mode), which covers the synchronizers' two stages with margin. Reset clears every register, stream and counter: tones inside are lost, an unfinished packet is dropped without a reply, and capture and BIST return to idle. Coefficient and capture contents are lost as well, because reset can disturb an SRAM access under way (see the specification, section Clocks, resets and modes). After every reset, as after BIST, the coefficients must be written again before tones are sent.
 
-In reset, and until the first rising edge of ``clk`` after the synchronizer releases, ``tin_ready``, ``cin_ready``, ``tout_valid`` and ``cout_valid`` are low, so no port accepts or offers a transfer. The first transfer can be made in the cycle after the top's synchronizer has released, which is the third rising edge of ``clk`` after ``rst_n`` rises.
+In reset, and until the first rising edge of ``clk`` after the synchronizer releases, ``tin_ready``, ``cin_ready``, ``tout_valid`` and ``cout_valid`` are low, so no port accepts or offers a transfer. The top's synchronizer releases at the second rising edge of ``clk`` after ``rst_n`` rises. ``tin_ready`` and ``cin_ready`` are high from the fourth edge on, which is the first at which a transfer can be made.
 
 Partition ports
 ---------------

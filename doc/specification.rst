@@ -154,7 +154,7 @@ Input and entry
 
 The tone input stage registers each beat, counts beats and tones, reads ``sos`` and ``sync`` with beat 0, and holds up to two tones. The capture tap writes every fourth tone of a captured symbol into the capture SRAMs as it arrives.
 
-The entry to partition 0 is slotted. A window counter alternates a new-tone window and a return window, each as long as a visit (32 cycles at LANES 2; 21 and 24 at LANES 3). A new tone is admitted only in the first cycle of a new-tone window, and a returning tone only in the first cycle of a return window; a tone that misses its window waits for the next. While no tone is in the ring the counter is held at the start of a new-tone window, so the first tone of a burst enters at once. At most six tones are in the ring (admitted and not yet delivered to the exit stage), which is the depth of each partition's y store.
+The entry to partition 0 is slotted. A window counter alternates a new-tone window and a return window, each as long as a visit (32 cycles at LANES 2; 21 and 24 at LANES 3). A new tone is admitted only in the first cycle of a new-tone window, and a returning tone only in the first cycle of a return window; a tone that misses its window waits for the next. While no tone is in the ring the counter is held at the start of a new-tone window, so the first tone of a burst enters at once. At most six tones are in the ring (from admission until the last output beat leaves the exit stage), which is the depth of each partition's y store.
 
 The return trip of a tone at LANES 2 ends in time for the return window 160 cycles after its admission, so partition 0 alternates one new and one returning tone, each visit directly after the other.
 
@@ -175,14 +175,16 @@ The ring is a closed loop: partitions 0 to 3, the exit stage, the return path an
 
 A partition holds at most two tones, one in each estimate set. The tone it computes needs nothing from downstream, because all its beats come from upstream and arrive ahead of the next tone's. This is also true of the second visit at partition 0, which can start before partition 3's own beat of the first sweep is back. That beat is the last one of its tone through the exit stage and the return path, and the entry is already sending that tone, so no beat of another tone stands in front of it. A partition is therefore blocked only in sending, when the next partition has no free set, and the blocked tone then holds no set downstream. Partition p+1 frees a set once it has sent every beat of the tone in it.
 
-Suppose that ``tout_ready`` is high and that some tones never move again. The exit stage passes output beats to the tone output stage, so a chain of blocked senders, followed downstream, can only reach a full return path. The return path drains into the entry, whose return window comes every 64 cycles, so the entry is blocked only when partition 0 has no free set. Partition 0 is then full and blocked in sending to partition 1, which must be full as well, and so on to partition 3. The four partitions would hold eight different tones and the entry a ninth. The entry admits a new tone only while fewer than six tones are in the ring (admitted and not yet delivered to the exit stage), so this loop of waits can never close and every tone reaches the output. While ``tout_ready`` is low, the waits end at ``tout_ready``, outside the ring, and the ring moves again when it rises.
+Suppose that ``tout_ready`` is high and that some tones never move again. The exit stage passes output beats to the tone output stage, so a chain of blocked senders, followed downstream, can only reach a full return path. The return path drains into the entry, whose return window comes every 64 cycles, so the entry is blocked only when partition 0 has no free set. Partition 0 is then full and blocked in sending to partition 1, which must be full as well, and so on to partition 3. The four partitions would hold eight different tones and the entry a ninth. The entry admits a new tone only while fewer than six tones are in the ring (from admission until the last output beat leaves the exit stage), so this loop of waits can never close and every tone reaches the output. While ``tout_ready`` is low, the waits end at ``tout_ready``, outside the ring, and the ring moves again when it rises.
 
 Latency
 -------
 
-Latency is counted from a tone's first input beat to its last output beat, without contention: tones one every 64 cycles, ``tout_ready`` high. The derivation at the chosen LANES is in section Size and latency, with the figure measured by the workload run of the testbench.
+Latency is counted from a tone's first input beat to its last output beat, without contention: tones one every 64 cycles, the four beats of each in consecutive cycles, ``tout_ready`` high and no coefficient write under way. The derivation at the chosen LANES is in section Size and latency, with the figure measured by the workload run of the testbench.
 
 A tone that finds the ring empty is admitted at once, whatever the time since the last tone, because the window counter waits at the start of a new-tone window while the ring is empty. Its latency is then the derived figure. In a stream of one tone every 64 cycles that starts into an empty ring, every later tone arrives at the same point of the window as the first and has the same latency. A tone that arrives while other tones are in the ring and after its new-tone window has begun waits for the next new-tone window, up to 63 cycles, because partition 0 serves a returning tone in between. That wait is contention, so it is not counted against the latency limit.
+
+Gaps between the beats of a tone, and coefficient writes, delay that tone and the tones around it. A tone is admitted with its beat 0 and holds the entry until its beat 3 has been sent, so a returning tone that misses its return window in the meantime waits 64 cycles for the next one. A coefficient write keeps tones of its group from starting a first visit at its partition while the row is written, and the tones behind them wait in the same way.
 
 Configuration and control
 -------------------------
@@ -307,7 +309,7 @@ At LANES 3 the ring limit of six tones, not the partition, sets the rate: a tone
 Latency
 ~~~~~~~
 
-Latency is measured from the first input beat of a tone to its last output beat, with tones one every 64 cycles and ``tout_ready`` high. At LANES 2 the workload run of the testbench gives 315 cycles. The path of tone 0, in cycles after its first input beat:
+Latency is measured without contention, as defined in section Latency above. At LANES 2 the workload run of the testbench gives 315 cycles. The path of tone 0, in cycles after its first input beat:
 
 .. list-table::
    :header-rows: 1

@@ -99,6 +99,10 @@ Each group's clock mux selects its scan clock in place of ``clk`` while ``test_m
 
 Every scan clock is high for the first half of its period. The shift edges are staggered so that at most a quarter of the scan flip-flops switch in any 2 ns window. Since no chain leaves its group, no shift path runs between clocks that are offset. Functional paths between groups are timed in capture with the clocks in phase. In shift they are given one scan period more, because a shifting flip-flop loads SCD and never samples D. A chain's ``scan_in`` and ``scan_out`` bits are constrained against its group's scan clock with 8 ns outside the chip.
 
+The capture pulse comes at least one scan period (20 ns) after the last shift edge of every group, with ``scan_en`` low and settled, and the next shift period starts at least one scan period after the capture pulse. The capture constraints time every path over a full period from an in-phase launch, whereas a capture period started right after a shift period would pulse only 4 ns after group 4's last shift edge.
+
+Capture mode can be held for any number of scan periods. The block then works as in functional mode on the scan clocks, with ``rst_n`` acting on every flip-flop directly.
+
 ``rst_n`` must be held low for at least 4 cycles of ``clk``, and in test mode for at least 4 cycles of every scan clock.
 
 Memory BIST
@@ -122,7 +126,7 @@ The BIST runs in functional mode at the core clock, with ``rst_n`` released. Eve
      - none
      - status word 2 bits 3:2 (``bist_state``) read 3
 
-``bist_state`` reads 1 while tones drain and 2 while the SRAMs are tested. In both states every request but a status read is answered with status 4, so a second BIST start gets ``54000000``. Once ``bist_state`` is 3, bits 11:0 of status word 3 (``bist_fail``) hold one bit for each SRAM, set if that SRAM failed:
+``bist_state`` reads 1 while tones drain and 2 while the SRAMs are tested. In both states a request other than a status read is answered with status 4 if it passes the opcode, length and range checks, so a second BIST start gets ``54000000``. Once ``bist_state`` is 3, bits 11:0 of status word 3 (``bist_fail``) hold one bit for each SRAM, set if that SRAM failed:
 
 .. list-table::
    :header-rows: 1

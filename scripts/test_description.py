@@ -575,6 +575,9 @@ def describe(args):
                 "clk must be stopped while test_mode is high, and the scan clocks while it is low.",
                 f"rise_ns is the rising edge of each group's scan clock within the {SCAN_PERIOD_NS} ns period, "
                 "group 0 first.",
+                f"The capture pulse comes at least one scan period ({SCAN_PERIOD_NS} ns) after the last shift edge "
+                "of every group, with scan_en low and settled, and the next shift period starts at least one "
+                "scan period after the capture pulse.",
                 "In test mode the reset synchronizers are bypassed, so rst_n resets every flop directly.",
                 f"rst_n must be low for at least {RESET_CYCLES} cycles of clk, and in test mode of every "
                 "scan clock.",
@@ -607,8 +610,8 @@ def describe(args):
                 "Word 0 of a reply is its header, words 1 to 3 are status words 1 to 3.",
                 "Reply words are those after a reset followed by this sequence alone, and are compared "
                 "under reply_mask.",
-                "While bist_state is draining or running, every request but a status read is answered "
-                "with busy_status.",
+                "While bist_state is draining or running, a request other than a status read is answered "
+                "with busy_status if it passes the opcode, length and range checks.",
                 "The test overwrites every SRAM word, so the coefficients must be written again before "
                 "tones are sent.",
             ],
