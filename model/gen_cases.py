@@ -25,6 +25,9 @@ BIST_FAIL_INJECTED = 1 << 5
 PHASE_RESETS = 64
 STREAM_WRITE_GROUPS = [16, 8, 4, 2]
 
+# groups whose tones make the workload's power window
+WINDOW_GROUPS = range(5, 28)
+
 
 def pick(rng, choices):
     return choices[rng.getrandbits(32) % len(choices)]
@@ -65,8 +68,9 @@ def packet_entries(words):
             for n, word in enumerate(words)]
 
 
-def tone_entries(words, sos, sync):
-    return [(sync << 129) | (sos << 128) | beat_data(words, b) for b in range(4)]
+# bit 130 of an input beat marks a tone of the power window
+def tone_entries(words, sos, sync, window=0):
+    return [(window << 130) | (sync << 129) | (sos << 128) | beat_data(words, b) for b in range(4)]
 
 
 class Run:
@@ -96,10 +100,10 @@ class Run:
     def status(self, part):
         self.send(part, [header(STATUS_READ)])
 
-    def traffic(self, prefix, tones):
+    def traffic(self, prefix, tones, window=0):
         for y, sos, sync in tones:
             x = self.model.tone(y, sos, sync)
-            self.files[prefix + "in"] += tone_entries(y, sos, sync)
+            self.files[prefix + "in"] += tone_entries(y, sos, sync, window)
             self.files[prefix + "out"] += tone_entries(x, sos, sync)
 
     def symbol(self, count, sync=0, bits=16):
@@ -132,8 +136,13 @@ def workload(run):
         tones.append((samples, int(n == 0), rng.getrandbits(1)))
     tones[1] = ([pack(-32768, -32768)] * LINES, 0, 1)
     tones[2] = ([pack(32767, 32767)] * LINES, 0, 0)
-    tones += run.symbol(16, sync=1)
     run.traffic("t", tones)
+
+    # the rest of the symbol is the power window, full-scale samples on full-scale rows
+    run.write_groups("setup", WINDOW_GROUPS, g_bits=16, dinv_bits=16)
+    window = [(random_samples(rng), 0, rng.getrandbits(1)) for _ in range(16 * len(WINDOW_GROUPS))]
+    run.traffic("t", window, window=1)
+    run.traffic("t", run.symbol(16, sync=1))
 
     run.read_row("live", 2, 6)
     run.send("live", [header(7)])

@@ -8,12 +8,15 @@ module xtc_tb;
   localparam int WORD_DEPTH = 16384;
   localparam int MAX_TONES  = 1024;
 
+  localparam int LINES            = 16;
+  localparam int GROUPS           = 28;
   localparam int TONE_CYCLES      = 64;
   localparam int PARTITION_CYCLES = 33;
   localparam int LEAD_FIRST       = 102;
   localparam int LEAD_STEP        = 4;
   localparam int WRITE_CYCLES     = 150;
   localparam int PROGRESS_CYCLES  = 1000;
+  localparam int WINDOW_TONES_MIN = 256;
 
   localparam int LATENCY_CYCLES = 315;
   localparam int LATENCY_LIMIT  = 330;
@@ -130,7 +133,7 @@ module xtc_tb;
   xtc_tb_hexfile #(.NAME("after_cout.hex"), .WIDTH(34),  .DEPTH(WORD_DEPTH)) after_cout_file ();
   xtc_tb_hexfile #(.NAME("post_cin.hex"),   .WIDTH(34),  .DEPTH(WORD_DEPTH)) post_cin_file ();
   xtc_tb_hexfile #(.NAME("post_cout.hex"),  .WIDTH(34),  .DEPTH(WORD_DEPTH)) post_cout_file ();
-  xtc_tb_hexfile #(.NAME("tin.hex"),        .WIDTH(130), .DEPTH(TONE_DEPTH)) tin_file ();
+  xtc_tb_hexfile #(.NAME("tin.hex"),        .WIDTH(131), .DEPTH(TONE_DEPTH)) tin_file ();
   xtc_tb_hexfile #(.NAME("tout.hex"),       .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_file ();
   xtc_tb_hexfile #(.NAME("tout_new.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) tout_new_file ();
   xtc_tb_hexfile #(.NAME("post_tin.hex"),   .WIDTH(130), .DEPTH(TONE_DEPTH)) post_tin_file ();
@@ -166,6 +169,9 @@ module xtc_tb;
   int          tone_index;
   int          unmapped;
   int          in_cycle [MAX_TONES];
+  realtime     in_time [MAX_TONES];
+  bit          beats_apart [MAX_TONES];
+  bit          window_tone [MAX_TONES];
   int          latency_expected [MAX_TONES];
   bit          contended [MAX_TONES];
   string       arrival [MAX_TONES];
@@ -183,7 +189,14 @@ module xtc_tb;
   bit          old_match;
   bit          new_match;
   int          out_cycle [MAX_TONES];
+  bit          ready_low [MAX_TONES];
   int          stuck_cycles;
+
+  // power window: 32 sample fields, then one set for each group
+  logic [15:0] scale_ones [32 + GROUPS];
+  logic [15:0] scale_zeros [32 + GROUPS];
+  logic [15:0] scale_tops [32 + GROUPS];
+  logic [15:0] spread [32];
 
   // configuration port
   request_t    cin_words[$];
@@ -271,7 +284,7 @@ module xtc_tb;
 
     for (int i = 1; i <= count; i++)
       case (which)
-        0: beats.push_back(tin_file.entry[i]);
+        0: beats.push_back(tin_file.entry[i][129:0]);
         1: beats.push_back(tout_file.entry[i]);
         2: beats.push_back(tout_new_file.entry[i]);
         3: beats.push_back(post_tin_file.entry[i]);
@@ -343,7 +356,10 @@ module xtc_tb;
     tones_out = 0;
     for (int t = 0; t < MAX_TONES; t++) begin
       in_cycle[t] = -1;
+      in_time[t] = 0.0;
+      beats_apart[t] = 1'b0;
       out_cycle[t] = -1;
+      ready_low[t] = 1'b0;
       latency_expected[t] = 0;
       contended[t] = 1'b0;
       arrival[t] = "";
@@ -495,11 +511,13 @@ module xtc_tb;
       tone = tin_next / 4;
       if (tin_next % 4 == 0) begin
         in_cycle[tone] = cycle;
+        in_time[tone] = $realtime;
         tone_due_cycle = cycle + 64;
         tone_index = tin_sos ? 0 : tone_index < 511 ? tone_index + 1 : 511;
         if (tone_index >= 448 && unmapped < 65535)
           unmapped++;
-      end
+      end else if (cycle != in_cycle[tone] + tin_next % 4)
+        beats_apart[tone] = 1'b1;
       tin_next++;
       tin_taken = 1'b1;
       last_activity = cycle;
@@ -514,6 +532,9 @@ module xtc_tb;
     logic [129:0] got;
     int           tone;
     int           beat;
+
+    if (!tout_ready && tin_next != 0)
+      ready_low[(tin_next - 1) / 4] = 1'b1;
 
     got = {tout_sync, tout_sos, tout_data};
     if (tout_pending && (!tout_valid || got != tout_held))
@@ -1126,6 +1147,176 @@ module xtc_tb;
     per_tone = real'(in_cycle[tones-1] - in_cycle[first-1]) / real'(tones - first);
     $display("FIGURE cycles_per_tone %0.2f", per_tone);
     $display("FIGURE latency_cycles %0d", latency);
+    report_window();
+  endtask
+
+  // A field seen over the window is full scale when it sets and clears every bit and takes all
+  // sixteen values of its top four bits.
+  task automatic scale_clear(input int set);
+    scale_ones[set] = '0;
+    scale_zeros[set] = '0;
+    scale_tops[set] = '0;
+  endtask
+
+  task automatic scale_add(input int set, input logic [15:0] value);
+    scale_ones[set] |= value;
+    scale_zeros[set] |= ~value;
+    scale_tops[set] |= 16'(1) << value[15:12];
+  endtask
+
+  function automatic bit scale_full(input int set);
+    return &scale_ones[set] && &scale_zeros[set] && &scale_tops[set];
+  endfunction
+
+  // The 32 fields of a tone, a row or a group's diagonal are full scale when they take at least 8
+  // values of their top four bits and 16 of their low byte, which reduced widths and edge values miss.
+  function automatic bit spread_full();
+    logic [15:0]  tops;
+    logic [255:0] lows;
+
+    tops = '0;
+    lows = '0;
+    for (int i = 0; i < 32; i++) begin
+      tops |= 16'(1) << spread[i][15:12];
+      lows |= 256'(1) << spread[i][7:0];
+    end
+    return $countones(tops) >= 8 && $countones(lows) >= 16;
+  endfunction
+
+  // The tones marked in tin.hex make the power window, and sign-off counts the workload's activity
+  // between the two window figures. The window opens at the first tone to enter after the first
+  // marked tone has left, so only marked tones are inside, and closes as the last marked tone enters.
+  task automatic report_window();
+    int_queue_t  starts;
+    logic [31:0] header;
+    logic [31:0] word;
+    logic [15:0] written [GROUPS];
+    logic [15:0] diagonal [GROUPS][32];
+    bit          used [GROUPS];
+    int          tones;
+    int          first;
+    int          last;
+    int          start;
+    int          group;
+    int          line;
+    int          groups;
+
+    tones = tout_stop / 4;
+    first = -1;
+    last = -1;
+    for (int t = 0; t < tones; t++)
+      if (window_tone[t]) begin
+        if (first >= 0 && last != t - 1)
+          fail($sformatf("WINDOW tone %0d is marked for the power window, but tone %0d before it is not", t, t - 1));
+        if (first < 0)
+          first = t;
+        last = t;
+      end
+    if (first < 0) begin
+      fail("WINDOW no tone of tin.hex is marked for the power window");
+      return;
+    end
+    if (last - first + 1 < WINDOW_TONES_MIN) begin
+      fail($sformatf("WINDOW %0d tones marked for the power window, fewer than %0d", last - first + 1, WINDOW_TONES_MIN));
+      return;
+    end
+
+    // full tone rate
+    for (int g = 0; g < GROUPS; g++) begin
+      used[g] = 1'b0;
+      written[g] = '0;
+    end
+    for (int t = first; t <= last; t++) begin
+      if (t > first && in_cycle[t] - in_cycle[t - 1] != TONE_CYCLES)
+        fail($sformatf("WINDOW tone %0d accepted %0d cycles after tone %0d, not %0d",
+                       t, in_cycle[t] - in_cycle[t - 1], t - 1, TONE_CYCLES));
+      if (beats_apart[t])
+        fail($sformatf("WINDOW the four beats of tone %0d were not accepted in consecutive cycles", t));
+      if (tone_group[t] < 0) begin
+        fail($sformatf("WINDOW tone %0d has no coefficient group", t));
+        return;
+      end
+      used[tone_group[t]] = 1'b1;
+    end
+
+    start = first;
+    while (start <= last && in_cycle[start] <= out_cycle[first])
+      start++;
+    if (start >= last) begin
+      fail($sformatf("WINDOW tone %0d leaves at cycle %0d, when the marked tones have all entered", first, out_cycle[first]));
+      return;
+    end
+    for (int t = start; t < last; t++)
+      if (ready_low[t])
+        fail($sformatf("WINDOW tout_ready low in the power window after tone %0d entered", t));
+
+    // full-scale samples
+    for (int f = 0; f < 32; f++)
+      scale_clear(f);
+    for (int t = first; t <= last; t++) begin
+      for (int w = 0; w < LINES; w++) begin
+        word = main_in[4 * t + w / 4][32 * (w % 4) +: 32];
+        spread[2 * w] = word[31:16];
+        spread[2 * w + 1] = word[15:0];
+      end
+      for (int f = 0; f < 32; f++)
+        scale_add(f, spread[f]);
+      if (!spread_full())
+        fail($sformatf("WINDOW samples of tone %0d are not full scale", t));
+    end
+    for (int f = 0; f < 32; f++)
+      if (!scale_full(f))
+        fail($sformatf("WINDOW field %0d of the samples (line %0d) is not full scale over the window: bits set %h, bits clear %h, top four bits %h",
+                       f, f / 2, scale_ones[f], scale_zeros[f], scale_tops[f]));
+
+    // full-scale rows, as written before the traffic and unchanged while it runs
+    for (int g = 0; g < GROUPS; g++)
+      scale_clear(32 + g);
+    starts = packet_starts(setup_req);
+    for (int p = 0; p + 1 < starts.size(); p++) begin
+      header = setup_req[starts[p]][31:0];
+      group = int'(header[20:16]);
+      line = int'(header[11:8]);
+      if (header[31:28] == 4'd1 && starts[p + 1] - starts[p] == LINES + 1 && group < GROUPS && used[group]) begin
+        written[group][line] = 1'b1;
+        for (int j = 0; j < LINES; j++) begin
+          word = setup_req[starts[p] + 1 + j][31:0];
+          spread[2 * j] = word[31:16];
+          spread[2 * j + 1] = word[15:0];
+        end
+        for (int f = 0; f < 32; f++)
+          scale_add(32 + group, spread[f]);
+        diagonal[group][2 * line] = spread[2 * line];
+        diagonal[group][2 * line + 1] = spread[2 * line + 1];
+        if (!spread_full())
+          fail($sformatf("WINDOW row %0d of group %0d is not full scale", line, group));
+      end
+    end
+    starts = packet_starts(live_req);
+    for (int p = 0; p + 1 < starts.size(); p++) begin
+      header = live_req[starts[p]][31:0];
+      if (header[31:28] == 4'd1 && int'(header[20:16]) < GROUPS && used[header[20:16]])
+        fail($sformatf("WINDOW group %0d of the power window is written during the traffic", header[20:16]));
+    end
+
+    groups = 0;
+    for (int g = 0; g < GROUPS; g++)
+      if (used[g]) begin
+        groups++;
+        if (written[g] != 16'hffff)
+          fail($sformatf("WINDOW group %0d has rows %h of 16 written before the traffic", g, written[g]));
+        spread = diagonal[g];
+        if (!spread_full())
+          fail($sformatf("WINDOW diagonal of group %0d is not full scale", g));
+        if (!scale_full(32 + g))
+          fail($sformatf("WINDOW coefficients of group %0d are not full scale together: bits set %h, bits clear %h, top four bits %h",
+                         g, scale_ones[32 + g], scale_zeros[32 + g], scale_tops[32 + g]));
+      end
+
+    $display("workload: power window from tone %0d to tone %0d, %0d tone periods from cycle %0d to %0d, %0d full-scale tones in %0d full-scale groups",
+             start, last, last - start, in_cycle[start], in_cycle[last], last - first + 1, groups);
+    $display("FIGURE window_from_ns %0.3f", in_time[start]);
+    $display("FIGURE window_to_ns %0.3f", in_time[last]);
   endtask
 
   // Scan inputs change on every clock in functional mode, where scan_en holds every chain still.
@@ -1240,6 +1431,12 @@ module xtc_tb;
     main_out = beats_of(tout_file.count, 1);
     main_new = beats_of(tout_new_file.count, 2);
     post_in = beats_of(post_tin_file.count, 3);
+
+    for (int t = 0; t < main_in.size() / 4; t++) begin
+      window_tone[t] = tin_file.entry[4 * t + 1][130];
+      if (window_tone[t] && test != "workload")
+        fail($sformatf("CASE FILE tin.hex marks tone %0d for a power window, which only the workload run has", t));
+    end
     post_out = beats_of(post_tout_file.count, 4);
 
     if (main_in.size() != main_out.size() || main_in.size() % 4 != 0 || main_in.size() / 4 > MAX_TONES)
@@ -1447,8 +1644,12 @@ module xtc_tb;
     rows_busy = 1'b0;
     for (int t = 0; t < MAX_TONES; t++) begin
       tone_group[t] = -1;
+      window_tone[t] = 1'b0;
       in_cycle[t] = -1;
+      in_time[t] = 0.0;
+      beats_apart[t] = 1'b0;
       out_cycle[t] = -1;
+      ready_low[t] = 1'b0;
       latency_expected[t] = 0;
       contended[t] = 1'b0;
       arrival[t] = "";
