@@ -351,7 +351,9 @@ The partition's functional run gives 0.126% for its worse rail and its shift run
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients, and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R1, 202.9 mW, is a current of about 169 mA in each rail, and the shift workload's 225.2 mW about 188 mA.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R1, 202.9 mW, is a current of about 169 mA in each rail, and the shift workload's 225.2 mW about 188 mA.
+
+R1's functional figures, and the functional drops above, were counted over the whole workload run, which then spent about half of its length writing coefficients with the datapath idle and sent reduced-width and edge values in its traffic. They are therefore below the full-scale power, and both levels' functional power and drop must be solved again over the window before they are taken as the block's.
 
 .. list-table::
    :header-rows: 1

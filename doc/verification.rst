@@ -14,8 +14,8 @@ Runs
      - what it does
      - covers
    * - workload
-     - one tone every 64 cycles, full-scale random samples and coefficients, ``tout_ready`` high; prints ``cycles_per_tone`` and ``latency_cycles``; its activity is the functional power workload
-     - throughput, latency, R1, R4
+     - one tone every 64 cycles with ``tout_ready`` high, first with edge values and reduced widths, then 368 tones of full-scale random samples and coefficients that make the functional power window, then a sync symbol. It prints ``cycles_per_tone``, ``latency_cycles``, ``window_from_ns`` and ``window_to_ns``.
+     - throughput, latency, R1, R4, functional power
    * - backpressure
      - input always offered, ``tout_ready`` held low until the ring and the input are full, eight times released for 1 to 20 beats and held low again until ``tin_ready`` has been low for 300 cycles, then toggled in random and periodic patterns
      - R2, R10, order
@@ -51,6 +51,36 @@ Runs
      - shift power workload
 
 The bench's SRAM models follow the operation tables of the SRAM data sheet and raise an error at any SRAM where ``A_MEN`` or ``A_BIST_MEN`` is high in the cycle before or after a change of ``A_BIST_EN``. They make every word random when ``rst_n`` is asserted. The macro has no reset pin, and the design is also elaborated without the testbench, so the testbench copies ``rst_n`` into ``bench_rst_n``, a variable of the compilation unit that the first model declares. The check arms only after reset, so the random start of a gate-level run is not judged. An assertion of the same rule in the SRAM wrapper was removed, because it judged that random start. The design's own assertions, on the skid, pass-buffer, y-store and sequencer pointers, hold only from a reset on, so the testbench turns them off at time zero and on again once its first reset has been applied. Before that, the gate simulation of the top, whose partitions run as RTL from random flip-flop values, stopped every test at the first clock edge.
+
+Functional power workload
+-------------------------
+
+Sign-off takes the functional power of both levels from the workload run, counted between the times that the run prints as ``window_from_ns`` and ``window_to_ns``. The functional configurations of the partition and the top name these figures as ``from_ns`` and ``to_ns`` under ``[power]``. The shift configurations count the whole shift run, so the partition's settings that both workloads share are kept in ``signoff/xtc_part.common.toml``, as the top's are in ``signoff/xtc_top.common.toml``, because an included file cannot override another.
+
+The run's first symbol holds 448 tones. Its first 80 tones, in groups 0 to 4, carry the edge and reduced-width cases: rows of 16, 12, 8 and 10-bit coefficients and one group of edge values, three sample vectors in eight of 10-bit or edge values, and one tone each at full negative and full positive scale. The other 368 tones, in groups 5 to 27, are the window tones. Their samples are full-scale random, and every row of their groups holds full-scale random coefficients, the diagonal included. A sync symbol of 16 tones in group 0 follows. Every output beat is compared with the model, inside the window and outside it.
+
+The generator marks the window tones in bit 130 of their input beats. The window opens when the first tone enters after the first window tone has left, so that the ring holds window tones only, and closes when the last window tone enters. With the committed cases it spans tones 85 to 447, 362 tone periods or 23,168 cycles (cycles 48,246 to 71,414, 409,700.8 to 606,443.4 ns). The whole run takes 622 us, most of it writing the 448 rows before the traffic.
+
+The run fails unless the window meets the rules below. A set of 32 fields (a tone's samples, a row, or the diagonal of a group) is full scale when it takes at least 8 of the 16 values of its top four bits and at least 16 of the 256 values of its low byte, which reduced widths and edge values miss. A field that is seen many times is full scale when it sets and clears each of its 16 bits and takes all 16 values of its top four bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - rule
+   * - window tones
+     - marked tones are consecutive, at least 256 of them
+   * - rate
+     - each window tone is accepted exactly 64 cycles after the one before, with its four beats in consecutive cycles, and ``tout_ready`` stays high inside the window
+   * - groups
+     - every window tone has a coefficient group, every row of that group is written before the traffic, and none is written during it
+   * - samples
+     - each window tone's 32 fields are full scale as a set, and each of the 32 field positions is full scale over the window
+   * - coefficients
+     - each row and each group's diagonal are full scale as a set, and each group's 512 fields are full scale together
+
+``scripts/check_power_window.py``, which the model tests run, holds the configurations to the bench. It fails when a configuration whose power comes from the workload run sets no ``from_ns`` or ``to_ns``, and when a window bound of any configuration is a fixed time or a name that its power run does not print. The bench check was seen to fail on the cases before the window was added (no tone marked), on a window group of 12-bit rows, on window groups whose diagonal lies near one, and on window samples mixed with edge and 10-bit vectors. A copy of the bench that delayed one window tone by 10 cycles, split the beats of another by a cycle or lowered ``tout_ready`` for three cycles inside the window failed on each. The configuration check was seen to fail on configurations without a window and on a shift configuration that included the functional window.
 
 Mutants
 -------

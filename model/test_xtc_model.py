@@ -1,6 +1,7 @@
 import filecmp
 import os
 import random
+import subprocess
 import sys
 import tempfile
 import traceback
@@ -275,6 +276,12 @@ def test_cases_up_to_date():
             match, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, run), os.path.join(cases, run),
                                                        names, shallow=False)
             assert not mismatch and not errors, (run, mismatch, errors)
+
+
+def test_power_windows():
+    script = os.path.join(gen_cases.ROOT, "scripts", "check_power_window.py")
+    result = subprocess.run([sys.executable, script, "--root", gen_cases.ROOT], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
 
 
 if __name__ == "__main__":

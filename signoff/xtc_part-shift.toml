@@ -1,4 +1,4 @@
-include = "signoff/xtc_part.toml"
+include = "signoff/xtc_part.common.toml"
 
 [power]
 mode = "shift"
