@@ -1,6 +1,8 @@
 name,figure,value
 xtc_part,bench_cycles_per_tone,64
 xtc_part,bench_latency_cycles,315
+xtc_part,bench_window_from_ns,409701
+xtc_part,bench_window_to_ns,606443
 xtc_part,cell_area_um2,743400
 xtc_part,core_area_um2,1.96303e+06
 xtc_part,die_area_um2,1.99884e+06
@@ -16,6 +18,8 @@ xtc_part,timed_endpoints,42462
 xtc_part,wire_length_um,2.83683e+06
 xtc_part-shift,bench_cycles_per_tone,64
 xtc_part-shift,bench_latency_cycles,315
+xtc_part-shift,bench_window_from_ns,409701
+xtc_part-shift,bench_window_to_ns,606443
 xtc_part-shift,cell_area_um2,743400
 xtc_part-shift,core_area_um2,1.96303e+06
 xtc_part-shift,die_area_um2,1.99884e+06
@@ -31,6 +35,8 @@ xtc_part-shift,timed_endpoints,42462
 xtc_part-shift,wire_length_um,2.83683e+06
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
+xtc_top,bench_window_from_ns,409701
+xtc_top,bench_window_to_ns,606443
 xtc_top,cell_area_um2,720208
 xtc_top,core_area_um2,2.24975e+07
 xtc_top,die_area_um2,2.27011e+07
@@ -47,6 +53,8 @@ xtc_top,timed_endpoints,55388
 xtc_top,wire_length_um,4.66823e+06
 xtc_top-shift,bench_cycles_per_tone,64
 xtc_top-shift,bench_latency_cycles,315
+xtc_top-shift,bench_window_from_ns,409701
+xtc_top-shift,bench_window_to_ns,606443
 xtc_top-shift,cell_area_um2,720208
 xtc_top-shift,core_area_um2,2.24975e+07
 xtc_top-shift,die_area_um2,2.27011e+07

@@ -42,6 +42,8 @@ Figures are from rebuild R1: `make signoff` started from an empty build folder a
 
 Rebuild R2, one uninterrupted `make signoff` from a clean clone of commit 6bcbfdd with `build/` empty, gives `SIGNOFF PASS` for `xtc_part`, `xtc_part-shift`, `xtc_top` and `xtc_top-shift`, each a whole run with `--record`. The project's own checks then pass on R2's final netlists but one: flat timing across both levels in every mode at both corners, the stagger figure (23.4% at both corners), the scan shift simulation of all 82 chains, the memory BIST simulation of all twelve SRAMs, the four-state reset simulation and the floorplan and scan check of the routed top; the regenerated test description came out unchanged. The floorplan check of the routed partition fails its utilization, 53.2% against 53.0%, so the command ends in an error, as it is written to. R2 made every database of rebuild R1 again, byte for byte where a database is compared (the partition's databases, views and netlists and the top's ECO database and final netlist have R1's SHA-256), so the figures in the table hold for both. The top's shift-workload run now counts each partition with the power of the partition's own shift run, 43.88 mW, and reads 225.2 mW and a drop of 0.698%, within the top's 0.8%.
 
+The functional configurations of both levels count power over the power window of the bench's workload run, 362 tone periods of full-scale random samples and coefficients at one tone every 64 cycles (*Yenisei-XTC verification*, section Functional power workload). The functional power and drops in the table were averaged over R1's whole workload run, about half of which wrote coefficients with the datapath idle, so they are below the full-scale figures and are to be solved again over the window.
+
 The design is not signed off as a whole, for two reasons:
 
 - The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, finds 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. Run A1 puts a diode beside each gate that a partition input drives: on its top's GDS after the ECO no gate stands above 220 (the highest at 206.1). Runs A2 to A5 keep those diodes; the strict deck finds no gate above 200 in A4's partition GDS, but each of these runs misses setup (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
