@@ -97,6 +97,11 @@ HANDOFF_MODES = func bist shift capture
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 HANDOFF_MANIFEST = $(HANDOFF)/MANIFEST
 
+# SDC of a level and mode as handed off, also written for the flat timing
+# (level, mode, database, SPEF folder, partition views, output folder)
+handoff_sdc = XTC_DESIGN=$(1) XTC_MODE=$(2) XTC_ODB=$(3) XTC_SPEF_DIR=$(4) XTC_PART_VIEWS=$(5) XTC_OUT=$(6) \
+  $(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl
+
 handoff_inputs = for file in $(1); do test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 # a file is handed off only if the sign-off run read that very file
 handoff_signed_off = $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
@@ -161,11 +166,9 @@ handoff:
 
 	$(call handoff_inputs,$(foreach mode,$(HANDOFF_MODES),constraints/xtc_top/$(mode).sdc constraints/xtc_part/$(mode).sdc))
 	for mode in $(HANDOFF_MODES); do \
-	  XTC_DESIGN=xtc_top XTC_MODE=$$mode XTC_ODB=$(XTC_TOP_ECO_RESULTS)/6_final.odb XTC_SPEF_DIR=$(HANDOFF_TOP_SIGNOFF)/parasitics \
-	    XTC_PART_VIEWS=$(XTC_VIEWS) XTC_OUT=$(HANDOFF) $(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl \
+	  $(call handoff_sdc,xtc_top,$$mode,$(XTC_TOP_ECO_RESULTS)/6_final.odb,$(HANDOFF_TOP_SIGNOFF)/parasitics,$(XTC_VIEWS),$(HANDOFF)) \
 	    > $(HANDOFF)/logs/xtc_top_$$mode.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/xtc_top_$$mode.log; exit 1; }; \
-	  XTC_DESIGN=xtc_part XTC_MODE=$$mode XTC_ODB=$(XTC_PART_ECO_RESULTS)/6_final.odb XTC_SPEF_DIR=$(HANDOFF_PART_SIGNOFF)/parasitics \
-	    XTC_OUT=$(HANDOFF) $(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl \
+	  $(call handoff_sdc,xtc_part,$$mode,$(XTC_PART_ECO_RESULTS)/6_final.odb,$(HANDOFF_PART_SIGNOFF)/parasitics,$(XTC_VIEWS),$(HANDOFF)) \
 	    > $(HANDOFF)/logs/xtc_part_$$mode.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/xtc_part_$$mode.log; exit 1; }; \
 	done
 	echo "xtc_top_<mode>.sdc, xtc_part_<mode>.sdc: self-contained constraints of the modes $(HANDOFF_MODES), \

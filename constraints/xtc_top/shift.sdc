@@ -23,16 +23,11 @@ set scan_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 for {set group 0} {$group < 4} {incr group} {
   set others [get_clocks [lsearch -all -inline -not $scan_clocks scan_clk$group]]
   set inputs [get_pins [lmap pin $partition_inputs { string cat u_part_$group/ $pin }]]
-  # the partition registers these inputs at its pins, each pin stands for one flop's D. The
-  # partitions are macros in the top's own runs, where their pins end the paths, and hierarchies
-  # in flat timing, where the paths run through them.
-  if {[get_property [get_cells u_part_$group] is_hierarchical]} {
-    set_multicycle_path -setup 2 -from $others -through $inputs
-    set_multicycle_path -hold 1 -from $others -through $inputs
-  } else {
-    set_multicycle_path -setup 2 -from $others -to $inputs
-    set_multicycle_path -hold 1 -from $others -to $inputs
-  }
+  # The partition registers these inputs at its pins, so each pin stands for one flop's D. The pins
+  # are named with -through. In the top's own runs they end the paths at the partition's Liberty,
+  # and on the flat netlist they are hierarchical pins, which OpenSTA drops from -to.
+  set_multicycle_path -setup 2 -from $others -through $inputs
+  set_multicycle_path -hold 1 -from $others -through $inputs
 }
 
 set partition_clocks [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]

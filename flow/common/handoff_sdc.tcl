@@ -20,9 +20,19 @@ foreach {corner cells} {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C} {
   read_spef -corner $corner $::env(XTC_SPEF_DIR)/${corner}_$cells.spef
 }
 
+source scripts/sdc_exceptions.tcl
+
 # the budgets measure the tree only once it counts as built
 set ::clock_tree_built 1
-read_sdc constraints/$design/$mode.sdc
+read_sdc_exceptions constraints/$design/$mode.sdc
+
+# partition pins only with -through, which the flat netlist keeps
+set partitions [get_cells -quiet -filter "ref_name == xtc_part" *]
+if {[llength $partitions]} {
+  set problems [block_endpoints $partitions]
+  foreach problem $problems { puts "Error: $problem" }
+  if {[llength $problems]} { exit 1 }
+}
 
 # write_sdc states no units, so the file is written in ns and pF and says so on its first line
 set_cmd_units -time ns -capacitance pF
