@@ -55,7 +55,7 @@ Views
      - each view with how it was made, and the checksums of both databases and of every file
      -
 
-The Liberty views are characterized in functional mode (``test_mode`` 0), so they cover func and bist. Shift and capture are timed on the netlists and SPEF with the mode's SDC. The top's netlist instantiates the partition as ``u_part_0`` to ``u_part_3``. Timing across both levels links the partition's netlist under each of the four instances and reads its SPEF under each, as the project's flat timing does (*Yenisei-XTC verification*, section Timing across the levels). The top's SDC names only its ports and leaf pins, so it applies to the flat hierarchy unchanged.
+The Liberty views are characterized in functional mode (``test_mode`` 0), so they cover func and bist. Shift and capture are timed on the netlists and SPEF with the mode's SDC. The top's netlist instantiates the partition as ``u_part_0`` to ``u_part_3``. Timing across both levels links the partition's netlist under each of the four instances and reads its SPEF under each, as the project's flat timing does (*Yenisei-XTC verification*, section Timing across the levels). The top's SDC names its ports, its own leaf pins and the partitions' pins. Exceptions name a partition pin only with ``-through``, because on the flat netlist the pin is hierarchical and OpenSTA drops it from ``-from`` and ``-to``. The shift mode's multicycle paths into the partitions' ring and control inputs therefore hold in both views, ending at the pin where the partition is a Liberty macro and at the register behind it on the flat netlist. ``make handoff`` refuses constraints that name a partition pin otherwise, and the project's flat timing reads the files as they are handed off, so they apply to the flat hierarchy unchanged.
 
 Two descriptions for the chip are generated into the repository itself:
 

@@ -242,7 +242,7 @@ The kit has no standard cell view at -55 C, so the fast corner pairs the -40 C c
 Flat timing
 ~~~~~~~~~~~
 
-``make flat-timing`` runs one session for each mode (func, bist, shift and capture) and corner. It reads the top's SDC of the mode, which names only top ports and leaf pins and so applies to the flat hierarchy unchanged, and propagates every clock. Each session writes a summary with setup and hold WNS and TNS, and the worst setup and hold slack of every crossing below, with full reports of the worst paths and of each crossing's paths beside it.
+``make flat-timing`` runs one session for each mode (func, bist, shift and capture) and corner. It reads the top's constraints of the mode as ``make handoff`` hands them off, written by the same script (``flow/common/handoff_sdc.tcl``) from the top's database and the parasitics of its sign-off run into ``build/checks/flat/sdc``, and propagates every clock. Each session writes a summary with setup and hold WNS and TNS, and the worst setup and hold slack of every crossing below, with full reports of the worst paths and of each crossing's paths beside it.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,35 @@ Flat timing
    * - scan chains
      - ``scan_in``, ``scan_out`` of all four
 
-``test_mode`` and ``scan_en`` are constant in every mode and carry no timed path, so they are not searched. A session fails if a file can't be read, if an instance is left without a Liberty cell or a module, if a SPEF belongs to another design or leaves a warning, if more than 10 drivers with a load on their net are not or only partly annotated, if the SDC leaves a warning or an error, or if any setup, hold, recovery, removal or maximum delay check is violated. Every mode and corner is run even after one fails, and the target then fails.
+``test_mode`` and ``scan_en`` are constant in every mode and carry no timed path, so they are not searched. A session fails if a file can't be read, if an instance is left without a Liberty cell or a module, if a SPEF belongs to another design or leaves a warning, if more than 10 drivers with a load on their net are not or only partly annotated, if the SDC leaves a warning or an error, if an exception does not hold on the flat netlist, or if any setup, hold, recovery, removal or maximum delay check is violated. Every mode and corner is run even after one fails, and the target then fails.
+
+An exception does not hold when one of its object lists is empty, when it names a hierarchical pin with ``-from`` or ``-to``, which OpenSTA drops there (Warning 1551 for an endpoint), or when no timed path passes its ``-through`` and ``-to`` objects. A ``-from`` list with a clock is searched only when the exception names nothing else, because OpenSTA 3.1 can miss a path from a clock through a pin once other searches have run. A false path is taken out again for its own search, after every report is written.
+
+The check is tested first on the case in ``tests/cases/flat_sdc``, which ``make flat-timing-case`` also runs alone. A block registers its input ``d`` behind a buffer, and a register on a clock 4 ns ahead of the block's drives it. The block is timed once as a Liberty macro written by ``write_timing_model``, where the constraints are read and written out as for the hand-off, and once as a hierarchy, where the written constraints are checked. The target fails unless the verdicts are those of ``expected.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - macro view, setup required at ``u_block/d``
+     - hand-off check
+     - flat netlist, setup required at the register
+     - flat check
+   * - multicycle path ``-to u_block/d``
+     - 39.74 ns (19.74 ns without it)
+     - refused
+     - 19.80 ns, the exception dropped with Warning 1551
+     - fails
+   * - multicycle path ``-through u_block/d``
+     - 39.74 ns
+     - accepted
+     - 39.80 ns
+     - passes
+   * - multicycle and false paths through ``u_block/q``, on no timed path
+     - 19.74 ns
+     - accepted
+     - 19.80 ns
+     - fails, no path
 
 Shift edge stagger
 ~~~~~~~~~~~~~~~~~~
@@ -284,12 +312,15 @@ Settings
    * - make variable
      - default
      - use
-   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``
-     - ``6_final.v``, ``6_final.spef`` of the top's flow results
-     - the top
-   * - ``FLAT_PART_NETLIST``, ``FLAT_PART_SPEF``
-     - ``6_final.v``, ``6_final.spef`` of the partition's flow results
-     - the partition. An empty SPEF variable leaves that level without parasitics
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_PART_NETLIST``
+     - ``layout/final.v`` of each level's sign-off run
+     - the netlists
+   * - ``FLAT_TOP_OUT``, ``FLAT_PART_OUT``
+     - ``build/signoff/xtc_top``, ``build/signoff/xtc_part``
+     - the sign-off runs whose ``parasitics`` folders hold each level's SPEF
+   * - ``FLAT_TOP_ODB``, ``FLAT_PART_VIEWS``
+     - the top's ECO database, ``build/xtc_part/views``
+     - the database and partition views from which the top's constraints are written, with the top's SPEF at all three corners
    * - ``FLAT_MODES``, ``FLAT_CORNERS``
      - all four modes, slow and fast
      - a subset while working
@@ -299,4 +330,4 @@ Settings
 
 The slow and the fast session run side by side with one thread each, since an OpenSTA session with ``-threads 2`` keeps three threads busy.
 
-Before the levels are routed, the variables can name netlists written from the placed databases with ``write_verilog`` and SPEF estimated from placement (``estimate_parasitics -placement -spef_file``). Without a clock tree the propagated arrival is that of one unbuffered net per clock, so only the ideal-clock figures of such a run mean anything, and the stagger figure does not.
+Before the levels are routed, the variables can name netlists written from the placed databases with ``write_verilog``, SPEF estimated from placement (``estimate_parasitics -placement -spef_file``), and the placed top with the partition's abstract views. Without a clock tree the propagated arrival is that of one unbuffered net per clock, so only the ideal-clock figures of such a run mean anything, and the stagger figure does not.

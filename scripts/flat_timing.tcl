@@ -38,7 +38,7 @@ set top_netlist $::env(XTC_TOP_NETLIST)
 set part_netlist $::env(XTC_PART_NETLIST)
 set top_spef $::env(XTC_TOP_SPEF)
 set part_spef $::env(XTC_PART_SPEF)
-set sdc [expr {[info exists ::env(XTC_SDC)] ? $::env(XTC_SDC) : "constraints/xtc_top/$mode.sdc"}]
+set sdc $::env(XTC_SDC)
 foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
   if {$file ne "" && ![file readable $file]} { stop "$file can't be read" }
 }
@@ -114,9 +114,9 @@ if {$part_spef ne ""} {
   }
 }
 
-# the mode's constraints, with at_mean_arrival taking its references from the propagated tree
-if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
-add_failures sdc [logged sdc { read_sdc $sdc }]
+# the mode's constraints as handed off
+source scripts/sdc_exceptions.tcl
+add_failures sdc [logged sdc { read_sdc_exceptions $sdc }]
 
 # The top's bist constraints hold only the capture SRAMs' BIST enables. The partitions' own
 # bist constraints hold their SRAMs' the same way, which the top's file cannot name.
@@ -230,6 +230,9 @@ foreach {name names} $crossings {
   lappend crossing_lines [format "%-34s %8s %8s  %s" $name $setup_slack $hold_slack $setup_path]
 }
 
+# exceptions, last because false paths are taken out for their search
+add_failures exceptions [unheld_exceptions]
+
 # summary
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set summary [open $run.txt w]
@@ -238,7 +241,7 @@ foreach channel [list stdout $summary] {
   puts $channel "netlists: $top_netlist, $part_netlist under u_part_0 to u_part_3"
   puts $channel "parasitics: [expr {$top_spef eq "" ? "none" : $top_spef}] and [expr {$part_spef eq "" ? "none" : $part_spef}]"
   puts $channel "liberty: [join [lmap library $libraries {file tail $library}] {, }]"
-  puts $channel "constraints: $sdc, clocks $clocks"
+  puts $channel "constraints: $sdc, clocks $clocks, [llength $exceptions_read] exceptions"
   puts $channel "leaf instances: [llength $leaves], drivers not or only partly annotated: $unannotated (limit $unannotated_limit), and $floating without loads"
   puts $channel ""
   puts $channel [format "%-10s %9s %12s %11s" check "WNS (ns)" "TNS (ns)" endpoints]
