@@ -365,7 +365,8 @@ RUNS = {function.__name__: function for function in
         [workload, backpressure, stall, coef_live, packets, capture, bist, bist_fail, reset, reset_min, phases,
          shift]}
 
-MARKER = "This folder is written by model/gen_cases.py and must not be edited by hand.\n"
+MARKER = ("The run folders here are written by model/gen_cases.py and must not be edited by hand. "
+          "flat_sdc holds the hand-written case of the flat timing checks.\n")
 
 
 def generate(out):
