@@ -238,7 +238,7 @@ Test
 
 Every flip-flop is on a scan chain. Chains stay within one shift group, and all chains have lengths within 10% of each other. The chain count of each level is set from its flop count at synthesis (section Size and latency). The scan and BIST description for the chip's test controller is in *Yenisei-XTC test description*.
 
-Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the core clock: each partition's engine tests its two SRAMs, and the top's engine its four capture SRAMs. An engine holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and one cycle after each change of ``A_BIST_EN``, as the SRAM data sheet requires. The bench's SRAM model checks this at every SRAM in every simulation, RTL and netlist alike.
+Memory BIST runs March C- on all twelve SRAMs through their BIST ports at the core clock: each partition's engine tests its two SRAMs, and the top's engine its four capture SRAMs. An engine holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and one cycle after each change of ``A_BIST_EN``, as the SRAM data sheet requires. A reset clears an engine between two edges, so ``A_BIST_EN`` is kept high until the next edge by a register that the reset does not clear, with both enables low, and the guard cycles hold at a reset too. The bench's SRAM model checks this at every SRAM in every simulation, RTL and netlist alike.
 
 Floorplan
 ---------
@@ -282,6 +282,9 @@ Changes after the freeze:
    * - ``xtc_packet_decoder``, ``xtc_ring_entry``
      - the entry admits no new tone of a group while a coefficient write of that group is under way
      - a write to group 0 during a stream of one tone every 64 cycles in symbols of 16 tones was answered only after the stream had stopped, and ``cin_ready`` stayed low until then
+   * - ``xtc_mbist``
+     - ``A_BIST_EN`` stays high, and the functional enables held off, until the next edge after a reset that clears the engine in its march or guard state
+     - a reset during a BIST dropped ``A_BIST_EN`` right after a BIST access, against the SRAM data sheet's guard cycle
 
 Size and latency
 ----------------
