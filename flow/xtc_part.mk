@@ -44,7 +44,10 @@ $(eval $(call xtc_part_inputs,place,flow/xtc_part/place.mk flow/common/scan_stit
   $(addprefix flow/xtc_part/,pins.tcl post_global_place_skip_io.tcl sram_capture.tcl post_place.tcl repair_place.tcl),))
 $(eval $(call xtc_part_inputs,abstract,flow/xtc_part/abstract.tcl $(wildcard constraints/xtc_part/*.sdc),))
 $(eval $(call xtc_part_inputs,cts,flow/xtc_part/route.mk flow/common/post_cts.tcl constraints/xtc_part/flow.sdc,))
-$(eval $(call xtc_part_inputs,eco,flow/common/eco.tcl constraints/xtc_part/flow.sdc,))
+# The flow's constraints give the SRAM clock pins a hold uncertainty of their own, which replaces
+# the clock's setup uncertainty there, so the ECO sets sign-off's 0.25 ns on them again.
+XTC_PART_ECO_SRAM_UNCERTAINTY = 0.25
+$(eval $(call xtc_part_inputs,eco,flow/common/eco.tcl constraints/xtc_part/flow.sdc,$(XTC_PART_ECO_SRAM_UNCERTAINTY)))
 $(eval $(call xtc_part_inputs,route,flow/xtc_part/route.mk flow/common/pre_route.tcl flow/common/antenna_margin.tcl,))
 
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which stops
@@ -122,6 +125,7 @@ $(XTC_PART_ECO_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_
 	mkdir -p $(XTC_PART_ECO_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_PART_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_PART_ECO_SPEF)) \
 	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
+	  XTC_ECO_PIN_SETUP_UNCERTAINTY=$(XTC_PART_ECO_SRAM_UNCERTAINTY) XTC_ECO_UNCERTAIN_PINS="*/A_CLK" \
 	  $(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
 

@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(XTC_ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(XTC_FLOW_SDC)
+
+# An uncertainty set on a pin replaces the clock's there. Where the flow's constraints give clock
+# pins a hold uncertainty of their own, their setup uncertainty is set again to sign-off's figure,
+# or repair would time those pins without it.
+if {[env_var_exists_and_non_empty XTC_ECO_PIN_SETUP_UNCERTAINTY]} {
+  set_clock_uncertainty -setup $::env(XTC_ECO_PIN_SETUP_UNCERTAINTY) [get_pins -hierarchical $::env(XTC_ECO_UNCERTAIN_PINS)]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 # a folder holds one SPEF a corner, as the sign-off run extracts them; a file serves every corner
