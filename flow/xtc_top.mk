@@ -14,7 +14,7 @@ XTC_TOP_ORFS = XTC_RTL="$(abspath $(XTC_TOP_RTL))" XTC_PART_VIEWS=$(abspath $(XT
 XTC_TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: xtc_top-synth xtc_top-floorplan xtc_top-place xtc_top-early xtc_top-check xtc_top-pins xtc_top-pin-access \
-  xtc_top-image xtc_top-cts xtc_top-route xtc_top-final xtc_top-eco
+  xtc_top-image xtc_top-image-routed xtc_top-cts xtc_top-route xtc_top-final xtc_top-eco
 
 xtc_top-synth: $(XTC_TOP_RESULTS)/1_synth.odb
 xtc_top-floorplan: $(XTC_TOP_RESULTS)/2_floorplan.odb
@@ -150,6 +150,15 @@ xtc_top-pin-access: $(XTC_TOP_STAMPS)/place.checked
 xtc_top-image: $(XTC_TOP_STAMPS)/place.checked
 	XTC_ODB=$(XTC_TOP_PLACED) XTC_DEF=$(XTC_TOP_BUILD)/3_place.def $(XTC_TOP_OPENROAD) flow/xtc_top/image.tcl > /dev/null
 	klayout -zz -rd def_file=$(XTC_TOP_BUILD)/3_place.def -rd image=$(XTC_TOP_BUILD)/xtc_top_placed.png \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(XTC_PART_VIEWS))/xtc_part.lef" \
+	  -r flow/xtc_top/image.py
+
+# the picture of the routed top after its ECO, signal layers shown
+xtc_top-image-routed:
+	@test -s $(XTC_TOP_ECO_RESULTS)/6_final.odb || { echo "FAIL no routed database $(XTC_TOP_ECO_RESULTS)/6_final.odb"; exit 1; }
+	XTC_ODB=$(XTC_TOP_ECO_RESULTS)/6_final.odb XTC_DEF=$(XTC_TOP_BUILD)/6_final.def $(XTC_TOP_OPENROAD) flow/xtc_top/image.tcl > /dev/null
+	klayout -zz -rd def_file=$(XTC_TOP_BUILD)/6_final.def -rd image=$(XTC_TOP_BUILD)/xtc_top_routed.png -rd routed=1 \
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(XTC_PART_VIEWS))/xtc_part.lef" \
 	  -r flow/xtc_top/image.py
