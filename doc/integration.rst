@@ -315,47 +315,45 @@ Each rail has five taps on TopMetal2, three on the west edge and two on the nort
 Static drop
 ~~~~~~~~~~~
 
-The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes (rebuild R1, as in E4), and the top at its five taps of each rail held at one voltage (R1). The remainder of the 1.6% is the chip's, from its supply to the taps.
+The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its five taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
 
-The top's functional run counts each partition with the 38.31 mW of the partition's functional run, and its shift run with the 43.88 mW of the partition's shift run (commit 6bcbfdd; before it, R1's shift run had counted the functional figure). The shift workload's figures below are from rebuild R2's sign-off run with that configuration, on databases equal to R1's.
+The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The functional figures below are from rebuild R3. The top's shift-workload run has not been made on R3, so its figures are rebuild R2's, on R1's layout with each partition at 43.88 mW, where R3's partition draws 43.53 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail, workload
-     - partition, R1
+     - partition (R3)
      - top
      - block
      - left to the chip
    * - ``VDD``, func
-     - 0.126%
-     - 0.615% (R1)
-     - 0.74%
-     - 0.86%
+     - 0.234%
+     - 0.871% (R3), over the top's 0.8%
+     - 1.11%
+     - 0.49%
    * - ``VSS``, func
-     - 0.126%
-     - 0.570% (R1)
-     - 0.70%
-     - 0.90%
+     - 0.234%
+     - 0.784% (R3)
+     - 1.02%
+     - 0.58%
    * - ``VDD``, shift
-     - 0.094%
+     - 0.116%
      - 0.698% (R2)
-     - 0.79%
      - 0.81%
+     - 0.79%
    * - ``VSS``, shift
-     - 0.094%
+     - 0.116%
      - 0.638% (R2)
-     - 0.73%
-     - 0.87%
+     - 0.75%
+     - 0.85%
 
-The partition's functional run gives 0.126% for its worse rail and its shift run 0.094%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins and on ``VSS`` at partition 0's (R1). The shift workload on ``VDD`` sets the limit, 1.6% - 0.698% - 0.094% = 0.81%. The chip's grid may therefore drop at most 0.81% (9.7 mV of 1.2 V) from its supply to any tap at the workloads' own power, which is 1.01% (12.1 mV) at 1.25 times that power. Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins. The top's functional drop on ``VDD`` is over its share of 0.8%, an open item of the design, and with it the functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.871% - 0.234% = 0.49% (5.9 mV of 1.2 V) from its supply to any tap at the workload's own power. Once the top's grid meets its 0.8%, the chip's share is at least 0.57% (6.8 mV). Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R1, 202.9 mW, is a current of about 169 mA in each rail, and the shift workload's 225.2 mW about 188 mA.
-
-R1's functional figures, and the functional drops above, were counted over the whole workload run, which then spent about half of its length writing coefficients with the datapath idle and sent reduced-width and edge values in its traffic. They are therefore below the full-scale power, and both levels' functional power and drop must be solved again over the window before they are taken as the block's.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R3, 270.7 mW, is a current of about 226 mA in each rail, and the shift workload's 225.2 mW of rebuild R2 about 188 mA.
 
 .. list-table::
    :header-rows: 1
@@ -365,13 +363,13 @@ R1's functional figures, and the functional drops above, were counted over the w
      - shift
      - run
    * - ``xtc_top``, whole block, each partition at its own run's figure
-     - 202.9 mW
+     - 270.7 mW
      - 225.2 mW
-     - R1 (shift: R2)
+     - R3 (shift: R2, on R1's layout)
    * - ``xtc_part``, one instance
-     - 38.3 mW
-     - 43.9 mW
-     - R1
+     - 55.1 mW
+     - 43.5 mW
+     - R3
 
 Scan and memory BIST
 --------------------
