@@ -396,3 +396,43 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router)
      - 718,510
      - *Partition area, port diodes and the ECO*
+   * - R3
+     - xtc_part
+     - from synthesis after the RTL repairs, first ECO, sign-off in func
+     - -0.218 (sign-off, func and bist)
+     - not read
+     - +0.058 (sign-off)
+     - 0
+     - 0 (router)
+     - 744,633
+     - *Rebuild R3*
+   * - R3
+     - xtc_part
+     - first ECO's routed database, ECO again with the SRAM clock pins' setup uncertainty, sign-off in both workloads (SIGNOFF PASS)
+     - +0.001 (sign-off, func and bist)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 744,637
+     - *Rebuild R3*
+   * - R3
+     - xtc_top
+     - from synthesis against the first ECO's partition views, ECO, sign-off in func (stopped; electrical failed on two items)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - *Rebuild R3*
+   * - R3
+     - xtc_top
+     - the same routed database, ECO again with the drivers of the SRAM inputs sized on the extracted wires and the scan inputs buffered, sign-off in func
+     - +0.262 (sign-off, func and bist)
+     - 0
+     - +0.046 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 725,987 (placed cells)
+     - *Rebuild R3*

@@ -3,54 +3,54 @@ xtc_part,bench_cycles_per_tone,64
 xtc_part,bench_latency_cycles,315
 xtc_part,bench_window_from_ns,409701
 xtc_part,bench_window_to_ns,606443
-xtc_part,cell_area_um2,743400
+xtc_part,cell_area_um2,744637
 xtc_part,core_area_um2,1.96303e+06
 xtc_part,die_area_um2,1.99884e+06
 xtc_part,excepted_endpoints,616
 xtc_part,exceptions,8
-xtc_part,hold_slack_ns,0.050174
+xtc_part,hold_slack_ns,0.058177
 xtc_part,max_delays_ns,28.4918
 xtc_part,period_ns,8.4918
-xtc_part,power_mw,38.3066
-xtc_part,setup_slack_ns,0.019114
-xtc_part,synth_cells,44853
-xtc_part,timed_endpoints,42462
-xtc_part,wire_length_um,2.83683e+06
+xtc_part,power_mw,55.0581
+xtc_part,setup_slack_ns,0.001077
+xtc_part,synth_cells,45850
+xtc_part,timed_endpoints,42470
+xtc_part,wire_length_um,2.80595e+06
 xtc_part-shift,bench_cycles_per_tone,64
 xtc_part-shift,bench_latency_cycles,315
 xtc_part-shift,bench_window_from_ns,409701
 xtc_part-shift,bench_window_to_ns,606443
-xtc_part-shift,cell_area_um2,743400
+xtc_part-shift,cell_area_um2,744637
 xtc_part-shift,core_area_um2,1.96303e+06
 xtc_part-shift,die_area_um2,1.99884e+06
 xtc_part-shift,excepted_endpoints,616
 xtc_part-shift,exceptions,8
-xtc_part-shift,hold_slack_ns,0.050174
+xtc_part-shift,hold_slack_ns,0.058177
 xtc_part-shift,max_delays_ns,28.4918
 xtc_part-shift,period_ns,8.4918
-xtc_part-shift,power_mw,43.8802
-xtc_part-shift,setup_slack_ns,0.019114
-xtc_part-shift,synth_cells,44853
-xtc_part-shift,timed_endpoints,42462
-xtc_part-shift,wire_length_um,2.83683e+06
+xtc_part-shift,power_mw,43.5288
+xtc_part-shift,setup_slack_ns,0.001077
+xtc_part-shift,synth_cells,45850
+xtc_part-shift,timed_endpoints,42470
+xtc_part-shift,wire_length_um,2.80595e+06
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
 xtc_top,bench_window_from_ns,409701
 xtc_top,bench_window_to_ns,606443
-xtc_top,cell_area_um2,720208
+xtc_top,cell_area_um2,726103
 xtc_top,core_area_um2,2.24975e+07
 xtc_top,die_area_um2,2.27011e+07
-xtc_top,excepted_endpoints,4626
+xtc_top,excepted_endpoints,2810
 xtc_top,exceptions,18
-xtc_top,hold_slack_ns,0.051674
+xtc_top,hold_slack_ns,0.046337
 xtc_top,max_delays_ns,28.4918
 xtc_top,multicycles,3
 xtc_top,period_ns,8.4918
-xtc_top,power_mw,202.923
-xtc_top,setup_slack_ns,0.169815
-xtc_top,synth_cells,21861
-xtc_top,timed_endpoints,55388
-xtc_top,wire_length_um,4.66823e+06
+xtc_top,power_mw,270.702
+xtc_top,setup_slack_ns,0.262189
+xtc_top,synth_cells,22144
+xtc_top,timed_endpoints,55443
+xtc_top,wire_length_um,4.66816e+06
 xtc_top-shift,bench_cycles_per_tone,64
 xtc_top-shift,bench_latency_cycles,315
 xtc_top-shift,bench_window_from_ns,409701
