@@ -445,11 +445,13 @@ def main():
     # the west arm's only east-west TopMetal2 is its north buses, whose bars the plan lists
     bars = re.findall(r"\{(?:VDD|VSS) [\d.]+ ([\d.]+) [\d.]+ [\d.]+\}", plan.get("north_bus", ""))
     bus_y = min(float(y) for y in bars) * dbu if bars else float("inf")
+    # the north-south straps reach down to the east-west strap that they join, and no further
+    join_y = float(plan["south_join"].split()[2]) * dbu if "south_join" in plan else split
     east_west = [b for n in straps for b in straps[n] if b.getDX() > b.getDY()]
     north_south = [b for n in straps for b in straps[n] if b.getDY() > b.getDX()]
     buses = [b for b in east_west if b.yMin() >= bus_y and b.xMax() <= inner_x]
     directions = (all(b.yMax() <= split or b.xMin() >= inner_x or b in buses for b in east_west)
-                  and all(b.yMin() >= split and b.xMax() <= inner_x for b in north_south))
+                  and all(b.yMin() >= join_y and b.xMax() <= inner_x for b in north_south))
     verdict("supply layer", bool(east_west) and bool(north_south) and bool(buses) and directions,
             f"TopMetal2: {len(east_west) - len(buses)} east-west straps over the south arm, {len(north_south)} "
             f"north-south over the west arm, {len(buses)} bars of the north buses")
@@ -484,15 +486,18 @@ def main():
             taps[name] = [bp.getBBox() for bp in bterm.getBPins()]
     config = tomllib.load(open(args.signoff, "rb"))
     sources = config.get("power", {}).get("sources", {})
+    planned = {name: len(re.findall(r"\{" + name + r" ", plan.get("taps", ""))) for name in taps}
     matched = []
     for name in taps:
         points = sources.get(name, [])
         on_pins = [p for p in points if p[0] == "TopMetal2" and any(
             b.xMin() <= p[1] * dbu <= b.xMax() and b.yMin() <= p[2] * dbu <= b.yMax() for b in taps[name])]
-        on_edges = all(b.xMin() == 0 or b.yMax() == bbox.yMax() for b in taps[name])
-        matched.append(len(taps[name]) == 5 and len(points) == 5 and len(on_pins) == 5 and on_edges)
-    verdict("taps", all(matched), f"VDD {len(taps['VDD'])} and VSS {len(taps['VSS'])} TopMetal2 pins on the west and north edges, "
-            f"each a power source of {args.signoff}")
+        on_edges = all(b.xMin() == 0 or b.xMax() == bbox.xMax() or b.yMax() == bbox.yMax() for b in taps[name])
+        count = planned[name]
+        matched.append(count > 0 and len(taps[name]) == count and len(points) == count and len(on_pins) == count
+                       and on_edges)
+    verdict("taps", all(matched), f"VDD {len(taps['VDD'])} and VSS {len(taps['VSS'])} TopMetal2 pins on the west, east "
+            f"and north edges against {planned['VDD']} and {planned['VSS']} planned, each a power source of {args.signoff}")
 
     print(f"{len(failures)} failed" if failures else "floorplan checks passed")
     sys.exit(1 if failures else 0)

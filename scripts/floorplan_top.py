@@ -99,6 +99,11 @@ def main():
     parser.add_argument("--bus-width", type=float, default=28.0,
                         help="TopMetal2 bars of the north buses, um; TopMetal2 needs slits above 30 um")
     parser.add_argument("--taps-west", type=int, default=3)
+    parser.add_argument("--taps-east", type=int, default=3)
+    parser.add_argument("--arm-x", type=float, default=2468.16,
+                        help="frozen thickness of the west arm, core, um; 0 derives it from the area")
+    parser.add_argument("--arm-y", type=float, default=2468.34,
+                        help="frozen thickness of the south arm, core, um; 0 derives it from the area")
     parser.add_argument("--output-mk", required=True)
     parser.add_argument("--output-tcl", required=True)
     args = parser.parse_args()
@@ -125,8 +130,15 @@ def main():
     side_x = snap_up(arm, SITE_WIDTH)
     side_y = snap_up(arm, ROW_HEIGHT)
     notch_side = math.sqrt(side_x * side_y - l_area)
-    arm_x = snap_down(side_x - notch_side, SITE_WIDTH)
-    arm_y = snap_down(side_y - notch_side, ROW_HEIGHT)
+    area_arm_x = snap_down(side_x - notch_side, SITE_WIDTH)
+    area_arm_y = snap_down(side_y - notch_side, ROW_HEIGHT)
+    # The L is frozen: the area rule gave these arms when the outline was released, and the RTL
+    # changes since then move its result by a site or so, which must not move the notch.
+    arm_x = args.arm_x or area_arm_x
+    arm_y = args.arm_y or area_arm_y
+    for name, value, step in (("x", arm_x, SITE_WIDTH), ("y", arm_y, ROW_HEIGHT)):
+        if abs(value / step - round(value / step)) > 1e-6:
+            sys.exit(f"floorplan_top: the frozen {name} arm of {value} um is off the {step} um grid")
     strip = min(arm_x, arm_y) - part_short
     if strip < sram_height + args.sram_band + 100.0:
         sys.exit(f"floorplan_top: the inner strip of {strip:.1f} um cannot hold the capture SRAMs and their band")
@@ -194,6 +206,15 @@ def main():
     if not east_west or not north_south:
         sys.exit("floorplan_top: no room for TopMetal2 straps")
 
+    # The north-south straps also reach down into the corner square, so that the west arm is fed from
+    # both ends: those of the rail of the highest east-west strap that reaches the west edge end on it,
+    # the others end short of it and join their rail's next strap down through the TopMetal1 straps
+    # under them (rebuild R3: partition 2, fed only from the north buses, read 0.87% against 0.8%).
+    join_y, join_net, _ = max((s for s in east_west if s[2] == 0.0), key=lambda s: s[0])
+    strap_start = {join_net: join_y - width / 2, ("VSS" if join_net == "VDD" else "VDD"): join_y + width / 2 + 5.0}
+    if min(strap_start.values()) < max(y for y, n, s in east_west if s == 0.0 and n != join_net):
+        sys.exit("floorplan_top: the north-south straps reach past the other rail's east-west strap")
+
     # A tap on one north-south strap fed half of the west arm through that strap alone (run T11: 0.88%
     # beside the tap). Buses along the north edge feed every strap instead: two bars of VDD on the
     # edge, two of VSS inside them, each below the width at which TopMetal2 needs slits. The VDD
@@ -231,14 +252,19 @@ def main():
         step = len(items) / count
         return [items[int(step * (k + 0.5))] for k in range(count)]
 
-    # west taps spread over every east-west strap that reaches the west edge, the inner strip's included
+    # West taps spread over every east-west strap that reaches the west edge, east taps over every one
+    # that reaches the east edge, the inner strip's included: the south arm's straps are fed from both
+    # ends as the west arm's are (rebuild R3 read 0.78% at partition 0, 3.8 mm from the west taps).
     taps = []
     for rail in ("VDD", "VSS"):
-        west = [(0.0, yc) for yc, n, start in east_west if n == rail and start == 0.0]
-        if len(west) < args.taps_west:
-            sys.exit(f"floorplan_top: too few {rail} straps reach the west edge")
-        for xt, yt in spread(west, args.taps_west):
-            taps.append((rail, round(xt + 1.0, 3), yt))
+        west = [yc for yc, n, start in east_west if n == rail and start == 0.0]
+        east = [yc for yc, n, start in east_west if n == rail]
+        if len(west) < args.taps_west or len(east) < args.taps_east:
+            sys.exit(f"floorplan_top: too few {rail} straps reach the west or east edge")
+        for yt in spread(west, args.taps_west):
+            taps.append((rail, 1.0, yt))
+        for yt in spread(east, args.taps_east):
+            taps.append((rail, round(die_x - 1.0, 3), yt))
         for xt in (vdd_tap_x if rail == "VDD" else finger_x):
             taps.append((rail, xt, round(die_y - 1.0, 3)))
 
@@ -253,7 +279,9 @@ def main():
         f"{figures['buffer_area']:.0f} um2 of ABC buffers left out), expected final {final_cells:.0f} um2",
         f"macros {macro_area:.0f} um2 (4 partitions {part_long:.2f} x {part_short:.2f}, 4 SRAMs {sram_width} x {sram_height})",
         f"core L: square {side_x:.2f} x {side_y:.2f}, arms {arm_x:.2f} / {arm_y:.2f} thick, "
-        f"notch {side_x - arm_x:.2f} x {side_y - arm_y:.2f}",
+        f"notch {side_x - arm_x:.2f} x {side_y - arm_y:.2f}"
+        + (f" (frozen; the area rule gives arms {area_arm_x:.2f} / {area_arm_y:.2f})"
+           if (arm_x, arm_y) != (area_arm_x, area_arm_y) else ""),
         f"core L area {core_l:.0f} um2, expected utilization {100 * utilization:.1f}%",
         f"die {die_x:.2f} x {die_y:.2f} um, channels {args.channel:g} um, corner opening {opening[0]:.2f} / {opening[1]:.2f} um",
     ]
@@ -281,8 +309,9 @@ def main():
     tcl.append(f"set ::floorplan(end,west) {{{partitions[3][1] + part_long:.3f} {y1:.3f}}}")
     tcl.append(f"set ::floorplan(supply) {{{width:g} {pitch:g} {tm1_offset:g} {split_y:.3f}}}")
     tcl.append("set ::floorplan(east_west) {" + " ".join(f"{{{yc} {n} {s:.3f} {die_x:.3f}}}" for yc, n, s in east_west) + "}")
-    tcl.append("set ::floorplan(north_south) {" + " ".join(f"{{{xc} {n} {split_y + 5.0:.3f} {strap_end[n]:.3f}}}"
+    tcl.append("set ::floorplan(north_south) {" + " ".join(f"{{{xc} {n} {strap_start[n]:.3f} {strap_end[n]:.3f}}}"
                                                          for xc, n in north_south) + "}")
+    tcl.append(f"set ::floorplan(south_join) {{{join_net} 0.000 {join_y - width / 2:.3f} {die_x:.3f} {join_y + width / 2:.3f}}}")
     tcl.append("set ::floorplan(north_bus) {" + " ".join(f"{{{n} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}"
                                                        for n, x1, y1, x2, y2 in buses) + "}")
     tcl.append("set ::floorplan(taps) {" + " ".join(f"{{{r} {xt:.3f} {yt:.3f}}}" for r, xt, yt in taps) + "}")

@@ -1,7 +1,7 @@
 source $::env(XTC_FLOORPLAN)
 
-# TopMetal2: east-west straps over the south arm, north-south straps over the west arm and a bus of
-# each rail along the north edge. pdngen lays a layer only in its preferred direction and joins
+# TopMetal2: east-west straps over the south arm, north-south straps over the west arm, joined to
+# the south arm's highest straps, and a bus of each rail along the north edge. pdngen lays a layer only in its preferred direction and joins
 # nothing that crosses it the other way, so the straps, their vias down to TopMetal1 and the taps
 # are drawn here.
 set block [ord::get_db_block]
@@ -117,11 +117,11 @@ foreach net {VDD VSS} {
     }
   }
 
-  # A strap that runs into its rail's bus gets its vias from the bus alone. Two arrays over the same
-  # TopMetal1 shape, tiled from different origins, broke TopVia2's width and space rules 3,418 times
-  # in run T12.
+  # A strap that runs into its rail's bus, or into the east-west strap that it joins at the south
+  # end, gets its vias there from that shape alone. Two arrays over the same TopMetal1 shape, tiled
+  # from different origins, broke TopVia2's width and space rules 3,418 times in run T12.
   set bars {}
-  foreach bus $::floorplan(north_bus) {
+  foreach bus [concat $::floorplan(north_bus) [list $::floorplan(south_join)]] {
     lassign $bus bus_net bx1 by1 bx2 by2
     if {$bus_net eq $net} {
       lappend bars [lmap value [list $bx1 $by1 $bx2 $by2] { expr {round($value * $dbu)} }]
@@ -165,8 +165,9 @@ foreach net {VDD VSS} {
 }
 utl::info FLW 971 "$vias TopVia2 arrays between TopMetal1 and the TopMetal2 straps"
 
-# the taps on the north and west edges are the supply pins
+# the taps on the west, east and north edges are the supply pins
 set tap_length [expr {10 * $dbu}]
+set die_east [[$block getDieArea] xMax]
 foreach tap $::floorplan(taps) {
   lassign $tap net x y
   set supply [$block findNet $net]
@@ -181,6 +182,8 @@ foreach tap $::floorplan(taps) {
   set y [expr {round($y * $dbu)}]
   if {$x < $tap_length} {
     set box [list 0 [expr {$y - $half_width}] $tap_length [expr {$y + $half_width}]]
+  } elseif {$x > $die_east - $tap_length} {
+    set box [list [expr {$die_east - $tap_length}] [expr {$y - $half_width}] $die_east [expr {$y + $half_width}]]
   } else {
     set top [expr {$y + $dbu}]
     set box [list [expr {$x - $half_width}] [expr {$top - $tap_length}] [expr {$x + $half_width}] $top]
