@@ -297,25 +297,28 @@ The chip must provide:
 Supply
 ------
 
-Each rail has five taps on TopMetal2, three on the west edge and two on the north edge. A tap is a pin of 24 um along the edge and 10 um deep. The west taps feed the east-west straps over the south arm, and the north taps feed the bars along the north edge, from which the north-south straps over the west arm are fed. Positions are the tap centres, read from the routed database of run T18.
+Each rail has eight taps on TopMetal2: three on the west edge, three on the east edge and two on the north edge. A tap is a pin of 24 um along the edge and 10 um deep. The west and east taps feed the east-west straps over the south arm from both ends, and the north taps feed the bars along the north edge, from which the north-south straps over the west arm are fed. The west arm's straps are also joined at their south end to the south arm's straps. Positions are the tap centres, read from the routed database of rebuild R4.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - west edge (x 0 to 10), centre y
+     - east edge (x 4752.56 to 4762.56), centre y
      - north edge (y 4756.58 to 4766.58), centre x
    * - ``VDD``
      - 257.04, 710.64, 1164.24
+     - 408.24, 1239.84, 2071.44
      - 326.08, 1535.68
    * - ``VSS``
      - 294.84, 748.44, 1202.04
+     - 446.04, 1202.04, 2033.64
      - 666.28, 2405.08
 
 Static drop
 ~~~~~~~~~~~
 
-The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its five taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
+The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its eight taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
 
 The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The functional figures below are from rebuild R3. The top's shift-workload run has not been made on R3, so its figures are rebuild R2's, on R1's layout with each partition at 43.88 mW, where R3's partition draws 43.53 mW.
 
@@ -348,7 +351,7 @@ The top's functional run counts each partition with the 55.06 mW of the partitio
      - 0.75%
      - 0.85%
 
-The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins. The top's functional drop on ``VDD`` is over its share of 0.8%, an open item of the design, and with it the functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.871% - 0.234% = 0.49% (5.9 mV of 1.2 V) from its supply to any tap at the workload's own power. Once the top's grid meets its 0.8%, the chip's share is at least 0.57% (6.8 mV). Because the top was solved with all five taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop on ``VDD`` lies at partition 2's supply pins. The top's functional drop on ``VDD`` is over its share of 0.8%, an open item of the design, and with it the functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.871% - 0.234% = 0.49% (5.9 mV of 1.2 V) from its supply to any tap at the workload's own power. Once the top's grid meets its 0.8%, the chip's share is at least 0.57% (6.8 mV). Because the top was solved with all eight taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~

@@ -42,7 +42,8 @@ $(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stit
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
 $(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_fanout.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
 $(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))
-$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl flow/xtc_top/eco_resize.tcl constraints/xtc_top/flow.sdc))
+$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl flow/xtc_top/eco_resize.tcl constraints/xtc_top/flow.sdc,\
+  echo '$$(XTC_TOP_ECO_HOLD_MARGIN) $$(XTC_TOP_ECO_MACRO_SLEW) $$(XTC_TOP_ECO_LOAD_TARGET)'))
 
 $(XTC_PART_VIEWS)/%:
 	$(MAKE) --no-print-directory xtc_part-abstract
@@ -98,8 +99,10 @@ XTC_TOP_ECO_HOLD_MARGIN = 0.1
 # the placement estimate reads these long nets 30% fast (run T14: 0.706 ns where sign-off read 1.018 ns).
 XTC_TOP_ECO_MACRO_SLEW = 0.35
 
-# Drivers at nine tenths of the standard cells' 300 fF on the extracted wires get one size more.
-XTC_TOP_ECO_LOAD_TARGET = 0.27
+# Drivers at four fifths of the standard cells' 300 fF on the extracted wires get one size more.
+# The ECO routes again the nets of the cells that its placement moves, and in rebuild R4 a port's
+# 1 mm net grew from 198 to 259 fF of wire that way, which took its buffer from under 270 fF to 315.6 fF.
+XTC_TOP_ECO_LOAD_TARGET = 0.24
 
 $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
