@@ -436,3 +436,23 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, DRC)
      - 725,987 (placed cells)
      - *Rebuild R3*
+   * - R4
+     - xtc_top
+     - from floorplan with the grid fed from both ends of each arm and the frozen notch, ECO, sign-off in func (stopped; electrical failed on one port driver at 315.6 fF)
+     - met (sign-off, 78 of 78 items; the run's figures were not kept)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - *Rebuild R4*
+   * - R4
+     - xtc_top
+     - the same routed database, ECO again with drivers sized from 240 fF of load, sign-off in both workloads
+     - +0.129 (sign-off, func and bist)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 727,578
+     - *Rebuild R4*

@@ -4,67 +4,64 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of rebuild R3 after its ECO (signal routing on Metal3 to TopMetal1, `make xtc_top-image-routed`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter at the northeast, hatched where the top's TopMetal2 obstruction keeps it free.
+The routed top of rebuild R4 after its ECO (signal routing on Metal3 to TopMetal1, `make xtc_top-image-routed`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter at the northeast, hatched where the top's TopMetal2 obstruction keeps it free.
 
 ## Targets and results
 
-Figures are from rebuild R3, which laid out both levels again after four repairs of release 1.0: the BIST engine holds `A_BIST_EN` one edge past a reset, the ring entry holds new tones of a group while a coefficient write of that group waits, the top's shift constraints name the partitions' pins in a form that the flat netlist keeps, and the functional power is counted over a window of full-rate, full-scale traffic. R3 ran the targets of `make signoff` one at a time in a build folder that started empty (*Runs*, record *Rebuild R3*). Project checks ran on R3's final netlists and on the parasitics of its sign-off runs.
+Figures of the partition are from rebuild R3, which laid out both levels again after four repairs of release 1.0: the BIST engine holds `A_BIST_EN` one edge past a reset, the ring entry holds new tones of a group while a coefficient write of that group waits, the top's shift constraints name the partitions' pins in a form that the flat netlist keeps, and the functional power is counted over a window of full-rate, full-scale traffic (*Runs*, record *Rebuild R3*). Figures of the top are from rebuild R4, which laid the top out again on R3's partition with its supply grid feeding each arm from both ends and the L at release 1.0's notch (*Runs*, record *Rebuild R4*). Project checks ran on R4's final netlists and on the parasitics of its sign-off runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 64 cycles per tone | 64 | bench at 5a17a29, workload run |
-| latency | at most 330 cycles | 315 | bench at 5a17a29, workload run |
+| throughput | at most 64 cycles per tone | 64 | bench at 02e9807, workload run |
+| latency | at most 330 cycles | 315 | bench at 02e9807, workload run |
 | setup at the slow corner, partition | 8.4918 ns | +0.001 ns func and bist, +4.38 ns shift and capture | R3, signoff (SIGNOFF PASS in both workloads) |
 | hold, partition | 0 at every corner | +0.058 ns fast, +0.243 ns slow | R3, signoff |
-| setup at the slow corner, top | 8.4918 ns | +0.262 ns func and bist, +0.313 ns shift and capture | R3, signoff |
-| setup at the fast corner, top | 8.4918 ns | +2.655 ns func and bist, +6.823 ns shift and capture | R3, signoff |
-| hold, top | 0 at every corner | +0.247 ns slow; +0.046 ns fast (func, bist), +0.070 ns fast (capture), +0.094 ns fast (shift) | R3, signoff |
-| flat timing across the levels | as the levels' limits | met in every mode at both corners on the constraints as `make handoff` writes them: setup +0.025 ns func and bist and +0.128 ns shift and capture at the slow corner; hold +0.246 ns slow, +0.070 ns fast | flat-timing on R3 |
-| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items), after the top's second ECO | R3, signoff |
-| antennas | ratio at most 200 | sign-off's check: partition 0 nets, top 0 nets. The kit's deck made strict (diodes only), by hand on R1's GDS: 51 gates of the ring links into partitions 1 and 3 above the 220 that the command's notes allow, up to 787 (open, below); not run on R3 | R3, signoff; strict deck on R1 (*Runs*, record *Release runs*) |
-| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2; the notch of the L lies one site east of R1's (open, below) | R3, signoff |
+| setup at the slow corner, top | 8.4918 ns | +0.129 ns func and bist, +0.667 ns shift and capture | R4, signoff |
+| setup at the fast corner, top | 8.4918 ns | +2.688 ns func and bist, +6.897 ns shift and capture | R4, signoff |
+| hold, top | 0 at every corner | +0.223 ns slow; +0.075 ns fast (func, bist), +0.087 ns fast (shift, capture) | R4, signoff |
+| flat timing across the levels | as the levels' limits | met in every mode at both corners on the constraints as `make handoff` writes them: setup +0.024 ns func and bist and +0.407 ns shift and capture at the slow corner; hold +0.224 ns slow, +0.071 ns fast | flat-timing on R4 |
+| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | R4, signoff |
+| antennas | ratio at most 200 | sign-off's check: partition 0 nets, top 0 nets. The kit's deck made strict (diodes only), by hand on R1's GDS: 51 gates of the ring links into partitions 1 and 3 above the 220 that the command's notes allow, up to 787 (open, below); not run on R3 or R4 | R3 and R4, signoff; strict deck on R1 (*Runs*, record *Release runs*) |
+| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2, the notch at release 1.0's (2488.32, 2491.02) | R3 and R4, signoff |
 | partition utilization | 53% | 53.2% after the ECO (744,637 um2 of cells); the floorplan check allows at most 53.0% and fails this item, which stays open (a core for exactly 53% would be under one row larger) | R3, `make xtc_part-check-routed` |
-| top utilization over the L | 52% | 52.2% placed, 52.6% expected final | R3, `make xtc_top-check-routed` |
-| channels between partitions | at most 40 um | 29.8 um | R3, `make xtc_top-check-routed` |
-| floorplan and scan targets, routed top | every item | all pass, the clock muxes and the pin list included | R3, `make xtc_top-check-routed` |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339 to 340; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on R3 |
-| stagger | at most 25% in any 2 ns | 23.5% at both corners (the top's 6,109 flops in one window) | stagger on R3 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on R3 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R3 |
-| coverage | lines and branches at least 90% | top: lines 99.1%, branches 98.4%; partition: lines 98.9%, branches 98.4% | R3, signoff |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (3 survivors); the survivors are named in the sign-off reports and not yet examined against the ports | R3, signoff |
-| static IR drop | at most 0.8% per level | partition 0.234% func, 0.116% shift; top func 0.871% on VDD (over the limit, open) and 0.784% on VSS; top shift not run on R3 (R2 on R1's layout: 0.698% and 0.638%) | R3, signoff; top shift: R2, signoff |
-| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R3, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R3, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 55.06 mW func over the power window, 43.53 mW shift; top 270.7 mW func, the whole block with each partition at its own run's figure; top shift not run on R3 (R2: 225.2 mW) | R3, signoff; top shift: R2, signoff |
+| top utilization over the L | 52% | 52.2% placed, 52.6% expected final | R4, `make xtc_top-check-routed` |
+| channels between partitions | at most 40 um | 29.8 um | R4, `make xtc_top-check-routed` |
+| floorplan and scan targets, routed top | every item | all pass, the clock muxes, the pin list and the eight taps a rail included | R4, `make xtc_top-check-routed` |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339 to 340; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on R4 |
+| stagger | at most 25% in any 2 ns | 23.5% at both corners (the top's 6,109 flops in one window) | stagger on R4 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on R4 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R4 |
+| coverage | lines and branches at least 90% | top: lines 99.1%, branches 98.4%; partition: lines 98.9%, branches 98.4% | R4 and R3, signoff |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); the survivors are named in the sign-off reports and not yet examined against the ports | R4 and R3, signoff |
+| static IR drop | at most 0.8% per level | partition 0.234% func, 0.116% shift; top func 0.496% on VDD and 0.41% on VSS, top shift not run on R4 (R2 on R1's layout: 0.698% and 0.638%) | R3 and R4, signoff |
+| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R3 and R4, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R3 and R4, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 55.06 mW func over the power window, 43.53 mW shift; top 270.6 mW func; top shift not run on R4 (R2: 225.2 mW), the whole block with each partition at its own run's figure | R3 and R4, signoff |
 
 ## Status
 
-Rebuild R3 gives `SIGNOFF PASS` for `xtc_part` and `xtc_part-shift` and `SIGNOFF FAIL` for `xtc_top`, whose functional run passes 28 checks and fails two: the static drop on `VDD` and the exception check's path count, both below. Their rows were added to `signoff/pending` after the run had read the list; with them the run's verdict would be `SIGNOFF OPEN`. The top's shift-workload run, `xtc_top-shift`, was not made on R3's final databases: a top-level run takes 75 minutes at `-j 8` and needs most of the machine's 47 GB, so the two top runs go one after the other, and the second did not fit in the session. Its verdict is the next work, with the partition's shift run that it reads already made (SIGNOFF PASS).
+Rebuild R3 gives `SIGNOFF PASS` for `xtc_part` and `xtc_part-shift`. Rebuild R4 gives `SIGNOFF OPEN` for `xtc_top`, with 29 checks passed and only the exception check's path count open, and no verdict for `xtc_top-shift`: its run on R4 was cut off with the machine after its DRC had passed, and the build folder was lost with it. The open item is a fault of the sign-off command's search (below), so no design item stands against the top's sign-off runs, but only `SIGNOFF PASS` counts as signed off.
 
-The project's own checks pass on R3's final netlists but one: flat timing across both levels in every mode at both corners, now on the constraints as `make handoff` writes them, the stagger figure (23.5% at both corners), the scan shift simulation of all 82 chains, the memory BIST simulation of all twelve SRAMs, the four-state reset simulation and the floorplan and scan check of the routed top. The floorplan check of the routed partition fails its utilization, 53.2% against 53.0%, as before.
+The project's own checks pass on R4's final netlists but one: flat timing across both levels in every mode at both corners on the constraints as `make handoff` writes them, the stagger figure (23.5% at both corners), the scan shift simulation of all 82 chains, the memory BIST simulation of all twelve SRAMs, the four-state reset simulation and the floorplan and scan check of the routed top. The floorplan check of the routed partition fails its utilization, 53.2% against 53.0%, as before.
 
 The design is not signed off as a whole, for these reasons:
 
-- The top's functional run fails the static drop on `VDD`: 0.871% against the top's 0.8%, 10.5 mV at partition 2's supply pins. Counted over the full-rate, full-scale window, each partition draws 55.06 mW and the block 270.7 mW, where the grid was sized with R1's 202.9 mW, an average over a workload run that was idle for about half its length. The grid must carry more to partition 2, the west arm's partition farthest from the north buses that feed its straps, which needs the top laid out again. `VSS` passes at 0.784% (9.41 mV), and the partition's own drop is 0.234% on `VDD`.
-- `xtc_top-shift` has no run on R3, as above.
-- The sign-off command's exception check counts no path for the shift mode's two multicycle paths into the partitions' pins, because OpenSTA's path search, in a session that has already searched, finds no path through a pin that ends the path. The row in `signoff/pending` starts with `tool:`, and the project's flat timing and its two-flop case stand in (below).
-- The notch of the L moved. `scripts/floorplan_top.py` derives it from the top's synthesized area, so the RTL changes put R3's notch corner at (2489.28, 2491.02) um, one site east of R1's (2488.32, 2491.02), with the bounding box unchanged, and the pin list of the notch's `tin_` pins was written again from R3. The specification gives frozen arms of 2470.08 and 2468.34 um of core, which neither R1 (2468.16 um) nor R3 (2469.12 um) has. The frozen notch must be settled in the specification and the script made to place it, which lays the top out again.
-- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, found 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. The deck has not been run on R3, whose partitions have the same ring links. Run A1 put a diode beside each gate that a partition input drives, after which no gate of its top stood above 220 (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
+- The sign-off command's exception check counts no path for the shift mode's two multicycle paths into the partitions' pins, because OpenSTA's path search, in a session that has already searched, finds no path through a pin that ends the path. It was tried again with `signoff` 1.6d on R3's and R4's tops with the same result. The row in `signoff/pending` starts with `tool:`, and the project's flat timing and its two-flop case stand in (below).
+- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, found 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. The deck has not been run on R3 or R4, whose partitions have the same ring links. Run A1 put a diode beside each gate that a partition input drives, after which no gate of its top stood above 220 (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
 - The floorplan check of the routed partition fails its utilization, 53.2% against the check's 53.0%, and stays open in `signoff/pending`. 4,813 of the partition's cells are tie cells, one for each flop whose `RESET_B` is tied high. Runs A2 to A5 let up to eight such pins in a 30 um square share one tie and reached 51.8 to 51.9% with the frozen outline, but missed setup by 0.083 ns on one lane's paths (*Runs*, record *Partition area, port diodes and the ECO*).
+- The mutants that survive at both levels (three at the top, four in the partition) are named in the sign-off reports and have not been examined or answered with better tests.
 
-R3 found two faults in the flow and mended them; *Runs*, record *Rebuild R3*, gives the figures:
+R4 mended the top's supply grid. R3 had counted the partitions at their full-rate power for the first time and read 0.871% on `VDD` at partition 2, at the end of the west arm that only the north buses fed, and 0.784% on `VSS` at partition 0, at the end of the south arm that only the west taps fed. The west arm's straps now also reach the south arm's grid, and three taps a rail on the east edge feed the south arm's straps from their other end (specification, section Floorplan). R4's functional run reads 0.496% on `VDD` and 0.41% on `VSS`. `scripts/floorplan_top.py` now places the frozen L of release 1.0, whose notch R3 had moved one site east, so the pin list is release 1.0's again.
 
-- The partition flow's constraints give the SRAMs' `A_CLK` pins a hold uncertainty of their own, which replaces the clock's setup uncertainty there, so the partition's ECO timed the paths into the SRAMs without their 0.25 ns. R3's first ECO left -0.2175 ns at sign-off. The ECO now sets the 0.25 ns on those pins again (commit d995d2f). The stages before the ECO still time those pins without it, since the flow's constraints are inputs of the floorplan and every later stage.
-- The top's ECO sized the drivers of the capture SRAMs' inputs against the placement estimate only, which read one net at under 0.35 ns where sign-off read 0.778 ns, and left a scan input that joins its chain after the flow buffered the ports without a buffer. The ECO now sizes those drivers on the extracted wires first and buffers such scan inputs (commit 5a17a29).
+The top's ECO routes again the nets of the cells that its placement moves, and in R4 that took one port driver's load from under 270 fF to 315.6 fF, over the cells' 300 fF. The ECO now sizes up drivers from 240 fF on the extracted wires (commit 02e9807).
 
 Two faults of the ECO found by the earlier runs A2 to A5 stay open on main. The ECO counts antenna diodes as fanout, as OpenROAD does, and can answer a net of gates and diodes with a buffer that its timer sees with no wire (run A2: -1.55 ns at sign-off). It routes again only the nets of cells that it adds, moves or resizes, so a pin swap keeps its old wires to the old pins; the swapped inputs are logically interchangeable and LVS passes, and R3's partition ECO swapped three pins. The corrections were made on a branch that was not kept.
 
-R3's top was synthesized, placed, clock-tree built and globally routed by `make signoff-top-flow` against the partition views of the partition's first ECO, and its ECO was run again by hand with the recipe of `flow/xtc_top.mk` against the final views, which differ from the first by at most 3 ps in any timing value and have the same LEF. A clean `make signoff` of the final commit would build the top against the final views from the start; that run has not been made, so R3's top is not yet shown to come out of `make` unchanged.
+R4 was built in R3's build folder, so its partition is R3's and its top flow started from the top's synthesis. A clean `make signoff` of the final commit, from an empty build folder, has not been made, so R4 is not yet shown to come out of `make` unchanged from nothing.
 
 The functional configurations of both levels count power over the power window of the bench's workload run, 362 tone periods of full-scale random samples and coefficients at one tone every 64 cycles (*Yenisei-XTC verification*, section Functional power workload). Over the window a partition draws 55.06 mW, where R1 counted 38.31 mW over its whole workload run, about half of which wrote coefficients with the datapath idle.
 
-`signoff run --release` passed for `xtc_part` and `xtc_part-shift` on R1's databases and has not been run on R3's. Release 1.0 is the design of R1 and R2, with what stays open listed in its notes (*Yenisei-XTC release 1.0*); R3 is not released. The runs are in `runs/`.
+`signoff run --release` passed for `xtc_part` and `xtc_part-shift` on R1's databases and has not been run on R3's or R4's. Release 1.0 is the design of R1 and R2, with what stays open listed in its notes (*Yenisei-XTC release 1.0*); R3 and R4 are not released. The runs are in `runs/`.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes). The constraints name the partitions' pins in these exceptions with `-through`, which both the top's own runs, where the pins end the paths at the partition's Liberty, and the flat netlist keep. The sign-off command's exception check counts no path for them, because of how it searches (`signoff/pending`), and the project's flat timing and its two-flop case stand in.
 
@@ -99,7 +96,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck, one at 8592eb1 in 431 s with nothing else running, one at 1dd0fab in 388 s, and one at 8d3c433 in 453 s beside a top-level sign-off run.
+The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck, one at 8592eb1 in 431 s with nothing else running, one at 1dd0fab in 388 s, one at 8d3c433 in 453 s beside a top-level sign-off run, and one at 02e9807 in 612 s beside a top-level sign-off run.
 
 | command | does |
 |---|---|
