@@ -141,9 +141,9 @@ The three survivors cannot change any output port, which was confirmed by compar
    * - first stage of partition 2's reset synchronizer not reset
      - the partition leaves reset one cycle early, while every sender to it is still in reset, so only its ready flip-flops move and its state matches the correct design's once traffic arrives
 
-The partition's own draw (signoff 1.6d, default seed) catches 28 of 30 mutants drawn over all modules, with three more proved equivalent, and 17 of 20 in control logic. It leaves five survivors. Run E3 left the first four in the table below, and the fifth, lane 0's ``term_combine`` without reset, was not among its survivors. None of the five can change an output port of the top, so none was given a new test and the bench is unchanged. The proof of ``signoff`` sees the partition alone with free inputs and stops undecided at its limit of eight time frames, so it still counts all five as survivors. In rebuild R1 the partition's draw caught 28 of 30 and 18 of 20; its four survivors are the first two and the last two rows of the table below, and the top's three survivors were the three above.
+The partition's own draw (signoff 1.6d, default seed) catches 28 of 30 mutants drawn over all modules, with three more proved equivalent, and 18 of 20 in control logic, with one more proved equivalent. It leaves four survivors, the four rows of the table below. None of them can change an output port of the top, so none was given a new test. The proof of ``signoff`` sees the partition alone with free inputs, where the arguments for ``complete`` and ``advance`` do not hold, and stops undecided for the other two, so it counts all four as survivors. A fifth mutant of earlier draws, lane 0's ``term_combine`` without reset, is now among those that the command proves equivalent.
 
-This was confirmed as for the top's survivors. The bench was built with the mutated partition that the mutation check writes, and every output port of ``xtc_top`` was compared at both edges of ``clk`` and of the five scan clocks in all twelve runs, with and without each mutant, once with every flip-flop starting at 0 and once at 1. All 120 comparisons were identical, and every run passed.
+This was confirmed as for the top's survivors, on the RTL of release 1.0. The bench was built with the mutated partition that the mutation check writes, and every output port of ``xtc_top`` was compared at both edges of ``clk`` and of the five scan clocks in all twelve runs, with and without each mutant, once with every flip-flop starting at 0 and once at 1. All comparisons were identical, and every run passed. On the present RTL, whose BIST engine and ring entry changed since, the conditions were probed in all twelve runs: no partition's control-request skid held two requests, no partition's ``ctl_rsp_valid`` was high with ``ctl_rsp_ready`` low, and no partition's own beat waited for ``complete`` alone. The sequencer and the BIST engine were also run beside their mutants for 4 million cycles of random inputs and resets, with no difference at any output, where a visible mutation of the same harness gave thousands.
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +161,11 @@ This was confirmed as for the top's survivors. The bench was built with the muta
    * - ``xtc_part_output_skid.sv``, line 42
      - ``advance`` stuck at 1 for the data register of ``u_ctl_rsp``
      - The register then also loads while ``ctl_rsp_valid`` is high and ``ctl_rsp_ready`` low, which never happens in the top. ``xtc_control_bus`` raises ``ctl_rsp_ready`` when it sends a request and lowers it only at the response's handshake, and a partition never has more than one request open.
-   * - ``xtc_part_lane.sv``, line 128
-     - ``term_combine`` of lane 0 without reset
-     - The partition's reset synchronizer holds its reset low over at least one rising edge of ``clk`` after ``rst_n`` rises, and at that edge ``term_combine`` takes the 0 of ``term_multiply``, while the stage after it is held in reset until then. In test mode ``rst_n`` reaches the flip-flops directly, and the interface requires it low for 4 scan clock cycles.
-   * - ``xtc_mbist.sv``, line 91
+   * - ``xtc_mbist.sv``, line 100
      - bit 1 of ``element`` inverted in every state but ``ENABLE`` and ``MARCH``
      - Outside the March ``element`` then alternates between 0 and 2, or 4 and 6, and ``ENABLE`` clears it before the March starts. These values all give ``bist_din`` 0, and the expected read value is compared only for reads of the March, which take it in their own cycle.
 
-The same runs, from the start at 0, were repeated with each mutation written into a copy of the RTL and followed inside the partitions. Each mutant changes its own register, but nothing beyond it.
+On the RTL of release 1.0, the same runs, from the start at 0, were repeated with each mutation written into a copy of the RTL and followed inside the partitions. Each mutant changes its own register, but nothing beyond it.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +183,6 @@ The same runs, from the start at 0, were repeated with each mutation written int
    * - ``advance``, ``u_ctl_rsp``
      - never, since ``ctl_rsp_valid`` was never high with ``ctl_rsp_ready`` low
      - no output of the skid
-   * - ``term_combine``, lane 0
-     - 4 clock edges, all in reset
-     - no output of the lane
    * - ``element``
      - 197,587 cycles
      - no output of the BIST engine

@@ -32,7 +32,7 @@ Figures of the partition are from rebuild R3, which laid out both levels again a
 | memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on R4 |
 | reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R4 |
 | coverage | lines and branches at least 90% | top: lines 99.1%, branches 98.4%; partition: lines 98.9%, branches 98.4% | R4 and R3, signoff |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); the survivors are named in the sign-off reports and not yet examined against the ports | R4 and R3, signoff |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); no survivor can change an output port of the top (*Yenisei-XTC verification*, section Mutants) | R4 and R3, signoff |
 | static IR drop | at most 0.8% per level | partition 0.234% func, 0.116% shift; top func 0.496% on VDD and 0.41% on VSS, top shift not run on R4 (R2 on R1's layout: 0.698% and 0.638%) | R3 and R4, signoff |
 | DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R3 and R4, signoff |
 | router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R3 and R4, signoff |
@@ -49,7 +49,6 @@ The design is not signed off as a whole, for these reasons:
 - The sign-off command's exception check counts no path for the shift mode's two multicycle paths into the partitions' pins, because OpenSTA's path search, in a session that has already searched, finds no path through a pin that ends the path. It was tried again with `signoff` 1.6d on R3's and R4's tops with the same result. The row in `signoff/pending` starts with `tool:`, and the project's flat timing and its two-flop case stand in (below).
 - The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, found 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. The deck has not been run on R3 or R4, whose partitions have the same ring links. Run A1 put a diode beside each gate that a partition input drives, after which no gate of its top stood above 220 (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
 - The floorplan check of the routed partition fails its utilization, 53.2% against the check's 53.0%, and stays open in `signoff/pending`. 4,813 of the partition's cells are tie cells, one for each flop whose `RESET_B` is tied high. Runs A2 to A5 let up to eight such pins in a 30 um square share one tie and reached 51.8 to 51.9% with the frozen outline, but missed setup by 0.083 ns on one lane's paths (*Runs*, record *Partition area, port diodes and the ECO*).
-- The mutants that survive at both levels (three at the top, four in the partition) are named in the sign-off reports and have not been examined or answered with better tests.
 
 R4 mended the top's supply grid. R3 had counted the partitions at their full-rate power for the first time and read 0.871% on `VDD` at partition 2, at the end of the west arm that only the north buses fed, and 0.784% on `VSS` at partition 0, at the end of the south arm that only the west taps fed. The west arm's straps now also reach the south arm's grid, and three taps a rail on the east edge feed the south arm's straps from their other end (specification, section Floorplan). R4's functional run reads 0.496% on `VDD` and 0.41% on `VSS`. `scripts/floorplan_top.py` now places the frozen L of release 1.0, whose notch R3 had moved one site east, so the pin list is release 1.0's again.
 
