@@ -320,43 +320,43 @@ Static drop
 
 The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its eight taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
 
-The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The partition's figures are from rebuild R3 and the top's functional figures from rebuild R4, whose grid feeds each arm from both ends. The top's shift-workload run has no result on R4's layout, so its figures are rebuild R2's, on R1's layout with each partition at 43.88 mW, where R3's partition draws 43.53 mW.
+The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The figures below are from rebuild R5, whose top grid feeds each arm from both ends.
 
 .. list-table::
    :header-rows: 1
 
    * - rail, workload
-     - partition (R3)
+     - partition
      - top
      - block
      - left to the chip
    * - ``VDD``, func
      - 0.234%
-     - 0.496% (R4)
+     - 0.496%
      - 0.73%
      - 0.87%
    * - ``VSS``, func
      - 0.234%
-     - 0.41% (R4)
+     - 0.406%
      - 0.64%
      - 0.96%
    * - ``VDD``, shift
      - 0.116%
-     - 0.698% (R2)
-     - 0.81%
-     - 0.79%
+     - 0.398%
+     - 0.51%
+     - 1.09%
    * - ``VSS``, shift
      - 0.116%
-     - 0.638% (R2)
-     - 0.75%
-     - 0.85%
+     - 0.328%
+     - 0.44%
+     - 1.16%
 
-The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop lies at partition 2's supply pins on both rails. The shift workload on ``VDD`` sets the chip's limit, 1.6% - 0.698% - 0.116% = 0.79% (9.4 mV of 1.2 V) from its supply to any tap at the workload's own power, with R2's top figure. Because the top was solved with all taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop lies at partition 2's supply pins on both rails. The functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.496% - 0.234% = 0.87% (10.4 mV of 1.2 V) from its supply to any tap at the workload's own power. Because the top was solved with all taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R4, 270.6 mW, is a current of about 226 mA in each rail, and the shift workload's 225.2 mW of rebuild R2 about 188 mA.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R5, 270.6 mW, is a current of about 226 mA in each rail, and the shift workload's 223.9 mW about 187 mA.
 
 .. list-table::
    :header-rows: 1
@@ -367,12 +367,12 @@ Power is taken at the typical corner with each instance's activity from the benc
      - run
    * - ``xtc_top``, whole block, each partition at its own run's figure
      - 270.6 mW
-     - 225.2 mW
-     - R4 (shift: R2, on R1's layout)
+     - 223.9 mW
+     - R5
    * - ``xtc_part``, one instance
      - 55.1 mW
      - 43.5 mW
-     - R3
+     - R5
 
 Scan and memory BIST
 --------------------

@@ -263,7 +263,7 @@ The grid is sized from the drop that it must carry. A partition draws about 46 m
 
 Over the west arm the top's TopMetal1 straps run under its TopMetal2 straps, and the partitions' 2.2 um TopMetal1 straps are the only other path across, so each north-south strap is fed from its own end. With one tap on each of two straps (run T11) the cells beside the taps already saw 0.88% and partition 2 1.01%. Buses along the north edge therefore feed every strap: two 28 um bars of VDD on the edge and two of VSS inside them, 5 um apart, each bar below the 30 um at which TopMetal2 needs slits. The VDD straps end 5 um short of the VSS bars, and their TopMetal1 straps carry them under the bars to the VDD bars. VSS reaches the edge through a 24 um finger at each of its two north taps, one over the partitions' centre line and one at the strip's east end. The VDD bars are cut 5 um clear of the fingers, and VDD's two north taps sit at the middle of the two long pieces. In a trial on a copy of T11's routed database with its grid redrawn so, OpenROAD's drop analysis with T11's per-instance power and the new taps gave 0.61% on VDD and 0.57% on VSS, worst at partition 2, where T11's sign-off run read 1.007% and 0.914%. The sign-off run of the routed top of run T12, built so, reads 0.70% on VDD and 0.63% on VSS in the functional workload, worst at partition 2's supply pins.
 
-Rebuild R3 counted each partition at 55.06 mW, its power over the full-rate window, where earlier runs had counted an average over a workload that was idle for about half its length, and its top read 0.871% on VDD at partition 2's supply pins and 0.784% on VSS at partition 0's. Both are ends of an arm fed from one end only: partition 2 lies 1.7 to 3.3 mm from the north buses, since its straps began 5 um over its south edge and the corner square's grid below reached them only through the partitions' own TopMetal1, and partition 0 lies 3 to 3.8 mm from the west taps. The grid now feeds each arm from both ends. The north-south straps reach down into the corner square: those of VDD, the rail of the highest east-west strap that reaches the west edge (centred at y = 1391.04 um), run onto that strap, and those of VSS end 5 um short of it and reach the VSS strap below through the TopMetal1 straps under them. Three taps a rail on the east edge, spread over the straps that reach it as the west taps are, feed the south arm's straps from their east end. In trials on a copy of R3's routed database with its power and taps, OpenROAD's drop analysis gave 0.82% on VDD and 0.81% on VSS with the join alone, worst at partition 0, which then shared the west taps with partition 2, and 0.50% on VDD and 0.41% on VSS with the join and the east taps. The sign-off run of rebuild R4, built so, reads 0.496% on VDD and 0.41% on VSS in the functional workload, worst at partition 2's supply pins.
+Rebuild R3 counted each partition at 55.06 mW, its power over the full-rate window, where earlier runs had counted an average over a workload that was idle for about half its length, and its top read 0.871% on VDD at partition 2's supply pins and 0.784% on VSS at partition 0's. Both are ends of an arm fed from one end only: partition 2 lies 1.7 to 3.3 mm from the north buses, since its straps began 5 um over its south edge and the corner square's grid below reached them only through the partitions' own TopMetal1, and partition 0 lies 3 to 3.8 mm from the west taps. The grid now feeds each arm from both ends. The north-south straps reach down into the corner square: those of VDD, the rail of the highest east-west strap that reaches the west edge (centred at y = 1391.04 um), run onto that strap, and those of VSS end 5 um short of it and reach the VSS strap below through the TopMetal1 straps under them. Three taps a rail on the east edge, spread over the straps that reach it as the west taps are, feed the south arm's straps from their east end. In trials on a copy of R3's routed database with its power and taps, OpenROAD's drop analysis gave 0.82% on VDD and 0.81% on VSS with the join alone, worst at partition 0, which then shared the west taps with partition 2, and 0.50% on VDD and 0.41% on VSS with the join and the east taps. The functional sign-off runs of rebuilds R4 and R5, built so, read 0.496% on VDD and 0.406% on VSS, worst at partition 2's supply pins.
 
 RTL freeze
 ----------

@@ -456,3 +456,23 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, DRC)
      - 727,578
      - *Rebuild R4*
+   * - R5
+     - xtc_part
+     - ``make signoff`` from an empty build folder at the content of 02e9807, synthesis to sign-off in both workloads and ``--release``
+     - +0.001 (sign-off, func and bist)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 744,637
+     - *Rebuild R5*
+   * - R5
+     - xtc_top
+     - the same ``make signoff``, synthesis to sign-off in both workloads
+     - +0.129 (sign-off, func and bist)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 727,578
+     - *Rebuild R5*

@@ -55,17 +55,17 @@ xtc_top-shift,bench_cycles_per_tone,64
 xtc_top-shift,bench_latency_cycles,315
 xtc_top-shift,bench_window_from_ns,409701
 xtc_top-shift,bench_window_to_ns,606443
-xtc_top-shift,cell_area_um2,720208
+xtc_top-shift,cell_area_um2,727578
 xtc_top-shift,core_area_um2,2.24975e+07
 xtc_top-shift,die_area_um2,2.27011e+07
-xtc_top-shift,excepted_endpoints,4626
+xtc_top-shift,excepted_endpoints,2804
 xtc_top-shift,exceptions,18
-xtc_top-shift,hold_slack_ns,0.051674
+xtc_top-shift,hold_slack_ns,0.075102
 xtc_top-shift,max_delays_ns,28.4918
 xtc_top-shift,multicycles,3
 xtc_top-shift,period_ns,8.4918
-xtc_top-shift,power_mw,225.192
-xtc_top-shift,setup_slack_ns,0.169815
-xtc_top-shift,synth_cells,21861
-xtc_top-shift,timed_endpoints,55388
-xtc_top-shift,wire_length_um,4.66823e+06
+xtc_top-shift,power_mw,223.929
+xtc_top-shift,setup_slack_ns,0.128551
+xtc_top-shift,synth_cells,22144
+xtc_top-shift,timed_endpoints,55437
+xtc_top-shift,wire_length_um,4.66973e+06
