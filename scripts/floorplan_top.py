@@ -94,12 +94,13 @@ def main():
     parser.add_argument("--sram-gap", type=float, default=20.0, help="between capture SRAMs in their row, um")
     parser.add_argument("--sram-band", type=float, default=120.0,
                         help="from the notch's south edge down to the capture SRAMs' pin edge, um")
-    parser.add_argument("--supply-width", type=float, default=24.0, help="TopMetal2 strap width, um")
+    parser.add_argument("--supply-width", type=float, default=26.0, help="TopMetal2 strap width, um")
     parser.add_argument("--supply-pitch", type=float, default=75.6, help="TopMetal2 and TopMetal1 pitch per net, um")
     parser.add_argument("--bus-width", type=float, default=28.0,
                         help="TopMetal2 bars of the north buses, um; TopMetal2 needs slits above 30 um")
-    parser.add_argument("--taps-west", type=int, default=3)
-    parser.add_argument("--taps-east", type=int, default=3)
+    parser.add_argument("--taps-west", type=int, default=3, help="taps a rail on the west edge, the other two on the north edge")
+    parser.add_argument("--spine-width", type=float, default=28.0,
+                        help="TopMetal1 spine of each rail along the west edge of the corner square, um")
     parser.add_argument("--arm-x", type=float, default=2468.16,
                         help="frozen thickness of the west arm, core, um; 0 derives it from the area")
     parser.add_argument("--arm-y", type=float, default=2468.34,
@@ -252,19 +253,21 @@ def main():
         step = len(items) / count
         return [items[int(step * (k + 0.5))] for k in range(count)]
 
-    # West taps spread over every east-west strap that reaches the west edge, east taps over every one
-    # that reaches the east edge, the inner strip's included: the south arm's straps are fed from both
-    # ends as the west arm's are (rebuild R3 read 0.78% at partition 0, 3.8 mm from the west taps).
+    # Three taps a rail on one strap each left 0.32 to 0.36% of drop in the cells beside them, before
+    # any current had crossed the arm. The westmost TopMetal1 strap of each rail in the corner square is
+    # widened into a spine under the east-west straps, so that each tap feeds every strap of its rail.
+    spines = [(c, n) for c, n in tm1_centres if c - args.spine_width / 2 > 0][:2]
+    if sorted(n for c, n in spines) != ["VDD", "VSS"] or spines[1][0] - spines[0][0] < args.spine_width + 5.0:
+        sys.exit("floorplan_top: no room for the west spines")
+
+    # west taps spread over the east-west straps that reach the west edge, north taps on the buses
     taps = []
     for rail in ("VDD", "VSS"):
         west = [yc for yc, n, start in east_west if n == rail and start == 0.0]
-        east = [yc for yc, n, start in east_west if n == rail]
-        if len(west) < args.taps_west or len(east) < args.taps_east:
-            sys.exit(f"floorplan_top: too few {rail} straps reach the west or east edge")
+        if len(west) < args.taps_west:
+            sys.exit(f"floorplan_top: too few {rail} straps reach the west edge")
         for yt in spread(west, args.taps_west):
             taps.append((rail, 1.0, yt))
-        for yt in spread(east, args.taps_east):
-            taps.append((rail, round(die_x - 1.0, 3), yt))
         for xt in (vdd_tap_x if rail == "VDD" else finger_x):
             taps.append((rail, xt, round(die_y - 1.0, 3)))
 
@@ -314,6 +317,7 @@ def main():
     tcl.append(f"set ::floorplan(south_join) {{{join_net} 0.000 {join_y - width / 2:.3f} {die_x:.3f} {join_y + width / 2:.3f}}}")
     tcl.append("set ::floorplan(north_bus) {" + " ".join(f"{{{n} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}"
                                                        for n, x1, y1, x2, y2 in buses) + "}")
+    tcl.append("set ::floorplan(west_spine) {" + " ".join(f"{{{n} {c} {args.spine_width:g}}}" for c, n in spines) + "}")
     tcl.append("set ::floorplan(taps) {" + " ".join(f"{{{r} {xt:.3f} {yt:.3f}}}" for r, xt, yt in taps) + "}")
     with open(args.output_tcl, "w") as out:
         out.write("\n".join(tcl) + "\n")

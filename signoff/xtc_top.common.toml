@@ -89,9 +89,9 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched to their scan_in and scan_out bits after placement, and each partition's inside it"
 
-# eight taps per rail on TopMetal2, three on each of the west and east edges and two on the north edge,
-# as scripts/floorplan_top.py places them
+# five taps a rail on TopMetal2, three on the west edge and two on the north edge, as
+# scripts/floorplan_top.py places them
 [power]
-sources.VDD = [["TopMetal2", 1.000, 257.040], ["TopMetal2", 1.000, 710.640], ["TopMetal2", 1.000, 1164.240], ["TopMetal2", 4761.560, 408.240], ["TopMetal2", 4761.560, 1239.840], ["TopMetal2", 4761.560, 2071.440], ["TopMetal2", 326.080, 4765.580], ["TopMetal2", 1535.680, 4765.580]]
-sources.VSS = [["TopMetal2", 1.000, 294.840], ["TopMetal2", 1.000, 748.440], ["TopMetal2", 1.000, 1202.040], ["TopMetal2", 4761.560, 446.040], ["TopMetal2", 4761.560, 1202.040], ["TopMetal2", 4761.560, 2033.640], ["TopMetal2", 666.280, 4765.580], ["TopMetal2", 2405.080, 4765.580]]
+sources.VDD = [["TopMetal2", 1.000, 257.040], ["TopMetal2", 1.000, 710.640], ["TopMetal2", 1.000, 1164.240], ["TopMetal2", 326.080, 4765.580], ["TopMetal2", 1535.680, 4765.580]]
+sources.VSS = [["TopMetal2", 1.000, 294.840], ["TopMetal2", 1.000, 748.440], ["TopMetal2", 1.000, 1202.040], ["TopMetal2", 666.280, 4765.580], ["TopMetal2", 2405.080, 4765.580]]
 

@@ -1,9 +1,9 @@
 source $::env(XTC_FLOORPLAN)
 
-# TopMetal2: east-west straps over the south arm, north-south straps over the west arm, joined to
-# the south arm's highest straps, and a bus of each rail along the north edge. pdngen lays a layer only in its preferred direction and joins
-# nothing that crosses it the other way, so the straps, their vias down to TopMetal1 and the taps
-# are drawn here.
+# TopMetal2: east-west straps over the south arm, north-south straps over the west arm joined to
+# the south arm's highest straps, and a bus of each rail along the north edge. pdngen lays a layer
+# only in its preferred direction and joins nothing that crosses it the other way, so the straps,
+# their vias down to TopMetal1 and the taps are drawn here.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,6 +31,28 @@ foreach strap $::floorplan(north_south) {
   set x [expr {round($x * $dbu)}]
   odb::dbSBox_create [xtc_swire $net] $top_metal2 [expr {$x - $half_width}] [expr {round($y1 * $dbu)}] \
     [expr {$x + $half_width}] [expr {round($y2 * $dbu)}] STRIPE
+}
+
+# west spines: each rail's westmost TopMetal1 strap in the corner square, widened
+foreach spine $::floorplan(west_spine) {
+  lassign $spine net centre width
+  set centre [expr {round($centre * $dbu)}]
+  set half_spine [expr {round($width * $dbu / 2)}]
+  set widened 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal1} continue
+      if {[$box xMin] > $centre || [$box xMax] < $centre || [$box yMax] > round($split_y * $dbu)} continue
+      set y1 [$box yMin]
+      set y2 [$box yMax]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $top_metal1 [expr {$centre - $half_spine}] $y1 [expr {$centre + $half_spine}] $y2 STRIPE
+      incr widened
+    }
+  }
+  if {$widened != 1} {
+    utl::error FLW 972 "$widened TopMetal1 straps of $net at the west spine's centre, against one"
+  }
 }
 
 # TopVia2 arrays, one per cut count, as large as an overlap of at most 20 um allows
@@ -165,9 +187,8 @@ foreach net {VDD VSS} {
 }
 utl::info FLW 971 "$vias TopVia2 arrays between TopMetal1 and the TopMetal2 straps"
 
-# the taps on the west, east and north edges are the supply pins
+# the taps on the west and north edges are the supply pins
 set tap_length [expr {10 * $dbu}]
-set die_east [[$block getDieArea] xMax]
 foreach tap $::floorplan(taps) {
   lassign $tap net x y
   set supply [$block findNet $net]
@@ -182,8 +203,6 @@ foreach tap $::floorplan(taps) {
   set y [expr {round($y * $dbu)}]
   if {$x < $tap_length} {
     set box [list 0 [expr {$y - $half_width}] $tap_length [expr {$y + $half_width}]]
-  } elseif {$x > $die_east - $tap_length} {
-    set box [list [expr {$die_east - $tap_length}] [expr {$y - $half_width}] $die_east [expr {$y + $half_width}]]
   } else {
     set top [expr {$y + $dbu}]
     set box [list [expr {$x - $half_width}] [expr {$top - $tap_length}] [expr {$x + $half_width}] $top]
