@@ -297,30 +297,27 @@ The chip must provide:
 Supply
 ------
 
-Each rail has eight taps on TopMetal2: three on the west edge, three on the east edge and two on the north edge. A tap is a pin of 24 um along the edge and 10 um deep. The west and east taps feed the east-west straps over the south arm from both ends, and the north taps feed the bars along the north edge, from which the north-south straps over the west arm are fed. The west arm's straps are also joined at their south end to the south arm's straps. Positions are the tap centres, read from the routed database of rebuild R4.
+Each rail has five taps on TopMetal2: three on the west edge and two on the north edge. A tap is a pin of 26 um along the edge and 10 um deep. The west taps feed the east-west straps over the south arm, and a TopMetal1 spine of each rail under those straps at the west edge shares each tap's current among all of its rail's straps. The north taps feed the bars along the north edge, from which the north-south straps over the west arm are fed, and the west arm's straps are also joined at their south end to the south arm's straps. Positions are the tap centres, read from the routed database of rebuild R6.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - west edge (x 0 to 10), centre y
-     - east edge (x 4752.56 to 4762.56), centre y
      - north edge (y 4756.58 to 4766.58), centre x
    * - ``VDD``
      - 257.04, 710.64, 1164.24
-     - 408.24, 1239.84, 2071.44
      - 326.08, 1535.68
    * - ``VSS``
      - 294.84, 748.44, 1202.04
-     - 446.04, 1202.04, 2033.64
      - 666.28, 2405.08
 
 Static drop
 ~~~~~~~~~~~
 
-The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its eight taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
+The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its five taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
 
-The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The figures below are from rebuild R5, whose top grid feeds each arm from both ends.
+The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The partition's figures below are from rebuild R5 and the top's from rebuild R6, whose top is fed from the five taps a rail.
 
 .. list-table::
    :header-rows: 1
@@ -332,31 +329,31 @@ The top's functional run counts each partition with the 55.06 mW of the partitio
      - left to the chip
    * - ``VDD``, func
      - 0.234%
-     - 0.496%
-     - 0.73%
-     - 0.87%
+     - 0.662%
+     - 0.90%
+     - 0.70%
    * - ``VSS``, func
      - 0.234%
-     - 0.406%
-     - 0.64%
-     - 0.96%
+     - 0.649%
+     - 0.88%
+     - 0.72%
    * - ``VDD``, shift
      - 0.116%
-     - 0.398%
-     - 0.51%
-     - 1.09%
+     - 0.600%
+     - 0.72%
+     - 0.88%
    * - ``VSS``, shift
      - 0.116%
-     - 0.328%
-     - 0.44%
-     - 1.16%
+     - 0.528%
+     - 0.64%
+     - 0.96%
 
-The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop lies at partition 2's supply pins on both rails. The functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.496% - 0.234% = 0.87% (10.4 mV of 1.2 V) from its supply to any tap at the workload's own power. Because the top was solved with all taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop lies at partition 0's supply pins on both rails in the functional workload, at the far end of the south arm from the west taps, and in the shift workload at a clock buffer of the tone input stage beside the capture SRAMs on ``VDD`` and at partition 0 on ``VSS``. The functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.662% - 0.234% = 0.70% (8.4 mV of 1.2 V) from its supply to any tap at the workload's own power. Because the top was solved with all taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R5, 270.6 mW, is a current of about 226 mA in each rail, and the shift workload's 223.9 mW about 187 mA.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R6, 270.7 mW, is a current of about 226 mA in each rail, and the shift workload's 224.0 mW about 187 mA.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +363,9 @@ Power is taken at the typical corner with each instance's activity from the benc
      - shift
      - run
    * - ``xtc_top``, whole block, each partition at its own run's figure
-     - 270.6 mW
-     - 223.9 mW
-     - R5
+     - 270.7 mW
+     - 224.0 mW
+     - R6
    * - ``xtc_part``, one instance
      - 55.1 mW
      - 43.5 mW

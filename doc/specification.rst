@@ -257,13 +257,13 @@ The die is an L inside a square of 4762.6 x 4766.6 um whose northeast quarter (2
 
 The square's side follows from the arm length, and the notch from the area of the L: (4 partitions, 4 SRAMs and the expected final cells of the top) over 52% gives the L's core area. The top's expected cells are its synthesized and scan-twin area, 513,776 um2, times 1.363 for the tree, the hold buffers, the antenna diodes and repair. The factor is the one measured on the routed top of run T10 (700,048 um2 of cells): the first plan's 1.175 left that run at 52.6% of the L. The L is frozen as release 1.0 (rebuild R1) laid it out: a bounding box of 4762.56 x 4766.58 um, arms of 2468.16 um (west) and 2468.34 um (south) of core, and a notch of 2274.24 x 2275.56 um of core whose inner corner lies at (2488.32, 2491.02) um on the die. The frozen die covers 17,525,954 um2, of which 17,322,302 um2 are core. ``scripts/floorplan_top.py`` places this L as given and prints the arms that the area rule gives for the netlist at hand, since each RTL change moves that result by a site or so: for the netlist of rebuild R3 it gives a west arm of 2469.12 um, and the expected utilization is 52.0% with either.
 
-Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from three taps a rail on each of the west and east edges, north-south straps over the west arm fed from buses along the north edge with two taps a rail and joined at their south end to the south arm's straps, and both joined to the partitions' TopMetal1 pins. These eight taps a rail are the power sources of the IR-drop check.
+Pins: ``tin_`` on the notch's two inner edges near its corner, ``tout_`` on the west edge north of partition 3, configuration, clock, reset and test pins on the south edge in the corner square. The top routes signals up to TopMetal1 and runs its grid on TopMetal2: east-west straps over the south arm fed from the west edge, north-south straps over the west arm fed from buses along the north edge and joined at their south end to the south arm's straps, and both joined to the partitions' TopMetal1 pins. Each rail has five taps on TopMetal2, three on the west edge and two on the north edge, and these are the power sources of the IR-drop check.
 
-The grid is sized from the drop that it must carry. A partition draws about 46 mA at the 55 mW of its full-rate workload, and the east-west straps carry partitions 0 and 1 over up to 3.8 mm, so the straps are 24 um wide at a pitch of 75.6 um a rail (0.60 ohm/mm a strap at 0.0145 ohm/sq, 64% of TopMetal2 where both rails run, under the kit's 70% density limit and below the 30 um width at which TopMetal2 needs slits). The taps are spread over the whole length of the edge that each arm's straps reach, the inner strips' included. Over the top's own rows TopMetal1 straps of 5 um under every TopMetal2 strap position carry the current between the two directions and up the inner strips, and the Metal1 rails join them. With the 12 um straps, taps over the partitions' width alone and 2.2 um TopMetal1 straps of run T10, the drop was 1.9% against 0.8%.
+The grid is sized from the drop that it must carry. A partition draws about 46 mA at the 55 mW of its full-rate workload, and the east-west straps carry partitions 0 and 1 from the west edge over up to 3.8 mm, so the straps are 26 um wide at a pitch of 75.6 um a rail (0.56 ohm/mm a strap at 0.0145 ohm/sq). That is 69% of TopMetal2 where both rails run, under the kit's 70% density limit, and below the 30 um at which TopMetal2 needs slits. Over the top's own rows TopMetal1 straps of 5 um under every TopMetal2 strap position carry the current between the two directions and up the inner strips, and the Metal1 rails join them. A tap lies on one strap, so each rail's westmost TopMetal1 strap in the corner square is widened to a 28 um spine, which runs under every east-west strap that reaches the west edge and joins those of its own rail. Each west tap then feeds all of its rail's straps. The west taps are spread over those straps, and the north taps sit on the buses. In trials on a copy of the routed top of rebuild R5 with its grid redrawn, OpenROAD's drop analysis with R5's per-instance power gave 0.820% on ``VDD`` at partition 0 with the five taps, 24 um straps and no spines, 0.710% with the spines and 0.664% with the spines and 26 um straps (*Runs*, record *Rebuild R6*).
 
-Over the west arm the top's TopMetal1 straps run under its TopMetal2 straps, and the partitions' 2.2 um TopMetal1 straps are the only other path across, so each north-south strap is fed from its own end. With one tap on each of two straps (run T11) the cells beside the taps already saw 0.88% and partition 2 1.01%. Buses along the north edge therefore feed every strap: two 28 um bars of VDD on the edge and two of VSS inside them, 5 um apart, each bar below the 30 um at which TopMetal2 needs slits. The VDD straps end 5 um short of the VSS bars, and their TopMetal1 straps carry them under the bars to the VDD bars. VSS reaches the edge through a 24 um finger at each of its two north taps, one over the partitions' centre line and one at the strip's east end. The VDD bars are cut 5 um clear of the fingers, and VDD's two north taps sit at the middle of the two long pieces. In a trial on a copy of T11's routed database with its grid redrawn so, OpenROAD's drop analysis with T11's per-instance power and the new taps gave 0.61% on VDD and 0.57% on VSS, worst at partition 2, where T11's sign-off run read 1.007% and 0.914%. The sign-off run of the routed top of run T12, built so, reads 0.70% on VDD and 0.63% on VSS in the functional workload, worst at partition 2's supply pins.
+Over the west arm the top's TopMetal1 straps run under its TopMetal2 straps, and the partitions' 2.2 um TopMetal1 straps are the only other path across, so each north-south strap is fed from its own end. With one tap on each of two straps, the cells beside the taps saw 0.88% in run T11. Buses along the north edge therefore feed every strap: two 28 um bars of VDD on the edge and two of VSS inside them, 5 um apart, each bar below the 30 um at which TopMetal2 needs slits. The VDD straps end 5 um short of the VSS bars, and their TopMetal1 straps carry them under the bars to the VDD bars. VSS reaches the edge through a finger as wide as a strap at each of its two north taps, one over the partitions' centre line and one at the strip's east end. The VDD bars are cut 5 um clear of the fingers, and VDD's two north taps sit at the middle of the two long pieces.
 
-Rebuild R3 counted each partition at 55.06 mW, its power over the full-rate window, where earlier runs had counted an average over a workload that was idle for about half its length, and its top read 0.871% on VDD at partition 2's supply pins and 0.784% on VSS at partition 0's. Both are ends of an arm fed from one end only: partition 2 lies 1.7 to 3.3 mm from the north buses, since its straps began 5 um over its south edge and the corner square's grid below reached them only through the partitions' own TopMetal1, and partition 0 lies 3 to 3.8 mm from the west taps. The grid now feeds each arm from both ends. The north-south straps reach down into the corner square: those of VDD, the rail of the highest east-west strap that reaches the west edge (centred at y = 1391.04 um), run onto that strap, and those of VSS end 5 um short of it and reach the VSS strap below through the TopMetal1 straps under them. Three taps a rail on the east edge, spread over the straps that reach it as the west taps are, feed the south arm's straps from their east end. In trials on a copy of R3's routed database with its power and taps, OpenROAD's drop analysis gave 0.82% on VDD and 0.81% on VSS with the join alone, worst at partition 0, which then shared the west taps with partition 2, and 0.50% on VDD and 0.41% on VSS with the join and the east taps. The functional sign-off runs of rebuilds R4 and R5, built so, read 0.496% on VDD and 0.406% on VSS, worst at partition 2's supply pins.
+The north-south straps also reach down into the corner square, so that the west arm is fed from both ends, from the north buses and through the south arm's straps. Those of VDD, the rail of the highest east-west strap that reaches the west edge (centred at y = 1391.04 um), run onto that strap, and those of VSS end 5 um short of it and reach the VSS strap below through the TopMetal1 straps under them. The sign-off runs of rebuild R6 read 0.662% on ``VDD`` and 0.649% on ``VSS`` in the functional workload, worst at partition 0's supply pins at the far end of the south arm from the west taps, and 0.600% and 0.528% in the shift workload, against the top's 0.8%. The shift workload's worst ``VDD`` drop lies at a clock buffer of the tone input stage beside the capture SRAMs, and its worst ``VSS`` drop at partition 0.
 
 RTL freeze
 ----------

@@ -476,3 +476,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, DRC)
      - 727,578
      - *Rebuild R5*
+   * - R6
+     - xtc_top
+     - the top laid out again with five taps a rail on the west and north edges, floorplan to sign-off in both workloads, against R5's partition
+     - +0.174 (sign-off, func and bist)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 727,707
+     - *Rebuild R6*

@@ -4,11 +4,11 @@ Yenisei-XTC is the upstream crosstalk canceller of a 16-port vectored VDSL2 line
 
 ![Routed top level](doc/figures/xtc_top_routed.png)
 
-The routed top of rebuild R4 after its ECO, which rebuild R5 built again with the same sign-off figures (signal routing on Metal3 to TopMetal1, `make xtc_top-image-routed`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter at the northeast, hatched where the top's TopMetal2 obstruction keeps it free.
+The routed top of rebuild R6 after its ECO (signal routing on Metal3 to TopMetal1, `make xtc_top-image-routed`): partitions 1 and 0 along the south edge, 2 and 3 up the west edge, the capture SRAMs at the notch's inner corner, and the FFT block's quarter at the northeast, hatched where the top's TopMetal2 obstruction keeps it free.
 
 ## Targets and results
 
-Figures are from rebuild R5, one `make signoff` from an empty build folder at the content of commit 02e9807 (*Runs*, record *Rebuild R5*). It rebuilt the partition of rebuild R3, whose final database has the same digest, and the top of rebuild R4, with the same figure in every sign-off item. R3 laid out both levels again after four repairs of release 1.0: the BIST engine holds `A_BIST_EN` one edge past a reset, the ring entry holds new tones of a group while a coefficient write of that group waits, the top's shift constraints name the partitions' pins in a form that the flat netlist keeps, and the functional power is counted over a window of full-rate, full-scale traffic (record *Rebuild R3*). R4 laid the top out again with its supply grid feeding each arm from both ends and the L at release 1.0's notch (record *Rebuild R4*). Project checks ran on R5's final netlists and on the parasitics of its functional sign-off run.
+Figures are from rebuild R6 for the top and rebuild R5 for the partition (*Runs*, records *Rebuild R6* and *Rebuild R5*). R6 laid out the top again at commit f2c9833 with the five taps a rail of the requirements, on the west and north edges, against R5's partition, whose inputs it left unchanged. R5 was one `make signoff` from an empty build folder at the content of commit 02e9807, which rebuilt the partition of rebuild R3 with the same database digest. R3 laid out both levels again after four repairs of release 1.0: the BIST engine holds `A_BIST_EN` one edge past a reset, the ring entry holds new tones of a group while a coefficient write of that group waits, the top's shift constraints name the partitions' pins in a form that the flat netlist keeps, and the functional power is counted over a window of full-rate, full-scale traffic (record *Rebuild R3*). Project checks ran on R6's final netlists and on the parasitics of its functional sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -16,49 +16,49 @@ Figures are from rebuild R5, one `make signoff` from an empty build folder at th
 | latency | at most 330 cycles | 315 | bench at 02e9807, workload run |
 | setup at the slow corner, partition | 8.4918 ns | +0.001 ns func and bist, +4.38 ns shift and capture | R5, signoff (SIGNOFF PASS in both workloads) |
 | hold, partition | 0 at every corner | +0.058 ns fast, +0.243 ns slow | R5, signoff |
-| setup at the slow corner, top | 8.4918 ns | +0.129 ns func and bist, +0.667 ns shift and capture | R5, signoff |
-| setup at the fast corner, top | 8.4918 ns | +2.688 ns func and bist, +6.897 ns shift and capture | R5, signoff |
-| hold, top | 0 at every corner | +0.223 ns slow; +0.075 ns fast (func, bist), +0.087 ns fast (shift, capture) | R5, signoff |
-| flat timing across the levels | as the levels' limits | met in every mode at both corners on the constraints as `make handoff` writes them: setup +0.024 ns func and bist and +0.407 ns shift and capture at the slow corner; hold +0.224 ns slow, +0.071 ns fast | flat-timing on R5 |
-| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | R5, signoff |
-| antennas | ratio at most 200 | sign-off's check: partition 0 nets, top 0 nets. The kit's deck made strict (diodes only), by hand on R1's GDS: 51 gates of the ring links into partitions 1 and 3 above the 220 that the command's notes allow, up to 787 (open, below); not run on R3 to R5 | R5, signoff; strict deck on R1 (*Runs*, record *Release runs*) |
-| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2, the notch at release 1.0's (2488.32, 2491.02) | R5, signoff |
+| setup at the slow corner, top | 8.4918 ns | +0.174 ns func and bist, +0.681 ns shift and capture | R6, signoff |
+| setup at the fast corner, top | 8.4918 ns | +2.684 ns func and bist, +6.950 ns shift and capture | R6, signoff |
+| hold, top | 0 at every corner | +0.221 ns slow; +0.074 ns fast (func, bist), +0.088 ns fast (capture), +0.096 ns fast (shift) | R6, signoff |
+| flat timing across the levels | as the levels' limits | met in every mode at both corners on the constraints as `make handoff` writes them: setup +0.024 ns func and bist and +0.496 ns shift and capture at the slow corner; hold +0.221 ns slow, +0.071 ns fast | flat-timing on R6 |
+| slew, load and fanout, top | the Liberty's and the SDC's | all pins within their limits (37 of 37 items) | R6, signoff |
+| antennas | ratio at most 200 | sign-off's check: partition 0 nets, top 0 nets. The kit's deck made strict (diodes only), by hand on R1's GDS: 51 gates of the ring links into partitions 1 and 3 above the 220 that the command's notes allow, up to 787 (open, below); not run on R3 to R6 | R5 and R6, signoff; strict deck on R1 (*Runs*, record *Release runs*) |
+| die area | 1,999,000 um2 partition (1569.12 x 1273.86 um), 22,702,000 um2 top (4762.56 x 4766.58 um) | 1,998,840 um2 and 22,701,100 um2, the notch at release 1.0's (2488.32, 2491.02) | R5 and R6, signoff |
 | partition utilization | 53% | 53.2% after the ECO (744,637 um2 of cells); the floorplan check allows at most 53.0% and fails this item, which stays open (a core for exactly 53% would be under one row larger) | R5, `make xtc_part-check-routed` |
-| top utilization over the L | 52% | 52.2% placed, 52.6% expected final | R5, `make xtc_top-check-routed` |
-| channels between partitions | at most 40 um | 29.8 um | R5, `make xtc_top-check-routed` |
-| floorplan and scan targets, routed top | every item | all pass, the clock muxes, the pin list and the eight taps a rail included | R5, `make xtc_top-check-routed` |
-| scan chains | within 10% of each other | partition 311 to 312 flops, top 339 to 340; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on R5 |
-| stagger | at most 25% in any 2 ns | 23.5% at both corners (the top's 6,109 flops in one window) | stagger on R5 |
-| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on R5 |
-| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R5 |
-| coverage | lines and branches at least 90% | top: lines 99.1%, branches 98.4%; partition: lines 98.9%, branches 98.4% | R5, signoff |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); no survivor can change an output port of the top (*Yenisei-XTC verification*, section Mutants) | R5, signoff |
-| static IR drop | at most 0.8% per level | partition 0.234% func, 0.116% shift; top func 0.496% on VDD and 0.406% on VSS, top shift 0.398% on VDD and 0.328% on VSS | R5, signoff |
-| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R5, signoff |
-| router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R5, signoff |
-| power at the typical corner | (figure for the IR-drop check) | partition 55.06 mW func over the power window, 43.53 mW shift; top 270.6 mW func and 223.9 mW shift, the whole block with each partition at its own run's figure | R5, signoff |
+| top utilization over the L | 52% | 52.2% placed, 52.6% expected final | R6, `make xtc_top-check-routed` |
+| channels between partitions | at most 40 um | 29.8 um | R6, `make xtc_top-check-routed` |
+| floorplan and scan targets, routed top | every item | all pass, the clock muxes, the pin list and the five taps a rail on the west and north edges included | R6, `make xtc_top-check-routed` |
+| scan chains | within 10% of each other | partition 311 to 312 flops, top 339 to 340; all 82 shift in simulation with the partitions' ring and control ports forced | scan-shift-sim on R6 |
+| stagger | at most 25% in any 2 ns | 23.5% at both corners (the top's 6,109 flops in one window) | stagger on R6 |
+| memory BIST on the final netlists | all twelve SRAMs pass | pass, and a stuck bit in each SRAM found exactly (13 runs, 5,345 cycles) | bist-sim on R6 |
+| reset, four-state | no control output unknown | 20 control outputs known | reset-sim on R6 |
+| coverage | lines and branches at least 90% | top: lines 99.1%, branches 98.4%; partition: lines 98.9%, branches 98.4% | R6 (top) and R5 (partition), signoff |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20 (3 survivors); partition 28 of 30, 18 of 20 (4 survivors); no survivor can change an output port of the top (*Yenisei-XTC verification*, section Mutants) | R6 (top) and R5 (partition), signoff |
+| static IR drop | at most 0.8% per level | partition 0.234% func, 0.116% shift (R5); top, fed from five taps a rail on the west and north edges: func 0.662% on VDD and 0.649% on VSS, shift 0.600% on VDD and 0.528% on VSS (R6) | R5 and R6, signoff |
+| DRC, LVS | no error | partition 0 and pass; top 0 and pass; the kit's extra rules left out at the top | R5 and R6, signoff |
+| router violations | 0 | partition 0, top 0 after the ECO; the routing check passes at both levels | R5 and R6, signoff |
+| power at the typical corner | (figure for the IR-drop check) | partition 55.06 mW func over the power window, 43.53 mW shift (R5); top 270.7 mW func and 224.0 mW shift, the whole block with each partition at its own run's figure (R6) | R5 and R6, signoff |
 
 ## Status
 
-Rebuild R5 gives `SIGNOFF PASS` for `xtc_part` and `xtc_part-shift`, `SIGNOFF OPEN` for `xtc_top`, with 29 checks passed and only the exception check's path count open, and `SIGNOFF OPEN` for `xtc_top-shift`, with the same item open. The open item is a fault of the sign-off command's search (below), so no design item stands against the top's sign-off runs, but only `SIGNOFF PASS` counts as signed off.
+Rebuild R6 gives `SIGNOFF OPEN` for `xtc_top` and for `xtc_top-shift`, with 29 checks passed each and only the exception check's path count open. The partition's runs of rebuild R5 give `SIGNOFF PASS` for `xtc_part` and `xtc_part-shift`. The open item is a fault of the sign-off command's search (below), so no design item stands against the top's sign-off runs, but only `SIGNOFF PASS` counts as signed off.
 
-The project's own checks pass on R5's final netlists but one: flat timing across both levels in every mode at both corners on the constraints as `make handoff` writes them, the stagger figure (23.5% at both corners), the scan shift simulation of all 82 chains, the memory BIST simulation of all twelve SRAMs, the four-state reset simulation and the floorplan and scan check of the routed top. The floorplan check of the routed partition fails its utilization, 53.2% against 53.0%, as before.
+The top is fed from the five taps a rail of the requirements, three on the west edge and two on the north edge, and its IR-drop check takes exactly those as its power sources. Each rail's westmost TopMetal1 strap in the corner square is widened to a 28 um spine under the east-west straps, so each west tap feeds every strap of its rail, and the TopMetal2 straps are 26 um wide (specification, section Floorplan). In the functional workload R6's worst drop lies at partition 0, at the far end of the south arm from the west taps: 0.662% on `VDD` and 0.649% on `VSS`. In the shift workload it is 0.600% on `VDD`, at a clock buffer of the tone input stage beside the capture SRAMs, and 0.528% on `VSS` at partition 0. All four are within the top's 0.8%.
+
+The project's own checks pass on R6's final netlists but one: flat timing across both levels in every mode at both corners on the constraints as `make handoff` writes them, the stagger figure (23.5% at both corners), the scan shift simulation of all 82 chains, the memory BIST simulation of all twelve SRAMs, the four-state reset simulation and the floorplan and scan check of the routed top, whose taps item holds five pins a rail on the west and north edges. The floorplan check of the routed partition fails its utilization, 53.2% against 53.0%, as before.
 
 The design is not signed off as a whole, for these reasons:
 
-- The sign-off command's exception check counts no path for the shift mode's two multicycle paths into the partitions' pins, because OpenSTA's path search, in a session that has already searched, finds no path through a pin that ends the path. It was tried again with `signoff` 1.6d on the tops of R3 to R5 with the same result. The row in `signoff/pending` starts with `tool:`, and the project's flat timing and its two-flop case stand in (below).
-- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, found 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. The deck has not been run on R3 to R5, whose partitions have the same ring links: it takes about an hour and 15 GB, and could not share the machine with the top's sign-off runs. Run A1 put a diode beside each gate that a partition input drives, after which no gate of its top stood above 220 (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
+- The sign-off command's exception check counts no path for the shift mode's two multicycle paths into the partitions' pins. Once one search has run in a session, the installed OpenSTA's `find_timing_paths` with `-from` a clock and `-through` a pin returns no path for any pin, also through the launching flop's output in the project's two-flop case, while `-through` alone, or with `-to` a clock, returns the paths (`tests/cases/flat_sdc/search.tcl`). The check counts with `-from` and `-through`. It was tried again with `signoff` 1.6d on the tops of R3 to R6 with the same result. The row in `signoff/pending` starts with `tool:`, and the project's flat timing and its two-flop case stand in (below).
+- The kit's antenna deck made strict, as the sign-off command's notes give it and run by hand, found 51 gates above the allowed ratio of 220 in R1's top GDS (up to 787): the input buffers of the ring links from partition 0 to 1 and from 2 to 3, whose wires run up to 1.2 mm inside the driving partition, where neither level's antenna check sees them whole. The deck has not been run on R3 to R6, whose partitions have the same ring links: it takes about an hour and 15 GB, and could not share the machine with the top's sign-off runs. Run A1 put a diode beside each gate that a partition input drives, after which no gate of its top stood above 220 (*Runs*, records *Release runs* and *Partition area, port diodes and the ECO*).
 - The floorplan check of the routed partition fails its utilization, 53.2% against the check's 53.0%, and stays open in `signoff/pending`. 4,813 of the partition's cells are tie cells, one for each flop whose `RESET_B` is tied high. Runs A2 to A5 let up to eight such pins in a 30 um square share one tie and reached 51.8 to 51.9% with the frozen outline, but missed setup by 0.083 ns on one lane's paths (*Runs*, record *Partition area, port diodes and the ECO*).
 
-R4 mended the top's supply grid. R3 had counted the partitions at their full-rate power for the first time and read 0.871% on `VDD` at partition 2, at the end of the west arm that only the north buses fed, and 0.784% on `VSS` at partition 0, at the end of the south arm that only the west taps fed. The west arm's straps now also reach the south arm's grid, and three taps a rail on the east edge feed the south arm's straps from their other end (specification, section Floorplan). R4's functional run, and R5's, read 0.496% on `VDD` and 0.406% on `VSS`. `scripts/floorplan_top.py` now places the frozen L of release 1.0, whose notch R3 had moved one site east, so the pin list is release 1.0's again.
-
-The top's ECO routes again the nets of the cells that its placement moves, and in R4 that took one port driver's load from under 270 fF to 315.6 fF, over the cells' 300 fF. The ECO now sizes up drivers from 240 fF on the extracted wires (commit 02e9807).
+The top's ECO is a stage of the flow (`flow/common/eco.tcl` with the hook `flow/xtc_top/eco_resize.tcl`) and ran on R6's routed top as on R5's. On R6's it added, moved or resized 949 cells against sign-off's parasitics. It sizes up drivers from 240 fF on the extracted wires, four fifths of the cells' 300 fF, because it routes again the nets of the cells that its placement moves, and in R4 that took one port driver's load from under 270 fF to 315.6 fF. No script or patch of an ECO or a metal change in the tree is left unused by R6's layout.
 
 Two faults of the ECO found by the earlier runs A2 to A5 stay open on main. The ECO counts antenna diodes as fanout, as OpenROAD does, and can answer a net of gates and diodes with a buffer that its timer sees with no wire (run A2: -1.55 ns at sign-off). It routes again only the nets of cells that it adds, moves or resizes, so a pin swap keeps its old wires to the old pins; the swapped inputs are logically interchangeable and LVS passes, and R3's partition ECO swapped three pins. The corrections were made on a branch that was not kept.
 
 The functional configurations of both levels count power over the power window of the bench's workload run, 362 tone periods of full-scale random samples and coefficients at one tone every 64 cycles (*Yenisei-XTC verification*, section Functional power workload). Over the window a partition draws 55.06 mW, where R1 counted 38.31 mW over its whole workload run, about half of which wrote coefficients with the datapath idle.
 
-`signoff run --release` passes for `xtc_part` and `xtc_part-shift` on R5's databases, 30 checks each, and was not run at the top, whose exception check is open. Release 1.0 is the design of R1 and R2, with what stays open listed in its notes (*Yenisei-XTC release 1.0*); R3 to R5 are not released. The runs are in `runs/`.
+`signoff run --release` passes for `xtc_part` and `xtc_part-shift` on R5's databases, 30 checks each, and was not run at the top, whose exception check is open. Release 1.0 is the design of R1 and R2, with what stays open listed in its notes (*Yenisei-XTC release 1.0*); R3 to R6 are not released. The runs are in `runs/`.
 
 The shift workload's functional paths between shift groups are never sampled, because every scan flop loads SCD while `scan_en` is high. The shift constraints give exactly these paths one scan period more for setup and keep their hold check, and the scan shift simulation forces their D side with a pattern of its own while every chain must shift exactly (specification, section Clocks, resets and modes). The constraints name the partitions' pins in these exceptions with `-through`, which both the top's own runs, where the pins end the paths at the partition's Liberty, and the flat netlist keep. The sign-off command's exception check counts no path for them, because of how it searches (`signoff/pending`), and the project's flat timing and its two-flop case stand in.
 
@@ -93,7 +93,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck, one at 8592eb1 in 431 s with nothing else running, one at 1dd0fab in 388 s, one at 8d3c433 in 453 s beside a top-level sign-off run, and one at 02e9807 in 612 s beside a top-level sign-off run.
+The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck, one at 8592eb1 in 431 s with nothing else running, one at 1dd0fab in 388 s, one at 8d3c433 in 453 s beside a top-level sign-off run, one at 02e9807 in 612 s beside a top-level sign-off run, and one at c8f3575 in 426 s beside a top-level sign-off run.
 
 | command | does |
 |---|---|
