@@ -158,7 +158,7 @@ The project's own checks ran by their make targets on R6's final netlists and th
 
 The test description written from R6's netlists differs from R5's only in the top netlist's digest: the chains and their lengths are the same.
 
-A clean clone at commit c8f3575 passed ``.ci/run`` with an empty HOME in 426 s, beside the functional sign-off run.
+A clean clone at commit c8f3575 passed ``.ci/run`` with an empty HOME in 426 s, beside the functional sign-off run, and one at 6112f2a, with R6's documents, in 336 s with nothing else running.
 
 Not run on R6
 -------------
