@@ -47,7 +47,15 @@ $(eval $(call xtc_part_inputs,cts,flow/xtc_part/route.mk flow/common/post_cts.tc
 # The flow's constraints give the SRAM clock pins a hold uncertainty of their own, which replaces
 # the clock's setup uncertainty there, so the ECO sets sign-off's 0.25 ns on them again.
 XTC_PART_ECO_SRAM_UNCERTAINTY = 0.25
-$(eval $(call xtc_part_inputs,eco,flow/common/eco.tcl constraints/xtc_part/flow.sdc,$(XTC_PART_ECO_SRAM_UNCERTAINTY)))
+# Diodes beside the gates behind the input ports stand within 30 um of their gates, and those of the
+# SRAM inputs behind the SRAMs' 40 um halo. The functional address and enables get none: the diodes
+# come after the ECO's timing repair, and the address path is the partition's worst, with about 1 ps
+# of setup slack in rebuild R5, so their antenna ratios are left to the flow's repair and the strict deck.
+XTC_PART_ECO_DIODE_REACH = 30
+XTC_PART_ECO_SRAM_DIODE_REACH = 80
+XTC_PART_ECO_SRAM_DIODE_SKIP = A_ADDR* A_MEN A_WEN A_REN
+$(eval $(call xtc_part_inputs,eco,flow/common/eco.tcl flow/common/eco_diodes.tcl constraints/xtc_part/flow.sdc,\
+  $(XTC_PART_ECO_SRAM_UNCERTAINTY) $(XTC_PART_ECO_DIODE_REACH) $(XTC_PART_ECO_SRAM_DIODE_REACH) $(XTC_PART_ECO_SRAM_DIODE_SKIP)))
 $(eval $(call xtc_part_inputs,route,flow/xtc_part/route.mk flow/common/pre_route.tcl flow/common/antenna_margin.tcl,))
 
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which stops
@@ -126,6 +134,9 @@ $(XTC_PART_ECO_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_
 	XTC_ECO_ODB=$(abspath $(XTC_PART_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_PART_ECO_SPEF)) \
 	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
 	  XTC_ECO_PIN_SETUP_UNCERTAINTY=$(XTC_PART_ECO_SRAM_UNCERTAINTY) XTC_ECO_UNCERTAIN_PINS="*/A_CLK" \
+	  XTC_ECO_HOOKS=$(CURDIR)/flow/common/eco_diodes.tcl XTC_ECO_PORT_DIODES=1 XTC_ECO_CLOCK_PORTS=clk \
+	  XTC_ECO_DIODE_REACH=$(XTC_PART_ECO_DIODE_REACH) XTC_ECO_SRAM_DIODES=1 XTC_ECO_SRAM_DIODE_SKIP="$(XTC_PART_ECO_SRAM_DIODE_SKIP)" \
+	  XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_SRAM_DIODE_REACH=$(XTC_PART_ECO_SRAM_DIODE_REACH) \
 	  $(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
 

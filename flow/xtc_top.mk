@@ -42,8 +42,8 @@ $(eval $(call xtc_top_inputs,place,flow/xtc_top/config.mk flow/xtc_top/scan_stit
 $(eval $(call xtc_top_inputs,check,flow/xtc_top/place_check.tcl $(wildcard constraints/xtc_top/*.sdc)))
 $(eval $(call xtc_top_inputs,cts,flow/xtc_top/route.mk flow/xtc_top/pre_cts.tcl flow/xtc_top/post_cts.tcl flow/xtc_top/clock_fanout.tcl flow/xtc_top/clock_gates.tcl flow/common/post_cts.tcl constraints/xtc_top/flow.sdc))
 $(eval $(call xtc_top_inputs,route,flow/xtc_top/route.mk flow/xtc_top/antenna_cells.tcl flow/common/pre_route.tcl))
-$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl flow/xtc_top/eco_resize.tcl constraints/xtc_top/flow.sdc,\
-  echo '$$(XTC_TOP_ECO_HOLD_MARGIN) $$(XTC_TOP_ECO_MACRO_SLEW) $$(XTC_TOP_ECO_LOAD_TARGET)'))
+$(eval $(call xtc_top_inputs,eco,flow/common/eco.tcl flow/common/eco_diodes.tcl flow/xtc_top/eco_resize.tcl constraints/xtc_top/flow.sdc,\
+  echo '$$(XTC_TOP_ECO_HOLD_MARGIN) $$(XTC_TOP_ECO_MACRO_SLEW) $$(XTC_TOP_ECO_LOAD_TARGET) $$(XTC_TOP_ECO_SRAM_DIODE_REACH)'))
 
 $(XTC_PART_VIEWS)/%:
 	$(MAKE) --no-print-directory xtc_part-abstract
@@ -104,6 +104,9 @@ XTC_TOP_ECO_MACRO_SLEW = 0.35
 # 1 mm net grew from 198 to 259 fF of wire that way, which took its buffer from under 270 fF to 315.6 fF.
 XTC_TOP_ECO_LOAD_TARGET = 0.24
 
+# A capture SRAM's diodes stand beside its pins, behind the 10 um halo of its rows.
+XTC_TOP_ECO_SRAM_DIODE_REACH = 50
+
 $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
 	  --out $(XTC_TOP_EXTRACT)
@@ -113,8 +116,9 @@ $(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STA
 	mkdir -p $(XTC_TOP_ECO_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_TOP_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT))/parasitics \
 	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
-	  XTC_ECO_HOOK=$(CURDIR)/flow/xtc_top/eco_resize.tcl XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_MACRO_SLEW=$(XTC_TOP_ECO_MACRO_SLEW) \
+	  XTC_ECO_HOOKS="$(CURDIR)/flow/xtc_top/eco_resize.tcl $(CURDIR)/flow/common/eco_diodes.tcl" XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_MACRO_SLEW=$(XTC_TOP_ECO_MACRO_SLEW) \
 	  XTC_ECO_LOAD_TARGET=$(XTC_TOP_ECO_LOAD_TARGET) \
+	  XTC_ECO_SRAM_DIODES=1 XTC_ECO_SRAM_DIODE_REACH=$(XTC_TOP_ECO_SRAM_DIODE_REACH) \
 	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

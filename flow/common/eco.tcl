@@ -83,8 +83,8 @@ xtc_release_cells
 check_placement -verbose
 
 # a level's own edits on the legalized repairs
-if {[env_var_exists_and_non_empty XTC_ECO_HOOK]} {
-  source $::env(XTC_ECO_HOOK)
+foreach hook [env_var_or_empty XTC_ECO_HOOKS] {
+  source $hook
 }
 
 # nets whose pins were added, moved or resized are routed again

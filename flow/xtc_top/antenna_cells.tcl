@@ -1,7 +1,8 @@
 # The partition's abstract carries no antenna areas, so the router can't see the gates behind its
 # input pins nor judge the wires into the gates that it drives. A diode goes beside every partition
 # input pin and beside every gate input that a partition output drives. Links between facing
-# partitions cross only the channel, about 30 um, and get none.
+# partitions get none here, since the channel between them has no rows; the partition's own diode
+# beside each gate behind its input pins covers them.
 # hooks are sourced inside a procedure, so the procedure below reaches these as globals
 global block diode_master diodes targets
 set targets {}
