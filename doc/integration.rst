@@ -371,6 +371,36 @@ Power is taken at the typical corner with each instance's activity from the benc
      - 43.5 mW
      - R5
 
+Antennas
+--------
+
+Each level's flow repairs antennas against the technology LEF's cumulative ratio of 200. That check reads a partition at the top only through its abstract, and an SRAM only through its LEF, so it sees neither the wire on the other side of a partition pin nor the SRAM's own wiring behind its pins, which takes up to 41% of the ratio. Both levels' ECOs therefore place an ``sg13g2_antennanp`` beside each gate at such a boundary, so that the gate is covered whatever is routed on the other side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - diodes
+     - rebuild R7
+   * - partition, beside every gate that an input port drives (``clk`` aside)
+     - within 30 um of the gate
+     - 265 a partition
+   * - partition, beside every SRAM input that a logic cell drives, the functional address and enables aside
+     - within 80 um of the pin, behind the SRAM's 40 um halo
+     - 282 a partition
+   * - top, beside every capture SRAM input that a logic cell drives
+     - within 50 um of the pin
+     - not yet counted (the top's ECO of R7 had not run)
+   * - top, beside every partition input pin that the top drives and every top gate that a partition output drives (placed before global routing)
+     - within 50 um of the pin
+     - 1,311
+
+The links between facing partitions cross a channel without rows, so the diodes behind the receiving partition's pins are their only ones. The partition's ``A_ADDR``, ``A_MEN``, ``A_WEN`` and ``A_REN`` get no diode, because the diodes come after the ECO's timing repair and the address path holds the partition's least setup slack. Their ratios are left to the flow's repair.
+
+The top's own input ports carry no diode. A chip wire into them ends on the gate of the port's input buffer, so the chip's antenna check must include those gates with the chip's wiring.
+
+The kit's antenna deck counts a driver as protection even where only a higher metal joins it to the gate. With the deck changed so that a diode or driver counts only at the layers whose metal joins it, R6's merged top GDS, before these diodes, has 57 nets above the ratio of 200, up to 1182 at the ring inputs of partitions 1 and 3. R7's final partition GDS has two gates at 201.0 and 202.7 and none above the 220 that the sign-off command's notes allow. The deck has not been run on a merged top GDS with R7's diodes, so the ring links and the capture SRAM inputs are not yet shown to be covered (*Runs*, record *Rebuild R7*).
+
 Scan and memory BIST
 --------------------
 
@@ -423,4 +453,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-Rebuild R2, one uninterrupted ``make signoff`` from a clean checkout, gives SIGNOFF PASS for all four configurations, ``xtc_part`` and ``xtc_part-shift``, ``xtc_top`` and ``xtc_top-shift``, as R1 did: setup and hold in every mode at every corner, load and slew at every pin, antennas as the command checks them, DRC, LVS, routing, the static drop, the mutants and the match of the final netlists to the RTL. Two items stay open, and the release notes list them with the rest (*Yenisei-XTC release 1.0*). The kit's antenna deck made strict, run by hand on the top's GDS with the partitions merged, finds 51 gates above the allowed ratio of 220 at the inputs of the ring links from partition 0 to 1 and from 2 to 3, which the chip must not take as cleared. The project's floorplan check of the routed partition fails its utilization by 0.16 points. Figures from runs E4, T12, T14 and T18 hold for R1 and R2, which made E4 and T18 again with the same final netlists.
+Rebuild R7's partition, with its antenna diodes, gives SIGNOFF PASS in both workloads, ``xtc_part`` and ``xtc_part-shift``. The top has not been laid out against it: rebuild R6's top, signed off against R5's partition, gives SIGNOFF OPEN in both workloads with only the exception check's path count open, a fault of the command's search. The strict antenna deck has not been run on a merged top with R7's diodes, so the chip must not take the ring links' antennas as cleared (section Antennas), and the routed partition's utilization misses the floorplan check by 0.4 points. The README's table gives the figures and their runs.

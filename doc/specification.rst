@@ -248,7 +248,7 @@ Partition
 
 The partition lies with its long side along x (R0). SRAM A sits against the south edge, mirrored so that its pin edge faces north, and SRAM B against the north edge with its pin edge facing south, so both face the middle band, which holds the lanes, the finalize stage and the estimate sets. The ring enters on the east short edge and leaves on the west one. The control, clock, reset, test and scan pins sit on the north edge beside SRAM B. Every pin lies on a 3.36 um pitch, a common multiple of the 0.48 um vertical and 0.42 um horizontal tracks, so that it stays on the top's tracks in R0 and in R270, and each ring bit sits at the same height on both short edges, so that a link crosses the channel straight. Signals route on Metal1 to Metal5. The grid runs on Metal5 and TopMetal1 with the supply pins on TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins.
 
-The core holds the SRAMs and the expected final cell area at 53%. The expected area comes from the first placed runs: 516,000 um2 synthesized (without the synthesis buffers) and 73,000 um2 for the scan twins grew to 703,000 um2 after placement and repair, and 5% is added for the clock tree and hold buffers, so 740,000 um2. With 300,205 um2 of SRAM the core is 1559.5 x 1258.7 um and the partition 1569.1 x 1273.9 um (``scripts/floorplan_part.py``). The routed partition of run P6 holds 742,329 um2 of cells, 53.1% of this core. A core sized for exactly 53% would be 1.4 um wider and 3.8 um taller, less than one row, so the outline is frozen as it is: the die is 1569.12 x 1273.86 um, 1,998,839 um2. After its ECO the routed partition of run E4 holds 743,400 um2 of cells, 53.16% of the core, and the project's floorplan check, which allows 45 to 53.0%, fails that item on the routed database (``make xtc_part-check-routed``, rebuild R1). With the outline and the RTL frozen, the item stays open in the pending list.
+The core holds the SRAMs and the expected final cell area at 53%. The expected area comes from the first placed runs: 516,000 um2 synthesized (without the synthesis buffers) and 73,000 um2 for the scan twins grew to 703,000 um2 after placement and repair, and 5% is added for the clock tree and hold buffers, so 740,000 um2. With 300,205 um2 of SRAM the core is 1559.5 x 1258.7 um and the partition 1569.1 x 1273.9 um (``scripts/floorplan_part.py``). The routed partition of run P6 holds 742,329 um2 of cells, 53.1% of this core. A core sized for exactly 53% would be 1.4 um wider and 3.8 um taller, less than one row, so the outline is frozen as it is: the die is 1569.12 x 1273.86 um, 1,998,839 um2. After its two ECO rounds, with 547 antenna diodes, the routed partition of rebuild R7 holds 747,600 um2 of cells, 53.4% of the core, where a core for exactly 53% would be about 9 um taller, and the project's floorplan check, which allows 45 to 53.0%, fails that item on the routed database (``make xtc_part-check-routed``). With the outline and the RTL frozen, the item stays open in the pending list.
 
 Top
 ~~~

@@ -128,15 +128,35 @@ XTC_PART_ECO_SPEF ?= $(XTC_PART_EXTRACT)/parasitics
 $(XTC_PART_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_PART_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/xtc_part.toml --only parasitics -D variant=base -j 8 --out $(XTC_PART_EXTRACT)
 
-$(XTC_PART_ECO_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/eco.inputs \
+XTC_PART_ECO1_RESULTS = $(XTC_PART_BUILD)/results/ihp-sg13g2/xtc_part/eco1
+$(XTC_PART_ECO1_RESULTS)/6_final.gds: $(XTC_PART_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/eco.inputs \
     $(if $(filter $(XTC_PART_EXTRACT)/parasitics,$(XTC_PART_ECO_SPEF)),$(XTC_PART_EXTRACT)/parasitics/slow_1p08V_125C.spef)
-	mkdir -p $(XTC_PART_ECO_RESULTS)
+	mkdir -p $(XTC_PART_ECO1_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_PART_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_PART_ECO_SPEF)) \
-	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
+	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO1_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
 	  XTC_ECO_PIN_SETUP_UNCERTAINTY=$(XTC_PART_ECO_SRAM_UNCERTAINTY) XTC_ECO_UNCERTAIN_PINS="*/A_CLK" \
 	  XTC_ECO_HOOKS=$(CURDIR)/flow/common/eco_diodes.tcl XTC_ECO_PORT_DIODES=1 XTC_ECO_CLOCK_PORTS=clk \
 	  XTC_ECO_DIODE_REACH=$(XTC_PART_ECO_DIODE_REACH) XTC_ECO_SRAM_DIODES=1 XTC_ECO_SRAM_DIODE_SKIP="$(XTC_PART_ECO_SRAM_DIODE_SKIP)" \
 	  XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_SRAM_DIODE_REACH=$(XTC_PART_ECO_SRAM_DIODE_REACH) \
+	  $(XTC_PART_ORFS) FLOW_VARIANT=eco1 NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+	$(XTC_PART_ORFS) FLOW_VARIANT=eco1 NUM_CORES=4 do-6_report do-gds
+
+# The first round's diodes and rerouted nets left one lane path 0.047 ns short at sign-off (rebuild
+# R7), so a second round repairs timing against the extraction of the first. It adds no diode, and
+# it leaves slew and load alone, which the first round met at sign-off: the resizer counts the
+# diodes beside the SRAM inputs as fanout and would split those nets for nothing.
+XTC_PART_EXTRACT1 = build/signoff/xtc_part.extract1
+
+$(XTC_PART_EXTRACT1)/parasitics/slow_1p08V_125C.spef: $(XTC_PART_ECO1_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/xtc_part.toml --only parasitics -D variant=eco1 -j 8 --out $(XTC_PART_EXTRACT1)
+
+$(XTC_PART_ECO_RESULTS)/6_final.gds: $(XTC_PART_ECO1_RESULTS)/6_final.gds $(XTC_PART_STAMPS)/eco.inputs \
+    $(XTC_PART_EXTRACT1)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(XTC_PART_ECO_RESULTS)
+	XTC_ECO_ODB=$(abspath $(XTC_PART_ECO1_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_PART_EXTRACT1))/parasitics \
+	  XTC_ECO_OUT=$(abspath $(XTC_PART_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=0.05 \
+	  XTC_ECO_PIN_SETUP_UNCERTAINTY=$(XTC_PART_ECO_SRAM_UNCERTAINTY) XTC_ECO_UNCERTAIN_PINS="*/A_CLK" \
+	  XTC_ECO_REPAIR_DESIGN=0 \
 	  $(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_PART_ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
 

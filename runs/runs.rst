@@ -486,3 +486,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, DRC)
      - 727,707
      - *Rebuild R6*
+   * - R7
+     - xtc_part
+     - both levels from an empty build folder; diodes beside the partition's input gates and SRAM inputs, ECO in two rounds; the top stopped in detailed routing
+     - +0.076 (sign-off, func and bist)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 747,600
+     - *Rebuild R7*

@@ -3,36 +3,36 @@ xtc_part,bench_cycles_per_tone,64
 xtc_part,bench_latency_cycles,315
 xtc_part,bench_window_from_ns,409701
 xtc_part,bench_window_to_ns,606443
-xtc_part,cell_area_um2,744637
+xtc_part,cell_area_um2,747600
 xtc_part,core_area_um2,1.96303e+06
 xtc_part,die_area_um2,1.99884e+06
-xtc_part,excepted_endpoints,616
+xtc_part,excepted_endpoints,624
 xtc_part,exceptions,8
-xtc_part,hold_slack_ns,0.058177
+xtc_part,hold_slack_ns,0.050614
 xtc_part,max_delays_ns,28.4918
 xtc_part,period_ns,8.4918
-xtc_part,power_mw,55.0581
-xtc_part,setup_slack_ns,0.001077
+xtc_part,power_mw,55.0673
+xtc_part,setup_slack_ns,0.075971
 xtc_part,synth_cells,45850
-xtc_part,timed_endpoints,42470
-xtc_part,wire_length_um,2.80595e+06
+xtc_part,timed_endpoints,42474
+xtc_part,wire_length_um,2.80867e+06
 xtc_part-shift,bench_cycles_per_tone,64
 xtc_part-shift,bench_latency_cycles,315
 xtc_part-shift,bench_window_from_ns,409701
 xtc_part-shift,bench_window_to_ns,606443
-xtc_part-shift,cell_area_um2,744637
+xtc_part-shift,cell_area_um2,747600
 xtc_part-shift,core_area_um2,1.96303e+06
 xtc_part-shift,die_area_um2,1.99884e+06
-xtc_part-shift,excepted_endpoints,616
+xtc_part-shift,excepted_endpoints,624
 xtc_part-shift,exceptions,8
-xtc_part-shift,hold_slack_ns,0.058177
+xtc_part-shift,hold_slack_ns,0.050614
 xtc_part-shift,max_delays_ns,28.4918
 xtc_part-shift,period_ns,8.4918
-xtc_part-shift,power_mw,43.5288
-xtc_part-shift,setup_slack_ns,0.001077
+xtc_part-shift,power_mw,43.542
+xtc_part-shift,setup_slack_ns,0.075971
 xtc_part-shift,synth_cells,45850
-xtc_part-shift,timed_endpoints,42470
-xtc_part-shift,wire_length_um,2.80595e+06
+xtc_part-shift,timed_endpoints,42474
+xtc_part-shift,wire_length_um,2.80867e+06
 xtc_top,bench_cycles_per_tone,64
 xtc_top,bench_latency_cycles,315
 xtc_top,bench_window_from_ns,409701

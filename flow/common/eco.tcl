@@ -73,7 +73,9 @@ proc xtc_release_cells {} {
 global_route -start_incremental
 
 # edits: hold and setup against the extracted parasitics, slew and load, then antennas
-repair_design -slew_margin 20 -cap_margin 20
+if {![env_var_equals XTC_ECO_REPAIR_DESIGN 0]} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin $::env(XTC_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(XTC_ECO_HOLD_MARGIN)
 
