@@ -111,14 +111,52 @@ $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_RESULTS)/6_final.g
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=base -D part_views=$(XTC_PART_VIEWS) -j 8 \
 	  --out $(XTC_TOP_EXTRACT)
 
-$(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STAMPS)/eco.inputs \
+XTC_TOP_ECO1_RESULTS = $(XTC_TOP_BUILD)/results/ihp-sg13g2/xtc_top/eco1
+$(XTC_TOP_ECO1_RESULTS)/6_final.gds: $(XTC_TOP_RESULTS)/6_final.gds $(XTC_TOP_STAMPS)/eco.inputs \
     $(XTC_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef
-	mkdir -p $(XTC_TOP_ECO_RESULTS)
+	mkdir -p $(XTC_TOP_ECO1_RESULTS)
 	XTC_ECO_ODB=$(abspath $(XTC_TOP_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT))/parasitics \
-	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
+	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO1_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
 	  XTC_ECO_HOOKS="$(CURDIR)/flow/xtc_top/eco_resize.tcl $(CURDIR)/flow/common/eco_diodes.tcl" XTC_ECO_MACROS="RM_IHPSG13_*" XTC_ECO_MACRO_SLEW=$(XTC_TOP_ECO_MACRO_SLEW) \
 	  XTC_ECO_LOAD_TARGET=$(XTC_TOP_ECO_LOAD_TARGET) \
 	  XTC_ECO_SRAM_DIODES=1 XTC_ECO_SRAM_DIODE_REACH=$(XTC_TOP_ECO_SRAM_DIODE_REACH) \
+	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+	$(XTC_TOP_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+
+# The first round sizes drivers up for their load after its hold repair, and the estimate on its
+# rerouted nets hides what that costs: at sign-off (rebuild R7) one capture-mode path into partition
+# 0's ring input missed hold by 0.0028 ns, and a 408 um net behind an sg13g2_nand4_1, which has no
+# larger drive, had 2.846 ns of slew against 2.507. So a second round repairs against sign-off's
+# extraction of the first, as in the partition. It places no diode and leaves repair_design out,
+# since the resizer takes the diodes beside the SRAM inputs for fanout. Its hooks buffer the drivers
+# whose extracted slew is over the target, and give the gates that the strict antenna deck found
+# over its limit more gate area.
+XTC_TOP_EXTRACT1 = build/signoff/xtc_top.extract1
+
+# four fifths of the standard cells' 2.507 ns slew limit at the slow corner, as for the load
+XTC_TOP_ECO_SLEW_TARGET = 2.0
+
+# Gates that the kit's antenna deck, changed so that a diode or driver counts only from the metal
+# that joins it, finds over 220 in the first round's merged GDS (rebuild R7). The net comes from a
+# partition output, whose wire inside the partition reaches the pin on Metal2 and Metal3 away from
+# its driver, so the top's diode beside the gate, joined above Metal3, does not count there.
+#   partition_output_22810/A  net ctl_rsp_data[117] from u_part_1  316.5 on Metal3
+XTC_TOP_ECO_GATE_AREA_PINS = partition_output_22810/A
+
+$(eval $(call xtc_top_inputs,eco2,flow/common/eco.tcl flow/common/eco_slew.tcl flow/common/eco_gate_area.tcl constraints/xtc_top/flow.sdc,\
+  echo '$$(XTC_TOP_ECO_HOLD_MARGIN) $$(XTC_TOP_ECO_SLEW_TARGET) $$(XTC_TOP_ECO_GATE_AREA_PINS)'))
+
+$(XTC_TOP_EXTRACT1)/parasitics/slow_1p08V_125C.spef: $(XTC_TOP_ECO1_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -D variant=eco1 -D part_views=$(XTC_PART_VIEWS) -j 8 \
+	  --out $(XTC_TOP_EXTRACT1)
+
+$(XTC_TOP_ECO_RESULTS)/6_final.gds: $(XTC_TOP_ECO1_RESULTS)/6_final.gds $(XTC_TOP_STAMPS)/eco2.inputs \
+    $(XTC_TOP_EXTRACT1)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(XTC_TOP_ECO_RESULTS)
+	XTC_ECO_ODB=$(abspath $(XTC_TOP_ECO1_RESULTS))/6_final.odb XTC_ECO_SPEF=$(abspath $(XTC_TOP_EXTRACT1))/parasitics \
+	  XTC_ECO_OUT=$(abspath $(XTC_TOP_ECO_RESULTS))/6_1_fill XTC_ECO_SETUP_MARGIN=0.05 XTC_ECO_HOLD_MARGIN=$(XTC_TOP_ECO_HOLD_MARGIN) \
+	  XTC_ECO_REPAIR_DESIGN=0 XTC_ECO_HOOKS="$(CURDIR)/flow/common/eco_slew.tcl $(CURDIR)/flow/common/eco_gate_area.tcl" \
+	  XTC_ECO_SLEW_TARGET=$(XTC_TOP_ECO_SLEW_TARGET) XTC_ECO_GATE_AREA_PINS="$(XTC_TOP_ECO_GATE_AREA_PINS)" \
 	  $(XTC_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	$(XTC_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
