@@ -317,7 +317,7 @@ Static drop
 
 The block's budget for static drop is 2% of the supply on each rail at 1.25 times the power of each workload, which is 1.6% at the workload's own power. The block takes 0.8% of it in the partition, from its TopMetal1 supply pins to its cells, and 0.8% in the top, from the taps to the partitions' pins and the top's cells. Each level was solved with ideal supplies at its pins: the partition at its TopMetal1 pin shapes, and the top at its five taps of each rail held at one voltage. The remainder of the 1.6% is the chip's, from its supply to the taps.
 
-The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. The partition's figures below are from rebuild R5 and the top's from rebuild R6, whose top is fed from the five taps a rail.
+The top's functional run counts each partition with the 55.06 mW of the partition's functional run over the power window, and its shift run with the partition's shift figure. Both levels' figures below are from rebuild R7, whose top is fed from the five taps a rail.
 
 .. list-table::
    :header-rows: 1
@@ -329,31 +329,31 @@ The top's functional run counts each partition with the 55.06 mW of the partitio
      - left to the chip
    * - ``VDD``, func
      - 0.234%
-     - 0.662%
+     - 0.661%
      - 0.90%
      - 0.70%
    * - ``VSS``, func
      - 0.234%
-     - 0.649%
-     - 0.88%
-     - 0.72%
+     - 0.653%
+     - 0.89%
+     - 0.71%
    * - ``VDD``, shift
-     - 0.116%
-     - 0.600%
-     - 0.72%
-     - 0.88%
+     - 0.117%
+     - 0.549%
+     - 0.67%
+     - 0.93%
    * - ``VSS``, shift
-     - 0.116%
-     - 0.528%
-     - 0.64%
-     - 0.96%
+     - 0.117%
+     - 0.531%
+     - 0.65%
+     - 0.95%
 
-The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.116%, each taken for both rails. The top's worst drop lies at partition 0's supply pins on both rails in the functional workload, at the far end of the south arm from the west taps, and in the shift workload at a clock buffer of the tone input stage beside the capture SRAMs on ``VDD`` and at partition 0 on ``VSS``. The functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.662% - 0.234% = 0.70% (8.4 mV of 1.2 V) from its supply to any tap at the workload's own power. Because the top was solved with all taps of a rail at one voltage, the limit holds at every tap.
+The partition's functional run gives 0.234% on ``VDD``, its worse rail, and its shift run 0.117%, each taken for both rails. The top's worst drop lies at partition 0's supply pins on both rails in the functional workload, at the far end of the south arm from the west taps, and in the shift workload beside the capture SRAMs under the notch's corner on ``VDD`` and at partition 0 on ``VSS``. The functional workload on ``VDD`` sets the chip's limit, 1.6% - 0.661% - 0.234% = 0.70% (8.4 mV of 1.2 V) from its supply to any tap at the workload's own power. Because the top was solved with all taps of a rail at one voltage, the limit holds at every tap.
 
 Power
 ~~~~~
 
-Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R6, 270.7 mW, is a current of about 226 mA in each rail, and the shift workload's 224.0 mW about 187 mA.
+Power is taken at the typical corner with each instance's activity from the bench's workloads: the functional workload sends one tone every 64 cycles with full-scale random samples and coefficients and is counted over its power window (*Yenisei-XTC verification*, section Functional power workload), and the shift workload shifts LFSR patterns through every chain with the scan clocks staggered. The top's figure is that of the whole block, its four partitions included. At 1.2 V the functional figure of rebuild R7, 271.1 mW, is a current of about 226 mA in each rail, and the shift workload's 224.1 mW about 187 mA.
 
 .. list-table::
    :header-rows: 1
@@ -363,13 +363,13 @@ Power is taken at the typical corner with each instance's activity from the benc
      - shift
      - run
    * - ``xtc_top``, whole block, each partition at its own run's figure
-     - 270.7 mW
-     - 224.0 mW
-     - R6
+     - 271.1 mW
+     - 224.1 mW
+     - R7
    * - ``xtc_part``, one instance
      - 55.1 mW
      - 43.5 mW
-     - R5
+     - R7
 
 Antennas
 --------
@@ -390,7 +390,7 @@ Each level's flow repairs antennas against the technology LEF's cumulative ratio
      - 282 a partition
    * - top, beside every capture SRAM input that a logic cell drives
      - within 50 um of the pin
-     - not yet counted (the top's ECO of R7 had not run)
+     - 356, at most 34.0 um off
    * - top, beside every partition input pin that the top drives and every top gate that a partition output drives (placed before global routing)
      - within 50 um of the pin
      - 1,311
@@ -399,7 +399,9 @@ The links between facing partitions cross a channel without rows, so the diodes 
 
 The top's own input ports carry no diode. A chip wire into them ends on the gate of the port's input buffer, so the chip's antenna check must include those gates with the chip's wiring.
 
-The kit's antenna deck counts a driver as protection even where only a higher metal joins it to the gate. With the deck changed so that a diode or driver counts only at the layers whose metal joins it, R6's merged top GDS, before these diodes, has 57 nets above the ratio of 200, up to 1182 at the ring inputs of partitions 1 and 3. R7's final partition GDS has two gates at 201.0 and 202.7 and none above the 220 that the sign-off command's notes allow. The deck has not been run on a merged top GDS with R7's diodes, so the ring links and the capture SRAM inputs are not yet shown to be covered (*Runs*, record *Rebuild R7*).
+The kit's antenna deck counts a driver as protection even where only a higher metal joins it to the gate. With the deck changed so that a diode or driver counts only at the layers whose metal joins it, R6's merged top GDS, before these diodes, has 57 nets above the ratio of 200, up to 1182 at the ring inputs of partitions 1 and 3. R7's final partition GDS has two gates at 201.0 and 202.7, and R7's final merged top GDS four, those two and two top gates at 200.1 and 200.2, none above the 220 that the sign-off command's notes allow (*Runs*, record *Rebuild R7*).
+
+A partition output's own wire can also load the top's gate: inside the partition it may reach the pin on Metal2 and Metal3 away from its driver, and a top diode that the router joins above those layers does not count there. In R7's first top round one such gate read 316.5 on Metal3 (``partition_output_22810/A``, ``ctl_rsp_data[117]`` from partition 1) with 30 um of top wire. The second round gives that buffer the gate of an ``sg13g2_buf_8``, from a list of pins in ``flow/xtc_top.mk`` that the strict deck produced; the list is written for this layout, and the hook stops the flow if a listed pin is missing. A diode beside each partition output inside the partition would cover such pins by construction, and is not built.
 
 Scan and memory BIST
 --------------------
@@ -453,4 +455,4 @@ The twelve SRAMs are tested at ``clk`` in functional mode by March C- engines. T
 Sign-off status
 ---------------
 
-Rebuild R7's partition, with its antenna diodes, gives SIGNOFF PASS in both workloads, ``xtc_part`` and ``xtc_part-shift``. The top has not been laid out against it: rebuild R6's top, signed off against R5's partition, gives SIGNOFF OPEN in both workloads with only the exception check's path count open, a fault of the command's search. The strict antenna deck has not been run on a merged top with R7's diodes, so the chip must not take the ring links' antennas as cleared (section Antennas), and the routed partition's utilization misses the floorplan check by 0.4 points. The README's table gives the figures and their runs.
+Rebuild R7, both levels with their antenna diodes, gives SIGNOFF PASS for the partition in both workloads, ``xtc_part`` and ``xtc_part-shift``, and SIGNOFF OPEN for the top in both workloads, ``xtc_top`` and ``xtc_top-shift``, with only the exception check's path count open, a fault of the command's search. The strict antenna deck, run by hand on R7's final merged top GDS, finds no gate above 220. The routed partition's utilization misses the floorplan check by 0.4 points. The README's table gives the figures and their runs.

@@ -1,7 +1,7 @@
 Rebuild R7
 ==========
 
-R7 rebuilds both levels from an empty build folder with antenna diodes at the boundaries that the flow's own antenna check cannot see: beside every gate behind a partition input port, and beside the SRAM inputs. It ran with ``signoff`` 1.6d and the thread counts of the Makefile, its stages started by their make targets one at a time. At the time of this record the partition is complete with both sign-off runs, and the top's flow is still running; the top has no sign-off run and no strict-deck figure of R7.
+R7 rebuilds both levels from an empty build folder with antenna diodes at the boundaries that the flow's own antenna check cannot see: beside every gate behind a partition input port, and beside the SRAM inputs. It ran with ``signoff`` 1.6d and the thread counts of the Makefile, its stages started by their make targets one at a time. The top was laid out against the final partition's views, and its ECO, like the partition's, became two rounds. Both levels have their sign-off runs in both workloads, and the strict deck ran on the final GDS of each.
 
 Cause
 -----
@@ -109,13 +109,136 @@ The strict deck on the final partition GDS (``eco/6_final.gds``, 18 minutes on o
 
 The routed partition holds 747,600 um2 of cells, 53.4% of its core, against the floorplan check's 53.0% (R5: 53.2%), because of the 547 diodes and the second round.
 
+
 Top
 ---
 
-The top was started against the final partition's views (``make signoff-top-flow``) beside the partition's sign-off runs. Its global routing placed the same 1,311 diodes beside the partitions' pins as R6 and removed none, and ended with 0 antenna violations in the flow's check. Its detailed routing was still running when the record was written, so it has no ECO, no diodes at the capture SRAMs, no GDS and no sign-off run. R6's top, signed off against R5's partition, is the last top with figures; the committed flow no longer builds that pair.
+The top was built from synthesis against the final partition's views (``make signoff-top-flow``) beside the partition's sign-off runs. Its global routing placed the same 1,311 diodes beside the partitions' pins as R6 and removed none. Detailed routing took 55 minutes on 8 threads and ended with 0 violations; the flow's antenna check then found 45 nets, which the ECO repairs.
+
+First round (variant ``eco1``, the former ECO, against sign-off's extraction of the routed top):
+
+.. code-block:: text
+
+   worst slack max 0.03, min -0.09       (start, extracted wires)
+   [INFO RSZ-0038] Inserted 77 buffers in 146 nets.
+   [INFO RSZ-0032] Inserted 225 hold buffers.
+   [INFO FLW-0979] 385 drivers near their load limit sized up
+   [INFO FLW-0987] 105 drivers of macro inputs sized up on the extracted wires
+   [INFO FLW-0959] 0 diodes beside gates behind input ports, at most 0.0 um off; 356 beside SRAM inputs, at most 34.0 um off
+   [INFO FLW-0991] 1178 cells added, moved or resized
+   [INFO GRT-0015] Inserted 115 diodes.  (antenna rounds, then 3 more)
+   [INFO ANT-0002] Found 0 net violations.
+
+Its sign-off (``make signoff-top``, ``-j 8``) failed two checks, everything else passing but the exception check's open path count:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst place17189/A 2.846 ns (at most 2.507), _31669_/Y 2.845 ns
+   fail hold/capture/fast_1p32V_m40C: -0.002827 ns (at least 0),
+        u_entry_stages.g_stage[2].u_stage.out_data[119]$_DFFE_PP_/Q to u_part_0/rin_data[119]
+
+``_31669_`` is an ``sg13g2_nand4_1``, which has no larger drive, 408 um from its load, and ``repair_design`` had left it. The hold path's driver ``place19950`` was one of the 385 drivers that the round sized up for its load after its hold repair; the round's own last reading, -0.31 ns of hold, was taken on estimated wires for every net it had touched, while OpenROAD with sign-off's extraction of the same database reads the path at -0.003 ns.
+
+The strict deck on this GDS (69 minutes on one thread, 10.6 GB) finds none of R6's 57 nets, and one gate above 220:
+
+.. code-block:: text
+
+   Ant.b_Metal3  316.5  partition_output_22810/A (sg13g2_buf_4), net ctl_rsp_data[117] from u_part_1
+   Ant.b_Metal2  202.7  inside partition 0's SRAM A, as in the partition's own GDS
+   Ant.b_Metal3  201.0  partition 0's coef_pins[51], as in the partition's own GDS
+   Ant.b_Metal2  200.2  wire24592/A (sg13g2_buf_4)
+   Ant.b_Metal3  200.1  _17341_ (sg13g2_o21ai_1)
+
+The top's own wire on ``ctl_rsp_data[117]`` is 13 um of Metal2, 12 um of Metal3 and 5 um of Metal4, so the area is the partition's wire behind its output pin, which reaches the pin on the lower layers away from the partition's driver. The top's diode ``xtc_diode_455`` stands 4 um from the gate but does not count at Metal3.
+
+Second round (variant ``eco``, ``flow/xtc_top.mk``), against sign-off's extraction of the first (``build/signoff/xtc_top.extract1``), with no ``repair_design`` and no diode; its hooks ``flow/common/eco_slew.tcl`` and ``flow/common/eco_gate_area.tcl``:
+
+.. code-block:: text
+
+   worst slack max 0.01, min -0.00       (start, extracted wires)
+   setup: u_entry_stages.g_stage[0].u_stage.out_data[116] 0.009 to 0.273 ns (1 cell resized, 1 pin swap)
+   [INFO RSZ-0032] Inserted 3 hold buffers.                (hold to the 0.1 ns margin)
+   [INFO FLW-0968] _31669_/Y: xtc_slew_buf_0 beside it, 8.6 um off; 2.845 ns before ...
+   [INFO FLW-0969] 17 drivers over 2.0 ns: 0 sized up, 17 buffered
+   [INFO FLW-0976] partition_output_22810/A: sg13g2_buf_4 to sg13g2_buf_8 for its gate area
+   [INFO FLW-0991] 65 cells added, moved or resized
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max 0.09, min 0.02
+
+The round's pin swap is one of the ECO's open faults (integration notes, section Sign-off status): the swapped inputs keep their old wires. LVS passes, since the inputs are interchangeable.
+
+Sign-off of the second round, the top's final database (``make signoff-top``, then ``make signoff-top-shift``, ``-j 8`` each, with ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN xtc_top (not signed off): 29 passed; open: exceptions; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN xtc_top-shift (not signed off): 29 passed; open: exceptions; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - R6
+     - R7
+   * - setup, slow corner, func and bist
+     - +0.174 ns
+     - +0.322 ns
+   * - setup, slow corner, shift and capture
+     - +0.681 ns
+     - +0.551 ns
+   * - setup, fast corner, func and bist
+     - +2.684 ns
+     - +2.707 ns
+   * - hold, fast corner
+     - +0.074 ns func and bist, +0.088 ns capture, +0.096 ns shift
+     - +0.091 ns func and bist, +0.074 ns capture, +0.094 ns shift
+   * - hold, slow corner
+     - +0.221 ns
+     - +0.227 ns
+   * - slew, load and fanout
+     - 37 of 37 items
+     - 37 of 37 items
+   * - drop, functional workload, ``VDD`` and ``VSS``
+     - 0.662% and 0.649%
+     - 0.661% and 0.653%, at partition 0
+   * - drop, shift workload, ``VDD`` and ``VSS``
+     - 0.600% and 0.528%
+     - 0.549% and 0.531%
+   * - power, func and shift
+     - 270.7 mW and 224.0 mW
+     - 271.1 mW and 224.1 mW
+   * - cells
+     - 727,707 um2
+     - 729,169 um2
+   * - antennas (the command's check), DRC, LVS, routing
+     - pass
+     - pass
+
+The strict deck on the final top GDS (``eco/6_final.gds``, 69 minutes on one thread, 10.6 GB) finds four gates at or above 200 and none above 220:
+
+.. code-block:: text
+
+   Ant.b_Metal2  202.7  inside partition 0's SRAM A, as in the partition's own GDS
+   Ant.b_Metal3  201.0  partition 0's coef_pins[51], as in the partition's own GDS
+   Ant.b_Metal2  200.2  wire24592/A (sg13g2_buf_4)
+   Ant.b_Metal3  200.1  _17341_ (sg13g2_o21ai_1)
+
+Project checks on the final netlists and the parasitics of the functional sign-off run, by their make targets beside the sign-off runs:
+
+.. code-block:: text
+
+   flat timing, slow: setup +0.076 ns func and bist, +0.256 ns shift and capture; hold +0.231 ns (+0.236 shift and capture)
+   flat timing, fast: setup +2.707 ns func and bist, +6.967 ns shift and capture; hold +0.056 ns func, bist and capture, +0.086 ns shift
+   flat timing case: PASS
+   stagger figure: 23.5% (limit 25%) at both corners
+   RESET PASS 20 control outputs known in all 4 cycles of reset and 48 cycles after it
+   BIST PASS 13 runs, bist_fail exactly the injected SRAM's bit and the status reply as described in each
+   SCAN PASS 82 chains shift their own scan_in pattern with the lengths of the test description
+   xtc_top-check-routed: floorplan checks passed (52.2% placed, 52.6% expected final)
+   xtc_part-check-routed: FAIL utilization: 53.4% (allowed 45 to 53%), every other item passes
 
 Not run on R7
 -------------
 
-- The top's sign-off runs in both workloads, and the strict deck on the merged top GDS, which is what shows whether the ring links and the capture SRAM inputs are covered.
-- The project's own checks on R7's netlists: flat timing, stagger, reset, BIST and scan shift simulations, and the routed top's floorplan check.
+- ``signoff run --release`` at either level.
+- The strict deck is run by hand and is no check of the project's; its two gates inside the partition at 201.0 and 202.7 and the top's at 200.1 and 200.2 stand as measured, under the 220 that the sign-off command's notes allow.

@@ -496,3 +496,13 @@ Each row is a run that reached a stage and decided something. Figures are at the
      - 0 (router, DRC)
      - 747,600
      - *Rebuild R7*
+   * - R7
+     - xtc_top
+     - against R7's partition, synthesis to sign-off in both workloads; diodes beside the capture SRAM inputs, ECO in two rounds, the second against the first's extraction
+     - +0.322 (sign-off, func and bist)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 (router, DRC)
+     - 729,169
+     - *Rebuild R7*
