@@ -94,7 +94,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Y
 
 ## Use
 
-The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck, one at 8592eb1 in 431 s with nothing else running, one at 1dd0fab in 388 s, one at 8d3c433 in 453 s beside a top-level sign-off run, one at 02e9807 in 612 s beside a top-level sign-off run, one at c8f3575 in 426 s beside a top-level sign-off run, one at 6112f2a in 336 s with nothing else running, and one at cad120f in 726 s beside a top-level sign-off run.
+The test command is `.ci/run`, which calls `make ci`. After the model's tests, CI runs two branches side by side, each of which can also be run alone. `make ci-signoff` runs `signoff` on the RTL, with the bench at both levels and coverage and mutants at the top. `make ci-flow` takes the partition through placement with its floorplan and scan checks, its early sign-off and its views, and then the top through synthesis and floorplan, where `make xtc_top-pins` holds the committed pin list to the top's pins. The top's placement, its early sign-off and its floorplan check on the placed top stay in the full flow (`make xtc_top-place xtc_top-early xtc_top-check`) and are not part of CI. A clean clone at commit c4a863c passed `.ci/run` with an empty HOME in 394 s (7 min) with nothing else running, one at 6bcbfdd, which split the top's sign-off configuration, in 579 s beside a top-level sign-off run and an antenna deck, one at 8592eb1 in 431 s with nothing else running, one at 1dd0fab in 388 s, one at 8d3c433 in 453 s beside a top-level sign-off run, one at 02e9807 in 612 s beside a top-level sign-off run, one at c8f3575 in 426 s beside a top-level sign-off run, one at 6112f2a in 336 s with nothing else running, one at cad120f in 726 s beside a top-level sign-off run, and one at e9a8faf in 459 s with nothing else running.
 
 | command | does |
 |---|---|
